@@ -1,0 +1,161 @@
+.. ==========================================================================
+.. design_review.rst: review findings against the plan, and their cover
+.. ==========================================================================
+
+=============================
+Aizpute-eFPGA Design Review
+=============================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements before design
+work began, by reviewers who had no part in it and worked concrete cases
+through it. A second reading of the plan against the requirements added the
+cases S1 to S6. Each finding below holds for the plan as first written. The
+fix is in the specification (*Aizpute-eFPGA Specification* and
+*Aizpute-eFPGA Interface*), and the last column names the bench run, fault
+or flow run that covers it. A later change to the architecture gets the same
+review.
+
+2. Findings
+===========
+
+The findings are listed below in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write after a 32-beat data packet froze results 21 to 32 inside
+       the fabric, and they later left through the new frame. Loading eight
+       frames let the fabric run on a mix of old and new tiles.
+     - Serious
+     - Drain count in the header, freeze once the low ``run`` has reached
+       every register, responses in packets of their own, writes clear the
+       running state, and a start that needs every tile valid resets every
+       fabric register (Interface, 3.3 and 3.4).
+     - Bench runs ``config_between_data`` and ``operator_swap``; fault
+       ``no_drain``
+   * - R2
+     - 3,120 bits a tile in 128 chains gave chains of 25 and 24 rows, so a
+       25-row readback left 80 chains shifted by one.
+     - Serious
+     - Every chain is padded to R stages (Specification, 2.5).
+     - Bench run ``config_readback``; fault ``short_chain``
+   * - R3
+     - With ``s_axis_tvalid`` held high the 8-entry input FIFO filled and
+       beats reached row 0 on the ninth cycle.
+     - Serious
+     - Write-side fill limit that keeps at most two beats queued ahead
+       (Interface, 4.2).
+     - Bench run ``workload`` (latency and throughput together); fault
+       ``no_fill_limit``
+   * - R4
+     - The layer table gave the top no horizontal routing layer, while
+       M7 is vertical.
+     - Serious as written
+     - The fabric routes M1 to M7 in the spine and channels and only M7
+       over the tiles (Specification, 6.2).
+     - Fabric floorplan check; fabric global route
+   * - R5
+     - With ``m_axis_tready`` low, a frozen result with valid set was
+       written into the output FIFO on every frozen cycle.
+     - Serious
+     - The output FIFO is written, and the input FIFO popped, only in a
+       cycle in which the edge register behind it advances. Edge-register
+       valid is reset (Interface, 4.1).
+     - Bench run ``backpressure``; four-state simulation from reset;
+       fault ``write_when_frozen``
+   * - R6
+     - A reset of one domain alone dropped an offered output beat and
+       left a cut write to be parsed as headers.
+     - Serious
+     - Framing kept on the NoC side, offered beats held, cut output
+       packets closed by an aborted beat, cut input packets discarded to
+       ``s_axis_tlast`` (Interface, 6).
+     - Bench runs ``fabric_reset`` and ``noc_reset``; fault
+       ``no_input_discard``
+   * - R7
+     - The CRC did not cover the header, so a flipped address bit wrote
+       one tile's frame into another.
+     - Serious
+     - Header CRC of its own, checked with the address, count and
+       ``s_axis_tlast`` before anything acts, and a packet CRC over header
+       and words (Interface, 3.2).
+     - Bench run ``header_errors``; fault ``no_header_crc``
+   * - R8
+     - 200 + 250 + 400 ps of data left 150 ps for skew, OCV and
+       uncertainty on the length-four hop.
+     - Serious
+     - Split of 200, 250 and 350 ps with 200 ps of margin, carried into
+       the tile's port budgets (Specification, 4).
+     - Tile placed timing at SS with OCV; flat timing across the levels
+   * - R9
+     - Balancing the spine to the tile pins put 230 ps of skew on every
+       spine-to-tile path and about 1,500 hold buffers in the top.
+     - Serious
+     - Spine registers balanced to the tiles' register arrival, skew
+       budget counts the spine (Specification, 5).
+     - Skew script over every tile and spine register; flat hold at the
+       fast corner
+   * - R10
+     - A tile sized at first synthesis reached 62% after scan, the clock
+       tree and hold repair.
+     - Serious
+     - Tile sized for its routed utilization with 19% growth, corrected
+       from the first routed run (Specification, 6.1).
+     - Tile floorplan check; routed utilization of the first routed tile
+   * - S1
+     - ``noc_rst_n`` during a readback under backpressure abandoned the
+       rotation and left a valid tile with its bits 16 rows out of place.
+     - Serious
+     - A rotation in progress is finished, its rows discarded, before the
+       reset sequence ends (Interface, 6).
+     - Bench run ``noc_reset`` (readback and data after the reset without
+       reconfiguring)
+   * - S2
+     - A start sent to a running fabric reset every register while
+       results were still inside, losing them.
+     - Serious
+     - The drain, the freeze and the close of an open output packet apply
+       to start too (Interface, 3.3).
+     - Bench run ``config_between_data``
+   * - S3
+     - A write with ``s_axis_tlast`` on beat 12 of 27 had shifted rows
+       before the error was seen, and the tile stayed valid with a mixed
+       frame.
+     - Serious
+     - ``s_axis_tlast`` checked on every beat while shifting, the valid
+       flag cleared before the first shift and set only when count,
+       ``s_axis_tlast`` and CRC pass (Interface, 3.2).
+     - Bench run ``header_errors`` (truncated write, then a refused start)
+   * - S4
+     - After ``noc_rst_n`` alone the block and its reset sender could
+       disagree on where a packet starts.
+     - Serious
+     - ``noc_rst_n`` resets the stream peers too, so the first beat after
+       it starts a packet. Discard to ``s_axis_tlast`` applies after
+       ``fabric_rst_n`` alone (Interface, 6).
+     - Bench runs ``noc_reset`` and ``fabric_reset``
+   * - S5
+     - A read that closed an open output packet let the packet's tail
+       leave later as a good packet.
+     - Serious
+     - After an aborted close, results are discarded up to and including
+       the next one with the last flag, and counted (Interface, 3.4).
+     - Bench run ``aborted_packet``
+   * - S6
+     - A one-cycle ``noc_rst_n`` could be missed by the fabric side, and
+       ``s_axis_tready`` stayed high while the fabric side was in reset.
+     - Serious
+     - Requests held until both domains acknowledge, handshakes stopped
+       first, ports released last, and a minimum pulse of two cycles of
+       the port's own clock (Interface, 2.1 and 6).
+     - Bench run ``reset_pulses``

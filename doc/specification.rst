@@ -1,0 +1,374 @@
+.. ==========================================================================
+.. specification.rst: Aizpute-eFPGA design specification
+.. ==========================================================================
+
+==============================
+Aizpute-eFPGA Specification
+==============================
+
+1. Design
+=========
+
+Aizpute-eFPGA is an embedded FPGA fabric of eight identical tiles with
+pipelined routing. It sits beside the accelerator's NoC and runs custom pre-
+and post-processing operators. Data and configuration arrive on one 128-bit
+AXI4-Stream input, and results, readback and status leave on one 128-bit
+AXI4-Stream output, both on ``noc_clk`` (1.25 GHz). The fabric itself runs on
+``fabric_clk`` (1.0 GHz). The two clocks are asynchronous.
+
+The design has two levels. ``tile`` is a hardened partition, placed eight
+times without mirroring in a 4-column by 2-row array. ``fabric`` is the top
+level. Its own logic is a spine along the south edge that holds the stream
+FIFOs, the configuration controller, run control and the edge registers. No
+macro is used. The target process is ASAP7 and timing is signed off at SS,
+0.63 V, 100 C.
+
+The ports, packet formats and every rule visible at the ports are given in the
+interface document (*Aizpute-eFPGA Interface*). This document gives the
+architecture, the configuration bit map, the floorplan, the clocks and the
+power grid.
+
+1.1 Parameters
+--------------
+
+The design has one sizing parameter. The values below are those of the
+released configuration, with the formulas that derive the others.
+
+============================  =========================  =========
+Parameter                     Formula                    Value
+============================  =========================  =========
+``LUTS_PER_CLUSTER`` (N)      chosen, 3 to 6             4
+Cluster inputs (I)            3(N+1), up to a multiple   16
+                              of 4
+Cluster outputs               2N                         8
+Crossbar select width (X)     ceil(log2(I + 2N))         5
+Configuration bits a site     320 + 5I + 6NX + 65N       780
+Chain length (R, rows)        ceil(bits a site / 32)     25
+Configuration bits a tile     4 x 32 x R                 3,200
+Frame length (words)          2R                         50
+Write packet (beats)          R + 2                      27
+Whole-fabric load (beats)     8(R + 2) + 2               218
+============================  =========================  =========
+
+2. Tile
+=======
+
+A tile is a 2 by 2 array of sites. Site ``s`` has column ``s % 2`` (0 on the
+west) and row ``s / 2`` (0 on the south). Each site holds a switch box and a
+logic cluster. The tile has no logic of its own beyond the ``rst`` and
+``run`` registers, the ``cfg_shift`` and ``cfg_loop`` registers and the
+buffers of the length-four feedthroughs.
+
+2.1 Directions and tracks
+-------------------------
+
+A track is named by the direction in which it carries data (its heading):
+north (0), east (1), south (2) and west (3). The left turn of heading ``d`` is
+``(d + 3) % 4`` and the right turn is ``(d + 1) % 4``. No track turns back.
+
+Each site starts 16 tracks in each heading, each driven by one switch-box
+output. Outputs 0 to 7 drive length-one tracks, which end at the next site.
+Outputs 8 to 15 drive length-four tracks, which pass three sites and end at
+the fourth.
+
+At every site boundary, in each heading, 8 length-one wires and 32 length-four
+wires cross. A length-four wire is numbered by its position ``p`` (0 to 31) at
+the boundary that it crosses. A wire started at a site crosses its first
+boundary at ``p = o - 8`` (``o`` the output, 8 to 15). At each site that it
+passes, ``p`` grows by 8. A wire that enters a site with ``p`` of 24 or more
+ends there. So the positions rotate by 8 at every site, and every site sees
+the same pattern.
+
+The wires that enter a site heading ``d`` are named as follows.
+
+=================  ==================================  ====================
+Name               Wires                               Count a heading
+=================  ==================================  ====================
+End ``e``          ``e`` < 8: length-one wire ``e``;   16
+                   ``e`` >= 8: length-four position
+                   ``e + 16`` (24 to 31)
+Pass ``p``         length-four position ``p``, 0 to    24
+                   23, which leaves at ``p + 8``
+=================  ==================================  ====================
+
+2.2 Switch box
+--------------
+
+Every switch-box output is an encoded multiplexer tree of 16 inputs with a
+4-bit select, followed by a register and a bypass. The register has a clock
+enable (``run``) and a synchronous reset (``rst``, which wins). The bypass is
+a kit cell behind a wrapper. When the output's enable bit is 1 the track is
+driven by the register, otherwise by the multiplexer directly.
+
+The inputs of output ``k`` (0 to 15) heading ``d`` are listed below, with
+``L = (d + 3) % 4`` (the heading of wires that turn right into ``d``) and
+``R = (d + 1) % 4`` (wires that turn left into ``d``). Selects that the table
+does not list give 0.
+
+======  ==================================================================
+Select  Source
+======  ==================================================================
+0       End ``k`` heading ``d`` (straight on)
+1       End ``(k + 8) % 16`` heading ``R`` (left turn)
+2       End ``(k + 4) % 16`` heading ``L`` (right turn)
+3       Pass ``k`` heading ``R``
+4       ``k`` < 8: pass ``k + 16`` heading ``R``; ``k`` >= 8: pass ``k - 8``
+        heading ``L``
+5       Pass ``k + 8`` heading ``L``
+6 + j   Cluster output ``2j + (k % 2)``, for ``j`` = 0 to N - 1
+======  ==================================================================
+
+Every end therefore feeds three outputs (straight, left and right) and every
+pass feeds two (left and right), as the directional single-driver pattern of
+*Defect-Tolerant FPGA Switch Block and Connection Block with Fine-Grain
+Redundancy for Yield Enhancement* (section 3) sets out. At N = 4 each
+multiplexer has 10 live inputs.
+
+2.3 Connection box
+------------------
+
+Cluster input ``i`` (0 to I - 1) selects one of 24 wires that enter the site
+with a 5-bit select ``v``, and is registered (cycle 1 of the cluster). The
+wire for ``v`` < 24 enters heading ``v / 6``:
+
+=========  ==========================================
+``v % 6``  Wire
+=========  ==========================================
+0          End ``i % 8`` (length one)
+1          End ``(i + 4) % 8`` (length one)
+2 to 5     Length-four position ``i % 8 + 8 (v % 6 - 2)``
+=========  ==========================================
+
+A select of 24 or more gives 0. The input registers have the clock enable
+``run`` and the synchronous reset ``rst``.
+
+2.4 Crossbar and LUTs
+---------------------
+
+Input ``j`` (0 to 5) of LUT ``n`` selects with an X-bit select ``v``: input
+register ``v`` for ``v`` < I, output register ``v - I`` for ``v`` < I + 2N, and 0
+otherwise.
+
+Each LUT has a truth table ``T[63:0]`` and a mode bit ``M``. With inputs
+``a[5:0]``:
+
+- output 0 is ``T[a[5:0]]`` when ``M`` = 0 (one 6-input function), and
+  ``T[a[4:0]]`` when ``M`` = 1 (the lower 5-input function);
+- output 1 is always ``T[32 + a[4:0]]`` (the upper 5-input function).
+
+Cluster output ``2n + m`` is output ``m`` of LUT ``n``, registered with the
+clock enable ``run`` and the synchronous reset ``rst`` (cycle 2).
+
+2.5 Configuration bits
+----------------------
+
+A site's configuration bits are numbered from 0 in the order below. Each
+field is stored least significant bit first.
+
+================================  ==========  =============================
+Field                             Width       First bit
+================================  ==========  =============================
+Switch-box output ``o = 16d + k``  4 select,   ``5o`` (select), ``5o + 4``
+                                  1 enable    (enable)
+Connection-box input ``i``        5           ``320 + 5i``
+Crossbar, LUT ``n`` input ``j``   X           ``320 + 5I + X(6n + j)``
+LUT ``n`` truth table             64          ``320 + 5I + 6NX + 65n``
+LUT ``n`` mode                    1           the bit after its table
+================================  ==========  =============================
+
+The bits sit in flip-flops beside the multiplexers that they set. Each site
+owns 32 chains of R flip-flops, chain ``32s + c`` of the tile for site ``s``.
+Site bit ``b`` sits in chain ``32s + b / R`` at stage ``b % R``, where stage 0
+is the first flip-flop behind the chain's input. Slots past the last field are
+padding, so every chain has exactly R stages.
+
+While ``cfg_shift`` is 1 every chain shifts by one stage a cycle. Stage 0
+takes ``cfg_wdata[chain]``, or the chain's own last stage when ``cfg_loop`` is
+1. ``cfg_rdata[chain]`` is always the last stage. The chains are clocked
+through one clock gate a site, which opens only while ``cfg_shift`` is 1 (or
+``scan_en`` is 1), so the bits hold while the fabric runs. After a write of R
+rows, row ``r`` (the ``r``-th shifted in, from 0) holds stage ``R - 1 - r``. A
+rotation of exactly R cycles with ``cfg_loop`` high returns every bit to its
+place and presents the rows on ``cfg_rdata`` in the order in which they were
+written.
+
+The configuration bits have no reset.
+
+2.6 Array wiring and feedthroughs
+---------------------------------
+
+The tile's segment ports carry every wire that crosses its edges, numbered so
+that a port and its partner on the opposite edge sit at the same position.
+Each edge has two sites along it, ``m`` = 0 and 1, counted from the west on
+north and south edges and from the south on east and west edges.
+
+=================================  ========================================
+Port bit                           Wire
+=================================  ========================================
+``<edge>_l1_out[8m + t]``          Length-one output ``t`` of the edge site
+                                   ``m`` heading out of the edge
+``<edge>_l1_in[8m + t]``           Length-one wire ``t`` heading into the
+                                   tile across the edge at site ``m``
+``<edge>_l4_out[32m + p]``         Length-four wire at position ``p``
+                                   leaving across the edge at site ``m``
+``<edge>_l4_in[32m + p]``          Length-four wire at position ``p``
+                                   entering across the edge at site ``m``
+=================================  ========================================
+
+An output leaving east at position ``p`` enters the next tile's west edge at
+the same ``p``, so ``east_*_out[x]`` joins the neighbour's ``west_*_in[x]``,
+and likewise north to south. A length-four wire that passes through both
+sites of a tile (positions 0 to 15 on entry, 16 to 31 on exit) is buffered
+inside the tile. A length-four hop, from a switch-box register across the
+whole next tile into a register of the tile beyond, is one cycle.
+
+3. Spine
+========
+
+The spine holds the top's own logic along the south edge. It is bit-sliced:
+stream bit ``i`` has its port, FIFO slice and edge register under site column
+``i / 16`` of row 0.
+
+==================  ================  =====================================
+Unit                Clock             Function
+==================  ================  =====================================
+Input FIFO          ``noc_clk`` to    8 entries of 130 bits (data, last,
+                    ``fabric_clk``    user) in flip-flops, Gray pointers,
+                                      two-flop synchronizers, a write-side
+                                      fill limit
+Output FIFO         ``fabric_clk`` to 16 entries of 130 bits, as above
+                    ``noc_clk``
+Configuration       ``fabric_clk``    Header check, CRC-32, write, read and
+controller                            start, drain, status beats,
+                                      tile-valid flags, running state
+Run control         ``fabric_clk``    Computes ``run`` and ``rst`` and
+                                      delivers both to every fabric
+                                      register in the same cycle
+Edge registers      ``fabric_clk``    130 bits into row 0's south edge and
+                                      130 bits out of it
+Stream framing      ``noc_clk``       Input discard to ``tlast``, output
+                                      hold and aborted close
+Reset control       both              Synchronizers, requests held until
+                                      both domains acknowledge
+Boundary ties       none              Tie-low cells for unused edge inputs
+==================  ================  =====================================
+
+3.1 Edge connections
+--------------------
+
+The input edge register drives the north-heading wires of row 0's south edge.
+Stream bit ``i`` enters under site column ``u = i / 16`` (tile column
+``u / 2``, site ``m = u % 2``), on ``south_l1_in[8m + t]`` for ``t = i % 16``
+below 8 and on ``south_l4_in[32m + 24 + (t - 8)]`` otherwise, so every
+stream bit ends at a row-0 site. The beat's valid and last flags enter under
+site column 0 on ``south_l4_in`` positions 16 and 17.
+
+The output edge register takes the south-heading wires of row 0's south edge.
+Result bit ``i`` comes from site column ``u = i / 16``, from
+``south_l1_out[8m + t]`` for ``t`` below 8 and from ``south_l4_out[32m + t -
+8]`` otherwise (the length-four wires started by the row-0 site). The result's
+valid and last flags come from site column 0, ``south_l4_out`` positions 8
+and 9 (started by the row-1 site above).
+
+Every other incoming segment pin at the array's edges is tied low, and every
+other outgoing pin there is left open.
+
+4. Pipeline and timing budgets
+==============================
+
+The fabric is timed with every segment register enabled. The bypass arc of
+every switch-box output is disabled in every mode, which breaks every loop of
+the configurable routing, so a bypassed route is not timed and a configuration
+that uses bypasses must meet timing by other means. The budgets below apply at
+SS, 0.63 V, 100 C, with 5% OCV and 30 ps of setup uncertainty.
+
+==============================================  ===========
+Path                                            Budget (ps)
+==============================================  ===========
+Length-four hop: register to its tile's edge    200
+Length-four hop: across the middle tile         250
+Length-four hop: far tile's edge through the    350
+multiplexer into the register
+Length-four hop: skew, OCV and uncertainty      200
+Cluster cycle 2: input register to output       700
+register
+Spine register to an upper-row tile's centre    300
+pin over M7
+==============================================  ===========
+
+The tile's port budgets follow from the hop split. An output segment port is
+driven 200 ps after the clock at the tile's registers, so its output delay is
+800 ps. An input segment port arrives 450 ps after the clock (200 ps in the
+first tile and 250 ps across the middle one), so 350 ps remain inside the
+far tile before 200 ps of margin. The control and configuration ports arrive
+from spine registers through the 300 ps M7 run.
+
+5. Clocks and reset
+===================
+
+===============  ===========  ===============  ============================
+Clock            Period (ns)  Insertion (ps)   Reaches
+===============  ===========  ===============  ============================
+``fabric_clk``   1.000        600 at most      Tiles, spine fabric side
+``noc_clk``      0.800        350 at most      Spine NoC side only
+Both, shift      10.000       none             Every flip-flop
+===============  ===========  ===============  ============================
+
+``fabric_clk`` enters at the south edge, runs up the central vertical channel
+to the channel between the rows, and is spread along it to one driver per
+column, which feeds the centre pins of that column's two tiles at equal
+distance. The skew across all tiles and the spine is at most 100 ps: 30 ps
+between tile pins, 40 ps inside a tile and 30 ps of margin. The insertion
+delay of 600 ps splits into 330 ps to the tile pin, 230 ps inside the tile
+and 40 ps of margin. The spine's fabric-side registers are balanced to the
+arrival at the tiles' registers, not to the tile pins.
+
+Every register is reset synchronously, since the kit's scan flip-flops have
+no asynchronous reset. Each reset port feeds only a reset synchronizer. The
+tile's ``rst`` and ``run`` are registered in the spine and once more in the
+tile, and the spine's edge registers use a copy delayed alike.
+
+6. Floorplan
+============
+
+6.1 Tile
+--------
+
+The tile is square. Its size is set for a routed utilization of 52%, since
+the tile is bound by wiring. The first outline follows from the synthesized
+cell area grown by 19% for scan, the clock tree and repair, and is corrected
+from the first routed run:
+
+.. math::
+
+   \text{side} = \sqrt{1.19 \, A_\text{synth} / 0.52}
+
+Segment pins sit on their own edge, each output at the same position as its
+partner input on the opposite edge. East and west pins are on M4 and north
+and south pins on M5. The clock pin is an M6 pin at the tile centre, and the
+control, configuration and scan pins form one row of M6 pins across the
+centre, each stub two M7 tracks wide with a free M7 track beside it. The tile
+routes M1 to M6. Its grid has M1 and M2 rails and narrow M5 and M6 straps,
+with the supply pins on M6.
+
+6.2 Fabric
+----------
+
+The tiles sit in a 4 by 2 array, R0 orientation, with 8 um channels (at most
+10 um). The spine lies below row 0, and both streams' ports sit on the south
+edge, each bit under its own site column. A row of tie cells surrounds the
+array. The fabric routes M1 to M7 in the spine and channels and only M7 over
+the tiles, where M7 runs north to south. M8 and M9 carry power only.
+
+7. Power grid
+=============
+
+Bumps sit in a regular array at 50 um pitch over the fabric, VDD and VSS
+alternating in a checkerboard. The bump map is generated from the outline and
+is the only supply of the fabric's IR analysis. The static IR target is 3% of
+each rail at 1.25 times the peak-workload power, which is 2.4% at the
+workload's own power since static drop scales with current. It is shared as
+1.0% inside the tile and 1.4% from the bumps to the tile pins.
+
+The peak workload is the testbench's sustained run, configured with every
+segment register enabled and every LUT an XOR that toggles every cycle.
