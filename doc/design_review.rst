@@ -159,3 +159,33 @@ The findings are listed below in the order in which they were raised.
        first, ports released last, and a minimum pulse of two cycles of
        the port's own clock (Interface, 2.1 and 6).
      - Bench run ``reset_pulses``
+
+3. Later changes
+================
+
+The change below altered the architecture after the first review and was
+reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A bypass behind the multiplexer let a half-shifted frame, or the
+       random configuration at power-up, close combinational loops through
+       turns. The cycle-based simulator stopped with a loop that did not
+       settle on the first configuration load, and in silicon such a loop
+       holds an arbitrary value.
+     - Serious
+     - The bypass carries the straight-on wire only, so every
+       combinational route runs straight to the array's edge and no
+       configuration can close a loop. Turns are always registered
+       (Specification, 2.2). The bypass arc stays disabled in timing, since
+       bypassed routes are not timed.
+     - Every bench run (a configuration load in the cycle-based
+       simulator); structure check of the final netlists (no loop)

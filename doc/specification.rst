@@ -98,7 +98,16 @@ Every switch-box output is an encoded multiplexer tree of 16 inputs with a
 4-bit select, followed by a register and a bypass. The register has a clock
 enable (``run``) and a synchronous reset (``rst``, which wins). The bypass is
 a kit cell behind a wrapper. When the output's enable bit is 1 the track is
-driven by the register, otherwise by the multiplexer directly.
+driven by the register. When it is 0 the track is driven directly by the
+straight-on wire (select 0 below), whatever the select, so a bypassed track
+extends the wire that arrives heading the same way.
+
+Only straight-on wires are bypassed because a bypass that followed the
+multiplexer would let a configuration, a half-shifted frame or the random
+state at power-up close a combinational loop through turns. Such loops hold
+arbitrary values in silicon and cannot be evaluated by a cycle-based
+simulator. A straight bypassed chain always ends at the array's edge, so the
+routing has no combinational loop in any state. Turns are always registered.
 
 The inputs of output ``k`` (0 to 15) heading ``d`` are listed below, with
 ``L = (d + 3) % 4`` (the heading of wires that turn right into ``d``) and
@@ -277,9 +286,10 @@ other outgoing pin there is left open.
 ==============================
 
 The fabric is timed with every segment register enabled. The bypass arc of
-every switch-box output is disabled in every mode, which breaks every loop of
-the configurable routing, so a bypassed route is not timed and a configuration
-that uses bypasses must meet timing by other means. The budgets below apply at
+every switch-box output is disabled in every mode, the same way, so a
+bypassed route is not timed and a configuration that uses bypasses must meet
+timing by other means, for example by running the fabric slower. The routing
+has no combinational loop (section 2.2), so no other arc is cut. The budgets below apply at
 SS, 0.63 V, 100 C, with 5% OCV and 30 ps of setup uncertainty.
 
 ==============================================  ===========
