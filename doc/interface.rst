@@ -16,7 +16,7 @@ frame, reads a frame back or starts the fabric. The output carries the
 operator's results (``m_axis_tuser`` = 0) and response packets
 (``m_axis_tuser`` = 1). Everything in this document can be observed at the
 fabric's ports. The parameter values are those of the specification
-(*Aizpute-eFPGA Specification*, section 1.1), with R = 25 rows a frame.
+(*Aizpute-eFPGA Specification*, section 1.1), with R = 33 rows a frame.
 
 2. Ports
 ========
@@ -119,7 +119,7 @@ Word, bits   Field       Meaning
 0, [11:8]    frame       Tile ``u_tile_r<frame / 4>_c<frame % 4>``, at
                          most 7
 0, [15:12]   reserved
-0, [31:16]   count       Words in the frame: 2R (50) for write and read,
+0, [31:16]   count       Words in the frame: 2R (66) for write and read,
                          0 for start
 0, [47:32]   drain       Cycles to run on empty beats before the fabric
                          is frozen (write, read and start)

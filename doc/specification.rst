@@ -31,23 +31,27 @@ power grid.
 1.1 Parameters
 --------------
 
-The design has one sizing parameter. The values below are those of the
-released configuration, with the formulas that derive the others.
+The design has one sizing parameter, the number of LUTs in a cluster. Trial
+synthesis of the tile gave 14,400 cells at N = 4, 17,100 at N = 5 and 20,700
+at N = 6, against an estimate of 22,000 placed cells a tile. N = 6 is used:
+it fills the planned tile outline of about 83 um at 52% utilization and keeps
+the whole-fabric load well within 400 beats. The values below are those of
+the released configuration, with the formulas that derive them.
 
 ============================  =========================  =========
 Parameter                     Formula                    Value
 ============================  =========================  =========
-``LUTS_PER_CLUSTER`` (N)      chosen, 3 to 6             4
-Cluster inputs (I)            3(N+1), up to a multiple   16
+``LUTS_PER_CLUSTER`` (N)      chosen, 3 to 6             6
+Cluster inputs (I)            3(N+1), up to a multiple   24
                               of 4
-Cluster outputs               2N                         8
-Crossbar select width (X)     ceil(log2(I + 2N))         5
-Configuration bits a site     320 + 5I + 6NX + 65N       780
-Chain length (R, rows)        ceil(bits a site / 32)     25
-Configuration bits a tile     4 x 32 x R                 3,200
-Frame length (words)          2R                         50
-Write packet (beats)          R + 2                      27
-Whole-fabric load (beats)     8(R + 2) + 2               218
+Cluster outputs               2N                         12
+Crossbar select width (X)     ceil(log2(I + 2N))         6
+Configuration bits a site     320 + 5I + 6NX + 65N       1,046
+Chain length (R, rows)        ceil(bits a site / 32)     33
+Configuration bits a tile     4 x 32 x R                 4,224
+Frame length (words)          2R                         66
+Write packet (beats)          R + 2                      35
+Whole-fabric load (beats)     8(R + 2) + 2               282
 ============================  =========================  =========
 
 2. Tile
@@ -130,8 +134,8 @@ Select  Source
 Every end therefore feeds three outputs (straight, left and right) and every
 pass feeds two (left and right), as the directional single-driver pattern of
 *Defect-Tolerant FPGA Switch Block and Connection Block with Fine-Grain
-Redundancy for Yield Enhancement* (section 3) sets out. At N = 4 each
-multiplexer has 10 live inputs.
+Redundancy for Yield Enhancement* (section 3) sets out. At N = 6 each
+multiplexer has 12 live inputs.
 
 2.3 Connection box
 ------------------

@@ -5,7 +5,7 @@
 package aiz_pkg;
 
   // Sizing
-  localparam int LUTS_PER_CLUSTER = 4;
+  localparam int LUTS_PER_CLUSTER = 6;
 
   localparam int N_LUT = LUTS_PER_CLUSTER;
   localparam int N_OUT = 2 * N_LUT;
