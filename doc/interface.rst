@@ -242,6 +242,12 @@ an aborted beat: ``m_axis_tuser`` = 1, ``m_axis_tlast`` = 1, code 15 and the
 other fields 0. The fabric's later results are then discarded up to and
 including the next one that carries the last flag, and counted in the next
 status beat, so the tail of a cut packet is never delivered as a good packet.
+An accepted start and either reset end this discard, since they reset every
+fabric register and no tail is left.
+
+A packet that fails its header check skips the drain, whose count it cannot
+trust, but is still answered only once the fabric is frozen and an open data
+packet is closed.
 
 4. Data stream
 ==============
@@ -259,8 +265,9 @@ specification, section 3.1.
 Each cycle in which the fabric advances, the output edge register takes the
 result wires. A result with its valid flag set is written into the output
 FIFO and leaves as a beat with ``m_axis_tuser`` = 0 and ``m_axis_tlast``
-equal to its last flag. The input FIFO is popped, and the output FIFO
-written, only in a cycle in which the edge register behind it advances, so a
+equal to its last flag. The input FIFO is popped only in a cycle in which the
+input edge register advances. The output FIFO is written in the cycle after
+the output edge register has taken a result, once for each result taken, so a
 frozen result is never written twice.
 
 The fabric advances (``run`` high) only while all of these hold: the running
@@ -277,8 +284,10 @@ configuration packet behind it.
 Each stream sustains one beat per fabric cycle. With ``s_axis_tvalid`` and
 ``m_axis_tready`` held high, the fabric takes at least 995 input beats and
 gives at least 995 output beats in every 1,000 fabric cycles. The input FIFO
-refuses a beat when its write-side fill count has reached the limit that
-keeps at most two beats queued ahead of any accepted beat.
+refuses a beat when its write-side fill count (written entries less the read
+pointer as last synchronized) has reached 6. A lower limit starves the read
+side (875 beats in 1,000 at 5), and a higher one queues more beats ahead of
+each new one.
 
 A stream beat reaches the first register of row 0 at most 8 fabric cycles
 after its ``s_axis`` handshake, with the input held at one beat per cycle
@@ -353,9 +362,13 @@ Both FIFOs                      Emptied                     Emptied
 Fabric registers and edge       Reset (``rst`` overrides    Reset
 registers                       ``run``)
 Configuration bits              Kept, as they are           Kept. A read rotation
-                                                            in progress is finished,
-                                                            its rows discarded, so
-                                                            every bit is in place
+                                                            in progress is finished
+                                                            after the ports are
+                                                            released, its rows
+                                                            discarded, so every bit
+                                                            returns to its place.
+                                                            Beats wait in the input
+                                                            FIFO until it is done
 Tile-valid flags                Cleared                     Kept (a tile whose write
                                                             was cut stays invalid)
 Running state                   Cleared                     Kept

@@ -1,0 +1,66 @@
+// ==========================================================================
+// stream_input.sv: input handshake and packet framing, noc_clk
+// ==========================================================================
+
+module stream_input
+  import aiz_pkg::*;
+(
+  input  logic                   noc_clk,
+
+  // Reset sequence
+  input  logic                   noc_reset,
+  input  logic                   noc_busy,
+  input  logic                   noc_clearing,
+
+  // Input stream
+  input  logic [STREAM_BITS-1:0] s_axis_tdata,
+  input  logic                   s_axis_tvalid,
+  output logic                   s_axis_tready,
+  input  logic                   s_axis_tlast,
+  input  logic                   s_axis_tuser,
+
+  // Input FIFO write port
+  input  logic                   write_allowed,
+  output logic                   write_enable,
+  output logic [STREAM_BITS+1:0] write_data
+);
+
+  logic accept;
+  logic packet_open;
+  logic discarding;
+
+  assign accept       = s_axis_tvalid && s_axis_tready;
+  assign write_enable = accept && !discarding;
+  assign write_data   = {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+
+  // Handshake
+  always_ff @(posedge noc_clk) begin
+    if (noc_reset) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= !noc_busy && write_allowed;
+    end
+  end
+
+  // Framing
+  always_ff @(posedge noc_clk) begin
+    if (noc_reset) begin
+      packet_open <= 1'b0;
+    end else if (accept) begin
+      packet_open <= !s_axis_tlast;
+    end
+  end
+
+  // A reset of the fabric side alone flushes the FIFO in mid-packet, so the
+  // rest of that packet is taken and dropped up to its tlast.
+  always_ff @(posedge noc_clk) begin
+    if (noc_reset) begin
+      discarding <= 1'b0;
+    end else if (noc_clearing) begin
+      discarding <= packet_open;
+    end else if (accept && s_axis_tlast) begin
+      discarding <= 1'b0;
+    end
+  end
+
+endmodule
