@@ -1,0 +1,152 @@
+# ==========================================================================
+# Makefile: synthesis, floorplan and placement of each level
+# ==========================================================================
+
+LEVEL   ?= tile
+THREADS ?= 8
+PYTHON  ?= python3
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+MAKEFLAGS   += --no-builtin-rules
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+# The build folder may be a link. Some tools refuse paths through links, so
+# BUILD is the real path.
+BUILD     := $(abspath $(shell readlink -f build))/$(LEVEL)
+CONFIG    := $(abspath flow/$(LEVEL)/config.mk)
+WORK_HOME := $(BUILD)
+
+ifeq ($(wildcard $(CONFIG)),)
+  $(error $(CONFIG) does not exist, so level $(LEVEL) has no flow yet)
+endif
+
+# The settings of CONFIG serve the stamps here. The flow reads CONFIG itself
+# and the other tools get its values from the flow, so none of them leaks
+# into the environment of the recipes.
+OWN_VARIABLES := $(.VARIABLES)
+include $(CONFIG)
+unexport $(filter-out $(OWN_VARIABLES) OWN_VARIABLES,$(.VARIABLES))
+
+include tools/tools.mk
+
+RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+REPORTS = $(BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+.PHONY: synth floorplan place equivalence check-floorplan picture ci-flow clean FORCE
+
+synth:           $(BUILD)/synth.done
+floorplan:       $(BUILD)/floorplan.done
+place:           $(BUILD)/place.done $(BUILD)/$(DESIGN_NAME)_placed.png
+equivalence:     $(BUILD)/equivalence.done
+picture:         $(BUILD)/$(DESIGN_NAME)_placed.png
+ci-flow:         $(BUILD)/place.done $(BUILD)/equivalence.done check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+# ==========================================================================
+# Stamps
+# ==========================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each .inputs file holds a hash of them and is rewritten only when that hash
+# changes, so its date moves only then.
+# $(call hash_inputs,files,words)
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_FILES := $(CONFIG) tools/tools.mk \
+              $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+
+# ==========================================================================
+# Flow variables
+# ==========================================================================
+
+$(BUILD)/flow.env: FORCE
+	@mkdir -p $(BUILD)
+	$(call write_flow_variables,$@.next)
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+$(BUILD)/synth.inputs: $(BUILD)/flow.env FORCE
+	$(call hash_inputs,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl tools/cut_arcs.py /opt/signoff/sdc.tcl $<,$(DESIGN_NAME) $(VERILOG_FILES))
+
+$(BUILD)/synth.done: $(BUILD)/synth.inputs
+	$(call run_synthesis,$(BUILD)/synth)
+	@cat $(BUILD)/synth/area.txt
+	touch $@
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.done FORCE
+	$(call hash_inputs,$(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.py $(FLOW_FILES) $(BUILD)/flow.env)
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
+	rm -rf $(RESULTS) $(REPORTS)
+	$(WITH_FLOW) $(PYTHON) flow/floorplan.py $(LEVEL) --config $(CONFIG) \
+	  --netlist $(SYNTH_NETLIST_FILES) --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --tracks $$PLATFORM_DIR/openRoad/make_tracks.tcl --out $(BUILD)/floorplan
+	$(call run_layout,$(BUILD)/floorplan.log,$(FLOORPLAN_STEPS))
+	touch $@
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+$(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
+	$(call hash_inputs,$(BUILD)/floorplan.inputs $(FLOW_FILES))
+
+$(BUILD)/place.done: $(BUILD)/place.inputs
+	rm -f $(RESULTS)/3_* $(REPORTS)/3_*
+	$(call run_layout,$(BUILD)/place.log,$(PLACE_STEPS))
+	@cat $(REPORTS)/3_placed_summary.rpt
+	touch $@
+
+$(BUILD)/picture.inputs: $(BUILD)/place.done FORCE
+	$(call hash_inputs,$(BUILD)/place.inputs flow/$(LEVEL)/picture.tcl tools/tools.mk)
+
+$(BUILD)/$(DESIGN_NAME)_placed.png: $(BUILD)/picture.inputs
+	$(call run_picture,$(RESULTS)/3_3_place_gp.def,$@)
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# The last netlist of the flow against the RTL
+$(BUILD)/equivalence.inputs: $(BUILD)/place.done FORCE
+	$(call hash_inputs,$(RESULTS)/3_3_place_gp.v $(VERILOG_FILES) tools/tools.mk $(BUILD)/flow.env)
+
+$(BUILD)/equivalence.done: $(BUILD)/equivalence.inputs
+	$(call run_equivalence,$(RESULTS)/3_3_place_gp.v,$(BUILD)/equivalence)
+	touch $@
+
+# The placed design and the flow's settings against the floorplan targets
+check-floorplan: $(BUILD)/place.done
+	$(WITH_FLOW) $(PYTHON) scripts/check_floorplan.py $(LEVEL) --config $(CONFIG) \
+	  --def $(RESULTS)/3_3_place_gp.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --synthesis-netlist $(SYNTH_NETLIST_FILES)
+
+# ==========================================================================
+# Other levels
+# ==========================================================================
+
+# The fabric's own targets (fabric-synth, fabric-floorplan, fabric-place and
+# the like) come with its flow in flow/fabric/fabric.mk. Any other
+# LEVEL-TARGET runs TARGET at that level.
+-include flow/fabric/fabric.mk
+
+tile-%:
+	$(MAKE) LEVEL=tile $*
+
+fabric-%:
+	$(MAKE) LEVEL=fabric $*
