@@ -3,8 +3,9 @@
 # ==========================================================================
 
 # Run by gatesyn in the layout flow's environment. The words name the folder
-# for the netlist, the stages and the reports, then a library of cells
-# without their loop-breaking arcs, then the names of those cells.
+# for the netlist, the stages and the reports, then, where the level has
+# cells with arcs that the constraints disable, a library of those cells
+# without the arcs, then the names of those cells.
 set cut_cells [lassign $argv out cut_library]
 set design $::env(DESIGN_NAME)
 file mkdir $out
@@ -16,8 +17,10 @@ set_thread_count $::env(NUM_CORES)
 # ==========================================================================
 
 # Of two cells with one name the first read counts, so the cut copies win.
-read_liberty -dont_use $::env(DONT_USE_CELLS) $cut_library {*}$::env(LIB_FILES)
-set_dont_use $cut_cells
+read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$cut_library {*}$::env(LIB_FILES)
+if {[llength $cut_cells] > 0} {
+  set_dont_use $cut_cells
+}
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

@@ -50,12 +50,13 @@ SYNTH_FATAL := \[SDC-[0-9]+\]
 #   on single instances, so the loops of the bypass cells made every port path
 #   look 400 ps late. It reads a copy of those cells without the arcs first,
 #   and maps no other logic to them.
+#   A level without such cells (the fabric) gets no copy.
 define run_synthesis
 	rm -rf $(1) && mkdir -p $(1)
-	$(WITH_FLOW) $(PYTHON) tools/cut_arcs.py --out $(1)/loop_break.lib \
-	  $(foreach arc,$(LOOP_BREAK_ARCS),--arc $(arc)) $$LIB_FILES > $(1)/loop_break.log
+	$(if $(strip $(LOOP_BREAK_ARCS)),$(WITH_FLOW) $(PYTHON) tools/cut_arcs.py --out $(1)/loop_break.lib \
+	  $(foreach arc,$(LOOP_BREAK_ARCS),--arc $(arc)) $$LIB_FILES > $(1)/loop_break.log)
 	$(WITH_FLOW) $(SYNTH_EXE) --run-record $(1)/run.json tools/synth.tcl $(1) \
-	  $(1)/loop_break.lib $(foreach arc,$(LOOP_BREAK_ARCS),$(firstword $(subst :, ,$(arc)))) \
+	  $(if $(strip $(LOOP_BREAK_ARCS)),$(1)/loop_break.lib $(foreach arc,$(LOOP_BREAK_ARCS),$(firstword $(subst :, ,$(arc))))) \
 	  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	! grep -E '$(SYNTH_FATAL)' $(1)/synth.log || { echo "$(1)/synth.log: the constraints fail"; exit 1; }
 endef
