@@ -1,0 +1,124 @@
+# ==========================================================================
+# config.mk: flow settings of the fabric
+# ==========================================================================
+
+FABRIC_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FABRIC_ROOT     := $(abspath $(FABRIC_FLOW_DIR)/../..)
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+export DESIGN_NAME     = fabric
+export DESIGN_NICKNAME = fabric
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(addprefix $(FABRIC_ROOT)/rtl/, \
+                         aiz_pkg.sv           \
+                         sync_cell.sv         \
+                         gray_pointer.sv      \
+                         crc32_step.sv        \
+                         input_fifo.sv        \
+                         output_fifo.sv       \
+                         reset_control.sv     \
+                         run_control.sv       \
+                         stream_input.sv      \
+                         stream_output.sv     \
+                         edge_registers.sv    \
+                         config_controller.sv \
+                         fabric.sv)
+
+export SDC_FILE = $(FABRIC_ROOT)/constraints/fabric_func.sdc
+
+# The constraints leave scan_en free in the flow, so that the shift paths are
+# placed and repaired too.
+export SCAN_EN_FREE = 1
+
+# ==========================================================================
+# Tiles
+# ==========================================================================
+
+# The tile's own views once its flow writes them (TILE_OWN_VIEWS names the
+# folder), else an abstract made here from the tile's floorplan
+export TILE_MASTER     = tile
+export TILE_OWN_VIEWS ?=
+export TILE_VIEWS      = $(WORK_HOME)/tile_views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/tile.lib
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# Every step times the slow corner (SS, 0.63 V, 100 C).
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# The platform's list, and DFFHQx4 and DFFLQx4, which have no scan twin. The
+# platform sets this list after the design, so it must be an override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline from the floorplan script, and its plan for the hooks
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export FABRIC_PLAN = $(WORK_HOME)/floorplan/floorplan.tcl
+export BUMP_GRID   = $(WORK_HOME)/bumps/bump_grid.tcl
+
+# Array and rings, in um. The ring holds the ties of the array's edge pins,
+# and the halo keeps the rows off the tiles.
+export CHANNEL_WIDTH       = 8.0
+export CHANNEL_MAX_WIDTH   = 10.0
+export RING_WIDTH          = 3.0
+export MACRO_HALO          = 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export CORE_MARGIN         = 1.0
+export TILE_EDGE_PIN_DEPTH = 1.0
+
+# The spine is as tall as its cells need at this utilization, and no lower
+export SPINE_UTILIZATION = 0.40
+export SPINE_MIN_HEIGHT  = 20.0
+
+# Pins
+export PIN_LAYER        = M5
+export PIN_EDGE_KEEPOUT = 1.0
+export MIDDLE_PIN_PITCH = 0.5
+
+export FOOTPRINT_TCL       = $(FABRIC_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FABRIC_FLOW_DIR)/macros.tcl
+export POST_TAPCELL_TCL    = $(FABRIC_FLOW_DIR)/ties.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid straps (width, spacing of the pair, pitch); M7 keeps clear of
+# the tiles' centre pin row and their edges by these margins.
+export GRID_M5_STRAPS       = 0.120 0.072 5.400
+export GRID_M6_STRAPS       = 0.416 0.096 5.400
+export GRID_M7_STRAPS       = 0.544 0.576 4.320
+export GRID_M7_BAND_KEEPOUT = 0.5
+export GRID_M7_EDGE_KEEPOUT = 0.5
+export PDN_TCL              = $(FABRIC_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FABRIC_FLOW_DIR)/bumps.tcl
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+# The spine's fence closes its rows to the buffers that timing-driven
+# placement would add, so placement goes by wire length, and the ports are
+# buffered in the fence's hook. A density near the spine's utilization
+# (0.42) spread the slices wider but lengthened the broadcast of
+# m_axis_tready, 174 ps short after repair against 120 ps at 0.55.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FABRIC_FLOW_DIR)/spine.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FABRIC_FLOW_DIR)/placed.tcl
