@@ -34,7 +34,8 @@ include tools/tools.mk
 RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS = $(BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: synth floorplan place equivalence check-floorplan picture ci-flow clean FORCE
+.PHONY: synth floorplan place equivalence check-floorplan picture ci-flow clean FORCE \
+        cts route final gds views equivalence-final check-final layout
 
 synth:           $(BUILD)/synth.done
 floorplan:       $(BUILD)/floorplan.done
@@ -42,6 +43,13 @@ place:           $(BUILD)/place.done $(BUILD)/$(DESIGN_NAME)_placed.png
 equivalence:     $(BUILD)/equivalence.done
 picture:         $(BUILD)/$(DESIGN_NAME)_placed.png
 ci-flow:         $(BUILD)/place.done $(BUILD)/equivalence.done check-floorplan
+cts:             $(BUILD)/cts.done
+route:           $(BUILD)/route.done
+final:           $(BUILD)/final.done $(BUILD)/$(DESIGN_NAME)_routed.png
+gds:             $(BUILD)/gds.done
+views:           $(BUILD)/views.done
+equivalence-final: $(BUILD)/equivalence_final.done
+layout:          views equivalence-final check-final
 
 clean:
 	rm -rf $(BUILD)
@@ -137,6 +145,94 @@ check-floorplan: $(BUILD)/place.done
 	  --synthesis-netlist $(SYNTH_NETLIST_FILES)
 
 # ==========================================================================
+# Clock tree, routing and finishing
+# ==========================================================================
+
+# Each stage starts from the saved database of the one before. Its figures
+# go to REPORTS as STAGE_summary.rpt, and one line of them to runs.txt, with
+# RUN_NOTE if given.
+RUN_NOTE ?=
+
+# $(call record_run,stage)
+define record_run
+	@cat $(REPORTS)/$(1)_summary.rpt
+	@printf '%s %-6s %s | %s\n' "$$(date -u +%Y-%m-%dT%H:%MZ)" $(1) \
+	  "$$(cat $(REPORTS)/$(1)_summary.line)" "$(RUN_NOTE)" >> $(BUILD)/runs.txt
+endef
+
+$(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
+	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_FILES) constraints/$(LEVEL)_func.sdc)
+
+$(BUILD)/cts.done: $(BUILD)/cts.inputs
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/4_*
+	$(call run_layout,$(BUILD)/cts.log,$(CTS_STEPS))
+	$(call record_run,cts)
+	touch $@
+
+$(BUILD)/route.inputs: $(BUILD)/cts.done FORCE
+	$(call hash_inputs,$(BUILD)/cts.inputs $(FLOW_FILES))
+
+$(BUILD)/route.done: $(BUILD)/route.inputs
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(call run_layout,$(BUILD)/route.log,$(ROUTE_STEPS))
+	$(call record_run,grt)
+	$(call record_run,drt)
+	touch $@
+
+$(BUILD)/final.inputs: $(BUILD)/route.done FORCE
+	$(call hash_inputs,$(BUILD)/route.inputs $(FLOW_FILES))
+
+$(BUILD)/final.done: $(BUILD)/final.inputs
+	rm -f $(RESULTS)/6_*
+	$(call run_layout,$(BUILD)/final.log,$(FINAL_STEPS))
+	$(call record_run,final)
+	touch $@
+
+$(BUILD)/$(DESIGN_NAME)_routed.png: $(BUILD)/final.done flow/$(LEVEL)/picture.tcl
+	$(call run_picture,$(RESULTS)/6_final.def,$@)
+
+$(BUILD)/gds.done: $(BUILD)/final.done
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(call run_layout,$(BUILD)/gds.log,$(GDS_STEPS))
+	test -s $(RESULTS)/6_final.gds
+	touch $@
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+# The abstract, a timing view of each corner, the GDS, the final netlist and
+# the constraints that the views were made from
+VIEWS := $(BUILD)/views
+
+$(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl constraints/$(LEVEL)_func.sdc
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(call write_flow_variables,$(BUILD)/corners.env,$(CORNER_VARIABLES))
+	$(call run_views,slow,$(VIEWS))
+	$(call run_views,fast,$(VIEWS))
+	$(call run_views,typical,$(VIEWS))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	ls -l $(VIEWS)
+	touch $@
+
+# ==========================================================================
+# Checks of the final layout
+# ==========================================================================
+
+$(BUILD)/equivalence_final.inputs: $(BUILD)/final.done FORCE
+	$(call hash_inputs,$(RESULTS)/6_final.v $(VERILOG_FILES) tools/tools.mk $(BUILD)/flow.env)
+
+$(BUILD)/equivalence_final.done: $(BUILD)/equivalence_final.inputs
+	$(call run_equivalence,$(RESULTS)/6_final.v,$(BUILD)/equivalence_final)
+	touch $@
+
+check-final: $(BUILD)/final.done
+	$(WITH_FLOW) $(PYTHON) scripts/check_floorplan.py $(LEVEL) --config $(CONFIG) \
+	  --def $(RESULTS)/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --synthesis-netlist $(SYNTH_NETLIST_FILES)
+
+# ==========================================================================
 # Other levels
 # ==========================================================================
 
@@ -150,3 +246,26 @@ tile-%:
 
 fabric-%:
 	$(MAKE) LEVEL=fabric $*
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# The README's test command: the model's own tests, the generated cases,
+# the function checks of both levels, the tile through global placement
+# with its equivalence proof, and each level's constraints before routing.
+# Each sign-off run writes to a folder of its own.
+CI_OUT := build/ci
+
+.PHONY: ci
+ci:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	rm -rf $(CI_OUT)/cases
+	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
+	diff -r $(CI_OUT)/cases tests/cases
+	signoff run signoff/fabric.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/fabric
+	signoff run signoff/tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile
+	$(MAKE) LEVEL=tile ci-flow
+	signoff run signoff/tile.toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) --out $(CI_OUT)/tile_early
+	$(MAKE) fabric-synth
+	signoff run signoff/fabric.toml --early build/fabric/synth/fabric.v -j $(THREADS) --out $(CI_OUT)/fabric_early

@@ -137,6 +137,14 @@ pass feeds two (left and right), as the directional single-driver pattern of
 Redundancy for Yield Enhancement* (section 3) sets out. At N = 6 each
 multiplexer has 12 live inputs.
 
+Every turn keeps the track index modulo 4, so the routing falls into four
+planes of 16 tracks a heading. A signal changes plane only through a
+cluster, whose outputs reach both parities of ``k``. This limits routing
+flexibility, and the operators of the testbench were routed within it. A
+pattern that moves turning wires to the next plane was tried in the
+reference model and left the stream's valid and last flags of the test
+operators without a route at their fixed depth, so it is not used yet.
+
 2.3 Connection box
 ------------------
 
