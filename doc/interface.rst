@@ -284,10 +284,10 @@ configuration packet behind it.
 Each stream sustains one beat per fabric cycle. With ``s_axis_tvalid`` and
 ``m_axis_tready`` held high, the fabric takes at least 995 input beats and
 gives at least 995 output beats in every 1,000 fabric cycles. The input FIFO
-refuses a beat when its write-side fill count (written entries less the read
-pointer as last synchronized) has reached 6. A lower limit starves the read
-side (875 beats in 1,000 at 5), and a higher one queues more beats ahead of
-each new one.
+refuses a beat when its write-side fill count (the input register and the
+written entries, less the read pointer as last synchronized) has reached 6.
+A lower limit starves the read side (833 beats in 1,000 at 5), and a higher
+one queues more beats ahead of each new one.
 
 A stream beat reaches the first register of row 0 at most 8 fabric cycles
 after its ``s_axis`` handshake, with the input held at one beat per cycle
@@ -296,7 +296,8 @@ too. The latency splits as follows.
 ==================================================  ==============
 Step                                                Fabric cycles
 ==================================================  ==============
-Write, Gray pointer and two-flop synchronizer       3
+Input register at the port (one ``noc_clk`` cycle)  1
+Write, Gray pointer and two-flop synchronizer       2
 Beats queued ahead, at most                         2
 FIFO read register                                  1
 Input edge register                                 1

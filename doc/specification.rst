@@ -267,8 +267,10 @@ Run control         ``fabric_clk``    Computes ``run`` and ``rst`` and
                                       register in the same cycle
 Edge registers      ``fabric_clk``    130 bits into row 0's south edge and
                                       130 bits out of it
-Stream framing      ``noc_clk``       Input discard to ``tlast``, output
-                                      hold and aborted close
+Stream framing      ``noc_clk``       Input register at the port, input
+                                      discard to ``tlast``, two-entry
+                                      output buffer with hold and aborted
+                                      close
 Reset control       both              Synchronizers, requests held until
                                       both domains acknowledge
 Boundary ties       none              Tie-low cells for unused edge inputs

@@ -64,6 +64,7 @@ module fabric
   logic                   noc_clearing;
 
   // Input FIFO
+  logic                   input_write_next;
   logic                   input_write_enable;
   logic [ENTRY_BITS-1:0]  input_write_data;
   logic                   input_write_allowed;
@@ -165,6 +166,7 @@ module fabric
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tuser  (s_axis_tuser),
     .write_allowed (input_write_allowed),
+    .write_next    (input_write_next),
     .write_enable  (input_write_enable),
     .write_data    (input_write_data)
   );
@@ -172,6 +174,7 @@ module fabric
   input_fifo u_input_fifo (
     .noc_clk       (noc_clk),
     .noc_clear     (noc_clearing),
+    .write_next    (input_write_next),
     .write_enable  (input_write_enable),
     .write_data    (input_write_data),
     .write_allowed (input_write_allowed),

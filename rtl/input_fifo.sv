@@ -10,6 +10,7 @@ module input_fifo
   // NoC side
   input  logic                  noc_clk,
   input  logic                  noc_clear,
+  input  logic                  write_next,
   input  logic                  write_enable,
   input  logic [ENTRY_BITS-1:0] write_data,
   output logic                  write_allowed,
@@ -28,12 +29,12 @@ module input_fifo
   localparam int POINTER_BITS  = ADDRESS_BITS + 1;
 
   // The write side refuses a beat once it counts FILL_LIMIT beats between
-  // its pointer and its synchronized copy of the read pointer. That copy
-  // lags by two to three beats at full rate, so the count runs above the
-  // true queue. With s_axis_tvalid and m_axis_tready held high, a limit of 5
-  // starves the read side (875 beats in 1,000 cycles), while 6 keeps it busy
-  // in every cycle and brings each beat to row 0 within 5.8 fabric_clk
-  // cycles at every clock phase tried. A limit of 7 adds one cycle of
+  // the input register and its synchronized copy of the read pointer. That
+  // copy lags by two to three beats at full rate, so the count runs above
+  // the true queue. With s_axis_tvalid and m_axis_tready held high, a limit
+  // of 5 starves the read side (833 beats in 1,000 cycles), while 6 keeps it
+  // busy in every cycle and brings each beat to row 0 within 6.8 fabric_clk
+  // cycles at every clock phase tried. A limit of 7 adds 0.2 cycles of
   // latency and gains nothing.
   localparam int FILL_LIMIT    = 6;
 
@@ -47,6 +48,8 @@ module input_fifo
   logic [POINTER_BITS-1:0] read_binary_noc;
   logic [POINTER_BITS-1:0] write_gray_fabric;
   logic [POINTER_BITS-1:0] fill_next;
+  logic                    room_for_one;
+  logic                    room_for_two;
   logic                    filled;
   logic                    load;
 
@@ -64,9 +67,9 @@ module input_fifo
     .gray    (write_gray)
   );
 
-  // The entry under the write pointer takes the bus in every cycle, so the
-  // port's valid drives only the pointer. The fill limit, below the depth,
-  // keeps that entry out of the read side's reach.
+  // The entry under the write pointer takes the input register in every
+  // cycle, so the register's valid drives only the pointer. The fill limit,
+  // below the depth, keeps that entry out of the read side's reach.
   always_ff @(posedge noc_clk) begin
     entries[write_binary[ADDRESS_BITS-1:0]] <= write_data;
   end
@@ -86,8 +89,12 @@ module input_fifo
     end
   end
 
+  // Both counts come from registers, so the beat taken at the port this
+  // cycle (write_next) only selects between them.
   assign fill_next     = write_binary + POINTER_BITS'(write_enable) - read_binary_noc;
-  assign write_allowed = fill_next < POINTER_BITS'(FILL_LIMIT);
+  assign room_for_one  = fill_next < POINTER_BITS'(FILL_LIMIT);
+  assign room_for_two  = fill_next < POINTER_BITS'(FILL_LIMIT - 1);
+  assign write_allowed = write_next ? room_for_two : room_for_one;
 
   // ========================================================================
   // Read side, fabric_clk

@@ -25,6 +25,8 @@ module output_fifo
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
+  localparam int COLUMNS      = 2 * TILE_COLS;
+  localparam int COLUMN_BITS  = STREAM_BITS / COLUMNS;
 
   logic [ENTRY_BITS-1:0]   entries [DEPTH];
 
@@ -36,6 +38,7 @@ module output_fifo
   logic [POINTER_BITS-1:0] read_decoded;
   logic [POINTER_BITS-1:0] read_binary_fabric;
   logic [POINTER_BITS-1:0] write_gray_noc;
+  logic [ADDRESS_BITS-1:0] column_address [COLUMNS];
 
   // ========================================================================
   // Write side, fabric_clk
@@ -109,6 +112,24 @@ module output_fifo
   );
 
   assign read_valid = write_gray_noc != read_gray;
-  assign read_data  = entries[read_binary[ADDRESS_BITS-1:0]];
+
+  // Each site column reads its sixteen data bits through a copy of the read
+  // address of its own, so no address bit spans the spine. The copies
+  // advance with the pointer.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    localparam int BASE = COLUMN_BITS * column;
+
+    always_ff @(posedge noc_clk) begin
+      if (noc_clear) begin
+        column_address[column] <= '0;
+      end else if (read_advance) begin
+        column_address[column] <= column_address[column] + 1'b1;
+      end
+    end
+
+    assign read_data[BASE +: COLUMN_BITS] = entries[column_address[column]][BASE +: COLUMN_BITS];
+  end
+
+  assign read_data[ENTRY_BITS-1:STREAM_BITS] = entries[read_binary[ADDRESS_BITS-1:0]][ENTRY_BITS-1:STREAM_BITS];
 
 endmodule

@@ -1,5 +1,5 @@
 // ==========================================================================
-// stream_input.sv: input handshake and packet framing, noc_clk
+// stream_input.sv: input register, handshake and packet framing
 // ==========================================================================
 
 module stream_input
@@ -21,6 +21,7 @@ module stream_input
 
   // Input FIFO write port
   input  logic                   write_allowed,
+  output logic                   write_next,
   output logic                   write_enable,
   output logic [STREAM_BITS+1:0] write_data
 );
@@ -29,9 +30,8 @@ module stream_input
   logic packet_open;
   logic discarding;
 
-  assign accept       = s_axis_tvalid && s_axis_tready;
-  assign write_enable = accept && !discarding;
-  assign write_data   = {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+  assign accept     = s_axis_tvalid && s_axis_tready;
+  assign write_next = accept && !discarding;
 
   // Handshake
   always_ff @(posedge noc_clk) begin
@@ -40,6 +40,22 @@ module stream_input
     end else begin
       s_axis_tready <= !noc_busy && write_allowed;
     end
+  end
+
+  // Input register
+  always_ff @(posedge noc_clk) begin
+    if (noc_reset) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= write_next;
+    end
+  end
+
+  // The data bits load in every cycle, so no port signal reaches their
+  // enables. The FIFO takes the beat in the next cycle without fail, since
+  // its fill limit counts this register too.
+  always_ff @(posedge noc_clk) begin
+    write_data <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
   end
 
   // Framing

@@ -1,5 +1,5 @@
 // ==========================================================================
-// stream_output.sv: output register, hold and aborted close, noc_clk
+// stream_output.sv: two-entry output buffer and aborted close, noc_clk
 // ==========================================================================
 
 module stream_output
@@ -25,23 +25,64 @@ module stream_output
   output logic                   m_axis_tuser
 );
 
+  localparam int                     COLUMNS      = 2 * TILE_COLS;
+  localparam int                     COLUMN_BITS  = STREAM_BITS / COLUMNS;
   localparam logic [3:0]             CODE_ABORTED = 4'd15;
   localparam logic [STREAM_BITS-1:0] ABORT_BEAT   = {{(STREAM_BITS - 8){1'b0}}, CODE_ABORTED, 4'd0};
 
-  logic take;
-  logic free;
-  logic packet_open;
-  logic open_after;
-  logic close_pending;
-  logic close_now;
-  logic load_allowed;
+  logic [STREAM_BITS-1:0] entry_data [2];
+  logic [1:0]             entry_last;
+  logic [1:0]             entry_user;
+  logic [1:0]             entry_valid;
+  logic [1:0]             entry_load;
+  logic [STREAM_BITS-1:0] fill_data;
+  logic                   fill_last;
+  logic                   fill_user;
+  logic                   read_select;
+  logic [COLUMNS-1:0]     column_select;
+  logic                   write_select;
+  logic                   take;
+  logic                   fill;
+  logic                   packet_open;
+  logic                   open_after;
+  logic                   close_pending;
 
-  assign take         = m_axis_tvalid && m_axis_tready;
-  assign free         = !m_axis_tvalid || take;
-  assign open_after   = take ? !m_axis_tlast : packet_open;
-  assign load_allowed = free && !noc_busy;
-  assign close_now    = load_allowed && close_pending && open_after;
-  assign read_advance = load_allowed && !close_pending && read_valid;
+  // ========================================================================
+  // Port side
+  // ========================================================================
+
+  // The entries are taken in the order in which they were filled, so the
+  // selected entry holds a beat whenever either does.
+  assign m_axis_tvalid = entry_valid[0] || entry_valid[1];
+  assign take          = m_axis_tvalid && m_axis_tready;
+
+  always_ff @(posedge noc_clk) begin
+    if (noc_reset) begin
+      read_select <= 1'b0;
+    end else if (take) begin
+      read_select <= !read_select;
+    end
+  end
+
+  // One copy of the select under each site column drives that column's
+  // sixteen data multiplexers. The copies toggle together with read_select.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    localparam int BASE = COLUMN_BITS * column;
+
+    always_ff @(posedge noc_clk) begin
+      if (noc_reset) begin
+        column_select[column] <= 1'b0;
+      end else if (take) begin
+        column_select[column] <= !column_select[column];
+      end
+    end
+
+    assign m_axis_tdata[BASE +: COLUMN_BITS] = column_select[column] ? entry_data[1][BASE +: COLUMN_BITS]
+                                                                     : entry_data[0][BASE +: COLUMN_BITS];
+  end
+
+  assign m_axis_tlast = entry_last[read_select];
+  assign m_axis_tuser = entry_user[read_select];
 
   // Framing of the beats taken
   always_ff @(posedge noc_clk) begin
@@ -52,44 +93,72 @@ module stream_output
     end
   end
 
+  // ========================================================================
+  // Fill side
+  // ========================================================================
+
+  // The next entry to fill follows the one on the port, or is that entry
+  // itself when both are empty or both are full.
+  assign write_select = read_select ^ entry_valid[0] ^ entry_valid[1];
+  assign open_after   = entry_valid[read_select] ? !m_axis_tlast : packet_open;
+  assign fill         = !noc_busy && !entry_valid[write_select] && (close_pending ? open_after : read_valid);
+  assign read_advance = fill && !close_pending;
+
   // After a reset of the fabric side alone, the beat on the port stays until
-  // taken, and a packet that it leaves open is closed before the next beat.
-  // The FIFO waits one cycle while the close is decided, which keeps the
-  // port's tlast and tready out of the data multiplexer's select.
+  // taken and the other entry is emptied with the FIFO. If the beat on the
+  // port leaves a packet open, the aborted beat fills the free entry before
+  // the FIFO is read again.
   always_ff @(posedge noc_clk) begin
     if (noc_reset) begin
       close_pending <= 1'b0;
     end else if (noc_clearing) begin
       close_pending <= 1'b1;
-    end else if (load_allowed) begin
+    end else if (!noc_busy && !entry_valid[write_select]) begin
       close_pending <= 1'b0;
     end
   end
 
-  // Output register
-  always_ff @(posedge noc_clk) begin
-    if (noc_reset) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast  <= 1'b0;
-      m_axis_tuser  <= 1'b0;
-    end else if (close_now) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tlast  <= 1'b1;
-      m_axis_tuser  <= 1'b1;
-    end else if (read_advance) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tlast  <= read_data[STREAM_BITS];
-      m_axis_tuser  <= read_data[STREAM_BITS+1];
-    end else if (take) begin
-      m_axis_tvalid <= 1'b0;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    always_ff @(posedge noc_clk) begin
+      if (noc_reset) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (noc_clearing && read_select != 1'(entry)) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (fill && write_select == 1'(entry)) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (take && read_select == 1'(entry)) begin
+        entry_valid[entry] <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge noc_clk) begin
-    if (load_allowed && close_pending) begin
-      m_axis_tdata <= ABORT_BEAT;
-    end else if (read_advance) begin
-      m_axis_tdata <= read_data[STREAM_BITS-1:0];
+  // An empty entry follows the FIFO head while the FIFO shows a beat, so its
+  // data bits have an enable made of registers alone. The FIFO's head entry
+  // is written in the other clock domain, so the entry loads only while the
+  // synchronized pointers show that head as written.
+  assign fill_data = close_pending ? ABORT_BEAT : read_data[STREAM_BITS-1:0];
+  assign fill_last = close_pending || read_data[STREAM_BITS];
+  assign fill_user = close_pending || read_data[STREAM_BITS+1];
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_data
+    assign entry_load[entry] = !entry_valid[entry] && (read_valid || close_pending);
+
+    always_ff @(posedge noc_clk) begin
+      if (entry_load[entry]) begin
+        entry_data[entry] <= fill_data;
+      end
+    end
+
+    // The flags are reset so that the port never shows an unknown tlast or
+    // tuser.
+    always_ff @(posedge noc_clk) begin
+      if (noc_reset) begin
+        entry_last[entry] <= 1'b0;
+        entry_user[entry] <= 1'b0;
+      end else if (entry_load[entry]) begin
+        entry_last[entry] <= fill_last;
+        entry_user[entry] <= fill_user;
+      end
     end
   end
 
