@@ -72,7 +72,8 @@
       "+test=workload",
       "+test=aborted_packet",
       "+test=reset_pulses"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fabric_model.py",
