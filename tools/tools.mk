@@ -27,13 +27,16 @@ FLOW_VARIABLES := DESIGN_NAME VERILOG_FILES SDC_FILE PLATFORM_DIR LIB_FILES   \
                   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT                     \
                   MIN_BUF_CELL_AND_PORTS RESULTS_DIR REPORTS_DIR LOG_DIR
 
-# $(call write_flow_variables,file)
+# $(call write_flow_variables,file[,variables])
 define write_flow_variables
-	$(LAYOUT_FLOW) $(addprefix print-,$(FLOW_VARIABLES)) \
+	$(LAYOUT_FLOW) $(addprefix print-,$(or $(2),$(FLOW_VARIABLES))) \
 	  | sed -n "s/^\([A-Z_0-9]*\): *\(.*\)$$/\1='\2'/p" > $(1).new
-	test $$(wc -l < $(1).new) -eq $(words $(FLOW_VARIABLES))
+	test $$(wc -l < $(1).new) -eq $(words $(or $(2),$(FLOW_VARIABLES)))
 	mv $(1).new $(1)
 endef
+
+# The libraries of each timing corner, for the views
+CORNER_VARIABLES := SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 
 # Runs a command with those values in its environment
 WITH_FLOW = set -a && . $(BUILD)/flow.env && set +a && export NUM_CORES=$(THREADS) &&
@@ -67,7 +70,13 @@ endef
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile                   \
                 DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) FLOW_VARIANT=base     \
-                NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+                NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)                  \
+                LAYOUT_TOOL_TCL=$(abspath tools/layout.tcl)                      \
+                LAYOUT_ROUTE_TCL=$(abspath tools/route.tcl) $(LAYOUT_TREE_ARGS)
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. A
+# level's CTS_SKEW_LIMIT (ps) becomes that bound.
+LAYOUT_TREE_ARGS = $(if $(CTS_SKEW_LIMIT),CTS_ARGS='$(strip $(CTS_ARGS)) -max_skew $(CTS_SKEW_LIMIT)')
 
 # A constraint that names nothing is only a warning of the timer, so the logs
 # of each stage are searched for it. The hooks check the rest.
@@ -85,6 +94,27 @@ endef
 # The first step copies SYNTH_NETLIST_FILES into the flow.
 FLOORPLAN_STEPS := do-yosys do-1_synth do-floorplan
 PLACE_STEPS     := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+CTS_STEPS       := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+                   do-4_1_cts do-4_cts
+ROUTE_STEPS     := do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS     := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+GDS_STEPS       := do-gds
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+# $(call run_views,corner,folder)
+#   Each corner's timing view is written in a session of its own, since with
+#   several corners loaded every view gets the slow clock-to-output.
+define run_views
+	set -a && . $(BUILD)/corners.env && set +a && $(WITH_FLOW) \
+	  VIEW_CORNER=$(1) VIEWS_DIR=$(2) SCAN_EN_FREE=1 \
+	  TILE_FUNC_SDC=$(abspath constraints/$(LEVEL)_func.sdc) \
+	  $(LAYOUT_EXE) -exit flow/$(LEVEL)/views.tcl > $(2)/$(1).log 2>&1 \
+	  || { tail -20 $(2)/$(1).log; exit 1; }
+	! grep -E '$(LAYOUT_FATAL)' $(2)/$(1).log || { echo "$(2)/$(1).log: a constraint names nothing"; exit 1; }
+endef
 
 # ==========================================================================
 # Equivalence
