@@ -68,8 +68,19 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_FILES := $(CONFIG) tools/tools.mk \
+FLOW_FILES := $(CONFIG) tools/tools.mk tools/layout.tcl \
               $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+
+# The layout stages write their figures to REPORTS as STAGE_summary.rpt and
+# one line of them to runs.txt, with RUN_NOTE if given.
+RUN_NOTE ?=
+
+# $(call record_run,stage)
+define record_run
+	@cat $(REPORTS)/$(1)_summary.rpt
+	@printf '%s %-6s %s | %s\n' "$$(date -u +%Y-%m-%dT%H:%MZ)" $(1) \
+	  "$$(cat $(REPORTS)/$(1)_summary.line)" "$(RUN_NOTE)" >> $(BUILD)/runs.txt
+endef
 
 # ==========================================================================
 # Flow variables
@@ -117,7 +128,7 @@ $(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
 $(BUILD)/place.done: $(BUILD)/place.inputs
 	rm -f $(RESULTS)/3_* $(REPORTS)/3_*
 	$(call run_layout,$(BUILD)/place.log,$(PLACE_STEPS))
-	@cat $(REPORTS)/3_placed_summary.rpt
+	$(call record_run,place)
 	touch $@
 
 $(BUILD)/picture.inputs: $(BUILD)/place.done FORCE
@@ -142,24 +153,13 @@ $(BUILD)/equivalence.done: $(BUILD)/equivalence.inputs
 check-floorplan: $(BUILD)/place.done
 	$(WITH_FLOW) $(PYTHON) scripts/check_floorplan.py $(LEVEL) --config $(CONFIG) \
 	  --def $(RESULTS)/3_3_place_gp.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
-	  --synthesis-netlist $(SYNTH_NETLIST_FILES)
+	  --synthesis-netlist $(SYNTH_NETLIST_FILES) --signoff signoff/$(LEVEL).toml
 
 # ==========================================================================
 # Clock tree, routing and finishing
 # ==========================================================================
 
-# Each stage starts from the saved database of the one before. Its figures
-# go to REPORTS as STAGE_summary.rpt, and one line of them to runs.txt, with
-# RUN_NOTE if given.
-RUN_NOTE ?=
-
-# $(call record_run,stage)
-define record_run
-	@cat $(REPORTS)/$(1)_summary.rpt
-	@printf '%s %-6s %s | %s\n' "$$(date -u +%Y-%m-%dT%H:%MZ)" $(1) \
-	  "$$(cat $(REPORTS)/$(1)_summary.line)" "$(RUN_NOTE)" >> $(BUILD)/runs.txt
-endef
-
+# Each stage starts from the saved database of the one before.
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
 	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_FILES) constraints/$(LEVEL)_func.sdc)
 
@@ -230,7 +230,7 @@ $(BUILD)/equivalence_final.done: $(BUILD)/equivalence_final.inputs
 check-final: $(BUILD)/final.done
 	$(WITH_FLOW) $(PYTHON) scripts/check_floorplan.py $(LEVEL) --config $(CONFIG) \
 	  --def $(RESULTS)/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
-	  --synthesis-netlist $(SYNTH_NETLIST_FILES)
+	  --synthesis-netlist $(SYNTH_NETLIST_FILES) --routed --signoff signoff/$(LEVEL).toml
 
 # ==========================================================================
 # Other levels

@@ -39,59 +39,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ==========================================================================
-# Segment ports
+# Ports
 # ==========================================================================
 
-# Budgets count from the mean clock arrival at the registers. The port
-# budgets stay those of function mode, since they are set by the wires
-# between tiles and hold does not depend on the period.
+# In a shift cycle each side of a boundary between tiles or with the spine
+# may take 40% of the period, and the rest is margin. Hold keeps the earliest
+# arrival of function mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fabric_clk]
 
-# Length-four ports of all edges whose position (bit % 32) lies in a range
-proc l4_ports {direction low high} {
-  set found {}
-  foreach port [get_ports *_l4_${direction}\[*\]] {
-    regexp {\[([0-9]+)\]$} [get_full_name $port] -> bit
-    if {$bit % 32 >= $low && $bit % 32 <= $high} {
-      lappend found $port
-    }
-  }
-  return $found
-}
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
 
-# Wires started one tile back arrive after 200 ps, those that crossed a whole
-# tile on the way after 450 ps.
-set near_inputs [concat [get_ports {*_l1_in[*]}] [l4_ports in 0 15]]
-set far_inputs  [l4_ports in 16 31]
-
-set_input_delay {*}$outside -max 200 $near_inputs
-set_input_delay {*}$outside -max 450 $far_inputs
-
-# Wires started in this tile leave within 200 ps. Positions 16 to 31 pass
-# through from the opposite edge and leave within 450 ps.
-set started_outputs [concat [get_ports {*_l1_out[*]}] [l4_ports out 0 15]]
-set passing_outputs [l4_ports out 16 31]
-
-set_output_delay {*}$outside -max 800 $started_outputs
-set_output_delay {*}$outside -max 550 $passing_outputs
-
-# The earliest change at an input is a neighbour register's clock-to-output
-# at the fast corner, about 35 ps, and a few ps of bypass cell and wire. An
-# output needs no early limit, since the next tile's input path holds its own.
-set_input_delay  {*}$outside -min 40 [concat $near_inputs $far_inputs]
-set_output_delay {*}$outside -min 0  [concat $started_outputs $passing_outputs]
-
-# ==========================================================================
-# Control, configuration and scan ports
-# ==========================================================================
-
-# These come from spine registers over up to 300 ps of M7, and the chain
-# outputs go back to a spine register.
-set spine_inputs  [get_ports {rst run cfg_shift cfg_loop cfg_wdata[*] scan_en scan_in[*]}]
-set spine_outputs [get_ports {cfg_rdata[*] scan_out[*]}]
-
-set_input_delay  {*}$outside -max 300 $spine_inputs
-set_input_delay  {*}$outside -min 40  $spine_inputs
-set_output_delay {*}$outside -max 500 $spine_outputs
-set_output_delay {*}$outside -min 0   $spine_outputs
+set_input_delay  {*}$outside -max 4000 $inputs
+set_input_delay  {*}$outside -min 40   $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0    $outputs

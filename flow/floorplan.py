@@ -213,13 +213,64 @@ def plan_tile(arguments, settings, tracks, macros, site, ports, masters):
         extra = sorted(set(row) - row_ports)
         raise SystemExit(f"centre row and ports differ: missing {missing}, unknown {extra}")
 
-    # Each stub covers two M7 tracks and leaves the third free
+    # Each stub covers two M7 tracks and leaves the third free. The row is cut
+    # into segments of equal length, and the gaps between them are where the
+    # fabric's M7 straps cross the row and drop onto the M6 straps.
     m7_offset, m7_pitch = tracks["M7"][0], tracks["M7"][1]
-    first_track = round((centre - m7_offset - m7_pitch / 2) / m7_pitch) - 3 * len(west)
+    stub_width = m7_pitch + 0.032
+    gap_tracks = math.ceil((float(settings["CENTRE_ROW_GAP"]) + stub_width) / m7_pitch) - 3
+    longest_segment = float(settings["CENTRE_ROW_GAP_PITCH"]) - float(settings["CENTRE_ROW_GAP"])
+
+    # The pins reach the router from M5 below, so no stub sits over an M5
+    # strap. Walking out from the clock, a stub that would moves on by whole
+    # tracks, which lengthens its segment.
+    def stub_x(track):
+        return m7_offset + track * m7_pitch + m7_pitch / 2
+
+    def over_strap(track):
+        low, high = stub_x(track) - stub_width / 2, stub_x(track) + stub_width / 2
+        return any(low < strap_high and strap_low < high for strap_low, strap_high in blocked)
+
+    def place_row(segment_pins):
+        segment_count = math.ceil(len(row) / segment_pins)
+        sizes = [len(row) // segment_count + (1 if index < len(row) % segment_count else 0)
+                 for index in range(segment_count)]
+        segment_of = [segment for segment, size in enumerate(sizes) for _ in range(size)]
+        clock_index = len(west)
+        placed = {clock_index: round((centre - m7_offset - m7_pitch / 2) / m7_pitch)}
+        if over_strap(placed[clock_index]):
+            raise SystemExit("the clock pin at the centre lies over an M5 strap")
+        for direction in (-1, 1):
+            index = clock_index + direction
+            while 0 <= index < len(row):
+                before = index - direction
+                step = 3 + (gap_tracks if segment_of[index] != segment_of[before] else 0)
+                track = placed[before] + direction * step
+                while over_strap(track):
+                    track += direction
+                placed[index] = track
+                index += direction
+        spans = {}
+        for index, segment in enumerate(segment_of):
+            low, high = spans.get(segment, (placed[index], placed[index]))
+            spans[segment] = (min(low, placed[index]), max(high, placed[index]))
+        longest = max((high - low) * m7_pitch + stub_width for low, high in spans.values())
+        return placed, segment_of, sizes, longest
+
+    # Segments as long as the gap pitch allows, shorter where straps lengthen them
+    segment_pins = int((float(settings["CENTRE_ROW_GAP_PITCH"]) / m7_pitch - gap_tracks) // 3)
+    placed, segment_of, sizes, longest = place_row(segment_pins)
+    while longest > longest_segment and segment_pins > 1:
+        segment_pins -= 1
+        placed, segment_of, sizes, longest = place_row(segment_pins)
+    segment_count = len(sizes)
+
     y = snap(centre, tracks["M6"][2], tracks["M6"][3])
     for index, name in enumerate(row):
-        x = m7_offset + (first_track + 3 * index) * m7_pitch + m7_pitch / 2
-        commands.append((name, "M6", x, y, m7_pitch + 0.032, 0.032))
+        commands.append((name, "M6", stub_x(placed[index]), y, stub_width, 0.032))
+
+    gap_centres = [(stub_x(placed[index]) + stub_x(placed[index - 1])) / 2
+                   for index in range(1, len(row)) if segment_of[index] != segment_of[index - 1]]
 
     outline = {
         "DIE_AREA": f"0 0 {side:.3f} {side:.3f}",
@@ -235,6 +286,9 @@ def plan_tile(arguments, settings, tracks, macros, site, ports, masters):
         f"die side                {side:.3f} um, {margin:.3f} um round the core",
         f"synthesized utilization {100 * area / (side - 2 * margin) ** 2:.1f} % of the core",
         f"pins                    {len(commands)}",
+        f"centre row              {segment_count} segments of up to {max(sizes)} pins, "
+        f"gaps of {(gap_tracks + 3) * m7_pitch - stub_width:.3f} um",
+        f"centre row gaps at x    {' '.join(f'{x:.3f}' for x in gap_centres)} um",
     ]
     return outline, commands, summary
 

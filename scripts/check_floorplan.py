@@ -1,5 +1,5 @@
 # ==========================================================================
-# check_floorplan.py: placed design against the floorplan and scan targets
+# check_floorplan.py: a layout against the floorplan and scan targets
 # ==========================================================================
 
 import argparse
@@ -7,9 +7,11 @@ import math
 import pathlib
 import re
 import sys
+import tomllib
 
 OPPOSITE = {"north": "south", "south": "north", "east": "west", "west": "east"}
 SEGMENT = re.compile(r"^(north|east|south|west)_(l1|l4)_(in|out)\[(\d+)\]$")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 # ==========================================================================
 # Reading
@@ -76,6 +78,8 @@ def read_def(path):
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     components = re.findall(r"^\s*- (\S+) (\S+)\b", section, re.M)
+    places = {name.replace("\\", ""): (float(x) / scale, float(y) / scale) for name, x, y in re.findall(
+        r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section, re.M)}
 
     pins = {}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
@@ -99,21 +103,34 @@ def read_def(path):
             "placed": bool(place), "shapes": shapes,
             "special": "+ SPECIAL" in entry or re.search(r"USE (POWER|GROUND)", entry) is not None}
 
-    wires = []
+    wires, supply_wires = [], {}
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
-    for layer, width, x0, y0, x1, y1 in re.findall(
-            r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)",
-            section.group(1) if section else ""):
-        x1 = x0 if x1 == "*" else x1
-        y1 = y0 if y1 == "*" else y1
-        half = float(width) / scale / 2
-        xs = sorted(float(value) / scale for value in (x0, x1))
-        ys = sorted(float(value) / scale for value in (y0, y1))
-        if xs[0] == xs[1]:
-            wires.append((layer, xs[0] - half, ys[0], xs[1] + half, ys[1]))
-        else:
-            wires.append((layer, xs[0], ys[0] - half, xs[1], ys[1] + half))
-    return die, rows, tracks, components, pins, wires
+    for entry in (section.group(1) if section else "").split(";"):
+        name = re.match(r"\s*- (\S+)", entry)
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", entry):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            half = float(width) / scale / 2
+            xs = sorted(float(value) / scale for value in (x0, x1))
+            ys = sorted(float(value) / scale for value in (y0, y1))
+            if xs[0] == xs[1]:
+                wire = (layer, xs[0] - half, ys[0], xs[1] + half, ys[1])
+            else:
+                wire = (layer, xs[0], ys[0] - half, xs[1], ys[1] + half)
+            wires.append(wire)
+            supply_wires.setdefault(name.group(1), []).append(wire)
+
+    # Connections of each signal net as (instance or PIN, pin), ahead of its wiring
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for entry in (section.group(1) if section else "").split(";"):
+        head = re.match(r"\s*- (\S+)(.*?)(?:\+|$)", entry, re.S)
+        if head:
+            nets[head.group(1).replace("\\", "")] = [
+                (instance.replace("\\", ""), pin.replace("\\", ""))
+                for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head.group(2))]
+    return die, rows, tracks, components, pins, wires, supply_wires, places, nets
 
 
 def synthesized(netlist, sizes):
@@ -121,6 +138,54 @@ def synthesized(netlist, sizes):
     masters = re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", pathlib.Path(netlist).read_text(), re.M)
     masters = [master for master in masters if master in sizes]
     return sum(sizes[master] for master in masters), sum(1 for master in masters if re.match(r"(S?DFF|SDF)", master))
+
+
+def scan_chains(components, nets, places, count):
+    """Flops of each chain from scan_in[i] to scan_out[i], following buffers
+    and inverters; the names of flops met twice; hops in um."""
+    masters = {name.replace("\\", ""): master for name, master in components}
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def next_stops(net):
+        # Scan inputs and scan outputs behind one net and the buffers on it
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in nets.get(current, []):
+                master = masters.get(instance, "")
+                if instance == "PIN" and pin.startswith("scan_out["):
+                    found.append((instance, pin))
+                elif pin == "SI" and master.startswith("SDF"):
+                    found.append((instance, pin))
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and (instance, "Y") in net_of:
+                    pending.append(net_of[(instance, "Y")])
+        return found
+
+    chains, repeated, hops = [], [], []
+    visited = set()
+    for chain in range(count):
+        flops = []
+        stops = next_stops(net_of.get(("PIN", f"scan_in[{chain}]"), ""))
+        while len(stops) == 1 and stops[0][1] == "SI":
+            instance = stops[0][0]
+            if instance in visited:
+                repeated.append(instance)
+                break
+            visited.add(instance)
+            if flops and instance in places and flops[-1] in places:
+                (x0, y0), (x1, y1) = places[flops[-1]], places[instance]
+                hops.append(abs(x1 - x0) + abs(y1 - y0))
+            flops.append(instance)
+            stops = next_stops(net_of.get((instance, "QN"), ""))
+        ends = stops == [("PIN", f"scan_out[{chain}]")]
+        chains.append((flops, ends))
+    return chains, repeated, hops
 
 
 # ==========================================================================
@@ -147,7 +212,7 @@ def centre(shape):
 
 def check_tile(arguments, settings, results):
     sizes, row_height, layers = read_lef(arguments.lef)
-    die, rows, tracks, components, pins, wires = read_def(arguments.def_file)
+    die, rows, tracks, components, pins, wires, supply_wires, places, nets = read_def(arguments.def_file)
     synthesized_area, synthesized_flops = synthesized(arguments.synthesis_netlist, sizes)
 
     # Outline
@@ -163,12 +228,17 @@ def check_tile(arguments, settings, results):
                   f"die {width:.3f} x {height:.3f} um, core {core_side:.3f} um, rule "
                   f"sqrt({growth} x {synthesized_area:.1f} / {target}) = {rule:.3f} um")
 
-    # Utilization
+    # Utilization of cells and taps, without fill. A placed design stays
+    # under the routed target, and a routed one lies within two points of it.
     unknown = sorted({master for _, master in components if master not in sizes})
-    placed_area = sum(sizes.get(master, 0.0) for _, master in components)
+    placed_area = sum(sizes.get(master, 0.0) for _, master in components if not FILL.match(master))
     placed = placed_area / core_side ** 2
-    results.judge("utilization", not unknown and placed <= target,
-                  f"{100 * placed:.1f} % placed ({placed_area:.1f} um2), target {100 * target:.0f} % routed"
+    if arguments.routed:
+        passed, state = abs(placed - target) <= 0.02, "routed"
+    else:
+        passed, state = placed <= target, "placed"
+    results.judge("utilization", not unknown and passed,
+                  f"{100 * placed:.1f} % {state} ({placed_area:.1f} um2), target {100 * target:.0f} % routed"
                   + (f"; no LEF size for {unknown[:3]}" if unknown else ""))
 
     # Segment pins on their own edge, each at its partner's position
@@ -222,6 +292,47 @@ def check_tile(arguments, settings, results):
                   f"{len(narrow)} stubs not over exactly two M7 tracks {narrow[:2]}, "
                   f"{len(crowded)} without a free M7 track beside")
 
+    # Gaps in the centre row, where the fabric's M7 straps reach the M6 straps
+    gap = float(settings["CENTRE_ROW_GAP"])
+    longest_segment = float(settings["CENTRE_ROW_GAP_PITCH"]) - gap
+    segments = []
+    for low, high in sorted((shape[1], shape[3]) for shape in shapes.values()):
+        if segments and low - segments[-1][1] < gap - 1e-6:
+            segments[-1][1] = max(segments[-1][1], high)
+        else:
+            segments.append([low, high])
+    longest = max((high - low for low, high in segments), default=0.0)
+    results.judge("centre gaps", bool(segments) and longest <= longest_segment + 1e-6,
+                  f"{max(len(segments) - 1, 0)} gaps of {gap} um or more, longest segment {longest:.3f} um "
+                  f"(at most {longest_segment:.3f})")
+
+    # Supply feeds of the sign-off's drop analysis: on an M6 strap of their
+    # net, in a gap of the centre row or beyond its ends, and in each of
+    # these on every strap
+    if arguments.signoff:
+        sources = tomllib.loads(pathlib.Path(arguments.signoff).read_text()).get("power", {}).get("sources", {})
+        zones = ([(die[0], segments[0][0])] if segments else []) \
+            + [(low[1], high[0]) for low, high in zip(segments, segments[1:])] \
+            + ([(segments[-1][1], die[2])] if segments else [])
+        stray, missing, straps = [], [], 0
+        for net in ("VDD", "VSS"):
+            points = sources.get(net, [])
+            net_straps = [wire for wire in supply_wires.get(net, []) if wire[0] == "M6" and wire[3] - wire[1] > wire[4] - wire[2]]
+            straps += len(net_straps)
+            for layer, x, y in points:
+                on_strap = any(wire[0] == layer and wire[1] <= x <= wire[3] and wire[2] <= y <= wire[4]
+                               for wire in supply_wires.get(net, []))
+                if not on_strap or not any(low < x < high for low, high in zones):
+                    stray.append(f"{net} ({x}, {y})")
+            for strap in net_straps:
+                for low, high in zones:
+                    if not any(low < x < high and strap[2] <= y <= strap[4] for _, x, y in points):
+                        missing.append(f"{net} y {strap[2]:.3f} x {low:.1f}..{high:.1f}")
+        results.judge("supply feeds", straps > 0 and not stray and not missing,
+                      f"{sum(len(points) for points in sources.values())} points of {arguments.signoff} on "
+                      f"{straps} M6 straps and {len(zones)} zones, {len(stray)} off a strap or zone {stray[:2]}, "
+                      f"{len(missing)} zones of a strap without one {missing[:2]}")
+
     # Routing layers
     top = settings.get("MAX_ROUTING_LAYER")
     allowed = layers[:layers.index("M6") + 1]
@@ -238,15 +349,33 @@ def check_tile(arguments, settings, results):
     results.judge("scan flops", not plain and len(scan) == synthesized_flops,
                   f"{len(scan)} scan flops for {synthesized_flops} synthesized flip-flops, {len(plain)} plain {plain[:2]}")
 
+    # Scan chains: every flop on one of four chains of equal length, each
+    # from its scan input to its scan output, in order of place
+    chains, repeated, hops = scan_chains(components, nets, places, 4)
+    lengths = [len(flops) for flops, _ in chains]
+    open_chains = [index for index, (_, ends) in enumerate(chains) if not ends]
+    hops = sorted(hops)
+    mean_hop = sum(hops) / len(hops) if hops else 0.0
+    longest_hop = hops[-1] if hops else 0.0
+    results.judge("scan chains", not open_chains and not repeated and sum(lengths) == len(scan)
+                  and max(lengths) - min(lengths) <= 1 and mean_hop <= 3.0 and longest_hop <= 20.0,
+                  f"lengths {lengths} for {len(scan)} scan flops, {len(open_chains)} not ending at their "
+                  f"scan_out {open_chains}, {len(repeated)} flops met twice; hops {mean_hop:.2f} um on average "
+                  f"(at most 3), {longest_hop:.2f} um at most (at most 20)")
+
     # Keep-outs: no pin on a strap, no M6 strap across the centre row
     covered_pins = [name for name, pin in pins.items() if not pin["special"]
                     for shape in pin["shapes"] for wire in wires if overlaps(shape, wire, 0.024)]
     band = float(settings["CENTRE_ROW_KEEPOUT"])
     row_y = sorted(y_values)[0] if y_values else height / 2
     crossing = [wire for wire in wires if wire[0] == "M6" and wire[2] < row_y + band and row_y - band < wire[4]]
-    results.judge("keep-outs", not covered_pins and not crossing and not corner,
+    # The router reaches a centre pin from M5 below, past the straps there.
+    over_straps = sorted({name for name, shape in shapes.items() for wire in wires
+                          if wire[0] == "M5" and overlaps(("M5",) + shape[1:], wire, 0.048)})
+    results.judge("keep-outs", not covered_pins and not crossing and not corner and not over_straps,
                   f"{len(covered_pins)} pins on grid shapes {covered_pins[:2]}, {len(crossing)} M6 straps within "
-                  f"{band} um of the centre row, {len(corner)} segment pins in the corners {corner[:2]}")
+                  f"{band} um of the centre row, {len(over_straps)} centre pins over M5 straps {over_straps[:2]}, "
+                  f"{len(corner)} segment pins in the corners {corner[:2]}")
 
 
 def main():
@@ -256,6 +385,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--synthesis-netlist", required=True)
+    parser.add_argument("--routed", action="store_true", help="judge a routed design's utilization")
+    parser.add_argument("--signoff", help="sign-off configuration whose supply feeds are judged")
     arguments = parser.parse_args()
 
     if arguments.level != "tile":

@@ -58,16 +58,23 @@ export POST_SYNTH_TCL      = $(TILE_FLOW_DIR)/check_constraints.tcl
 # Outline, grid offsets and pins from the floorplan script
 -include $(WORK_HOME)/floorplan/outline.mk
 
-# The first placement used up the plan's 19% of growth alone (scan 11.8%,
-# port buffers 2.3%, repair 3.6%, taps 1.1%), before the clock tree and hold
-# repair, so the growth is 25% until a routed run corrects it.
+# The first routed run, at a growth of 25%, ended at 50.9% with 3,592 um2 of
+# cells and taps for 2,934 um2 out of synthesis. That growth of 22.4% (scan,
+# port buffers, clock tree, setup and hold repair, taps) sets the outline.
 export ROUTED_UTILIZATION    = 0.52
-export FLOORPLAN_GROWTH      = 1.25
+export FLOORPLAN_GROWTH      = 1.22
 export FLOORPLAN_CORE_MARGIN = 0.54
 
 # Segment pins keep clear of the corners, and M6 straps of the centre row.
 export PIN_CORNER_KEEPOUT = 1.0
 export CENTRE_ROW_KEEPOUT = 2.0
+
+# The fabric's M7 signal wires to the centre row leave room for its M7
+# straps only in gaps of the row. Gaps of 2.7 um about every 10 um let these
+# straps feed the M6 straps along the row, so that no current runs far along
+# the narrow M6 straps.
+export CENTRE_ROW_GAP       = 2.7
+export CENTRE_ROW_GAP_PITCH = 10.0
 
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan.tcl
@@ -77,7 +84,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Straps as width, spacing within the pair and pitch, in um. The floorplan
 # script reads them too, to keep pins off the straps.
-export GRID_M5_STRAPS = 0.120 0.072 12.960
+export GRID_M5_STRAPS = 0.120 0.072  6.480
 export GRID_M6_STRAPS = 0.160 0.096 12.960
 export PDN_TCL        = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL   = $(TILE_FLOW_DIR)/check_design.tcl
@@ -92,3 +99,56 @@ export PLACE_DENSITY          = 0.58
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW_DIR)/placed.tcl
+
+# ==========================================================================
+# Timing corners
+# ==========================================================================
+
+# Placement, the tree and every repair time both corners, each with its own
+# libraries. The typical libraries serve the views alone.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# SLVT buffers keep the insertion delay well under the tile's 230 ps (160 ps
+# against 230 ps in RVT) and with it the spread that OCV gives the budgets
+# of the ports.
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL \
+                  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                             BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# Skew that the tree may have, in ps: under the tile's 40 ps, which leaves
+# some for routing
+export CTS_SKEW_LIMIT = 30
+
+# Repair waits until the port delays count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_FUNC_SDC          = $(TILE_ROOT)/constraints/tile_func.sdc
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts.tcl
+
+# Hold is repaired to a few ps over zero at the fast corner.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 0
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/detail_route.tcl
+
+# ==========================================================================
+# Finishing
+# ==========================================================================
+
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final.tcl

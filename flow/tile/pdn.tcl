@@ -16,19 +16,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Straps
 # ==========================================================================
 
-# The pitch rests on a rough estimate of the current, not on a measurement.
-# At the peak workload about 500 registers switch every cycle while the
-# configuration chains stand still behind their clock gates. That is some
-# 0.4 mW of clock, 2 mW of data and 0.5 mW of leakage at SS, or 6 mA for an
-# 80 um tile at 1.25 times that, about 1 uA/um2. With straps of one net every
-# P um the drops are about
-#   rails, M1 and M2 at 28 ohm/um together, every 0.54 um  1.9e-6 P^2 V
-#   M5 straps, 0.12 um wide at 3.9 ohm/um, fed every P     0.49e-6 P^3 V
-#   M6 straps, 0.16 um wide at 2.4 ohm/um, fed by M7       30e-6 P V
-# where the last takes the fabric's M7 straps to cross every 10 um. A pitch
-# of 12.96 um (24 rail pairs) gives 0.32 + 1.07 + 0.39 = 1.8 mV, or 0.3% of
-# 0.63 V, a third of the 1.0% that the tile may lose. The offsets from the
-# floorplan script put the centre pin row midway between two M6 pairs.
+# The first pitch of 12.96 um (24 rail pairs) on both layers came from an
+# estimate of 6 mA at 1.25 times the peak workload. The routed tile draws
+# 6.8 mW at TT in the workload, twice that estimate, and its cells then lost
+# 0.92% below straps held ideal, and 1.18% fed only where the fabric's M7
+# straps can reach the M6 straps. Most of it was on the M1 and M2 rails,
+# which run up to 9 um to the next M5 strap, at the tile's edges more than
+# half a pitch. M5 pairs every 6.48 um brought the drop so fed to 0.54%,
+# for about 3% more of M5's tracks.
+#
+# The fabric's M7 wires to the centre pins leave room for its straps only
+# in the gaps of the row, which the floorplan script leaves about every
+# 10 um for that reason. The offsets from the floorplan script put the
+# centre pin row midway between two M6 pairs.
 lassign $::env(GRID_M5_STRAPS) m5_width m5_spacing m5_pitch
 lassign $::env(GRID_M6_STRAPS) m6_width m6_spacing m6_pitch
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl: picture of the placed tile from its DEF
+# picture.tcl: picture of the tile from a DEF
 # ==========================================================================
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
