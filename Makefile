@@ -269,3 +269,24 @@ ci:
 	signoff run signoff/tile.toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) --out $(CI_OUT)/tile_early
 	$(MAKE) fabric-synth
 	signoff run signoff/fabric.toml --early build/fabric/synth/fabric.v -j $(THREADS) --out $(CI_OUT)/fabric_early
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The project's own checks of what the sign-off command does not measure
+include signoff/checks.mk
+
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# (the tile first, since the fabric's check of the levels reads its run),
+# then the project's own checks. Every step runs even when one before it
+# fails, so one run gives every failure; the target fails if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) LEVEL=tile layout || status=1; \
+	signoff run signoff/tile.toml -j $(THREADS) || status=1; \
+	$(MAKE) fabric-layout || status=1; \
+	signoff run signoff/fabric.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -359,13 +359,18 @@ tile, and the spine's edge registers use a copy delayed alike.
 --------
 
 The tile is square. Its size is set for a routed utilization of 52%, since
-the tile is bound by wiring. The first outline follows from the synthesized
-cell area grown by 19% for scan, the clock tree and repair, and is corrected
-from the first routed run:
+the tile is bound by wiring. The core side follows from the synthesized cell
+area grown by a factor ``g`` for scan, the clock tree, hold buffers and
+repair:
 
 .. math::
 
-   \text{side} = \sqrt{1.19 \, A_\text{synth} / 0.52}
+   \text{side} = \sqrt{g \, A_\text{synth} / 0.52}
+
+The plan's first ``g`` of 1.19 was used up by placement alone (scan 11.8%,
+port buffers 2.3%, repair 3.6%, taps 1.1%). The first routed run, made with
+1.25, ended at 50.9%, and ``g`` = 1.22 from it gives 52.2% routed on a core
+of 83.97 um (2,934 um2 synthesized, 3,552 um2 routed).
 
 Segment pins sit on their own edge, each output at the same position as its
 partner input on the opposite edge. East and west pins are on M4 and north
@@ -374,6 +379,15 @@ control, configuration and scan pins form one row of M6 pins across the
 centre, each stub two M7 tracks wide with a free M7 track beside it. The tile
 routes M1 to M6. Its grid has M1 and M2 rails and narrow M5 and M6 straps,
 with the supply pins on M6.
+
+The fabric's M7 straps can reach the tile's M6 straps only where the centre
+row leaves room, so the row is split into nine segments with eight gaps of
+2.72 um, about 10 um apart, and the fabric drops a strap pair into every gap
+and beyond both ends of the row. The tile's current then flows at most about
+5 um along the M6 straps. The M5 straps are 6.48 um apart, half the first
+pitch, because with the tile fed only at the gaps the M1 and M2 rails near
+the tile's edges took most of the drop (1.18% at 12.96 um, 0.54% at 6.48 um,
+against the tile's share of 1.0%).
 
 6.2 Fabric
 ----------
