@@ -71,7 +71,8 @@
       "+test=noc_reset",
       "+test=workload",
       "+test=aborted_packet",
-      "+test=reset_pulses"
+      "+test=reset_pulses",
+      "+test=random_configs"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,11 +5,17 @@
 import argparse
 import random
 import sys
+from collections import Counter
 from pathlib import Path
 
-from bitmap import FRAME_WORDS, ROWS, site_to_bits, tile_from_rows, tile_to_rows
-from fabric_model import CLUSTER_BASE, OUT_BASE, SB_BASE, FabricModel, run_stream
-from operators import BUILDERS, RouteError
+from bitmap import (CB_CHOICES, CLUSTER_INPUTS, CLUSTER_OUTPUTS, FRAME_WORDS, LUT_INPUTS, LUTS,
+                    ROWS, SB_OUTPUTS, TRACKS, XBAR_WIDTH, site_to_bits, tile_from_rows,
+                    tile_to_rows)
+from fabric_model import (CLUSTER_BASE, OUT_BASE, OUTPUT_EDGE, SB_BASE, SITE_COLUMNS, SITES,
+                          STEP_X, STEP_Y, STREAM_BITS, FabricModel, array_sites, cb_source,
+                          node_fields, run_stream, sb_source)
+from operators import (BUILDERS, CB_READERS, LIVE_SB_SELECTS, LIVE_XBAR, SB_READERS,
+                       RandomConfiguration, RouteError)
 from packets import (MASK64, OP_WRITE, crc32_words, header_for, read_packet, rows_to_words,
                      start_packet, write_packet)
 
@@ -28,6 +34,17 @@ STREAM_SEED = {
     "workload": 104,
 }
 GAP_SEED = 7
+
+# Random configurations: how many, the results stored and awaited for each,
+# and the candidates graded for each place
+RANDOM_CONFIGS    = 36
+RANDOM_RESULTS    = 160
+RANDOM_MINIMUM    = 112
+RANDOM_CYCLES     = 512
+RANDOM_CANDIDATES = 2
+RANDOM_SEED       = 29
+FAULT_SEED        = 31
+FAULT_SAMPLE      = 1200
 
 
 class CaseError(Exception):
@@ -119,6 +136,486 @@ def check_activity(model, beats):
     return toggles / (len(beats) * (OUT_BASE - SB_BASE))
 
 # --------------------------------------------------------------------------
+# Fault grading
+# --------------------------------------------------------------------------
+
+# Faults of the kinds that single-bit changes to the tile's logic make. A
+# register is stuck or inverted at its output, a multiplexer's output is
+# stuck before its register, a select bit is stuck or inverted, one input of
+# a multiplexer is stuck at 0, the bypass cell's inverted enable is stuck or
+# inverted, a LUT's mode logic is changed, or a table bit is inverted.
+FAULT_KINDS = ("sb_register", "sb_mux", "sb_select", "sb_choice", "sb_bypass",
+               "cb_register", "cb_mux", "cb_select", "cb_choice",
+               "xbar_select", "xbar_choice", "lut_mode", "lut_table",
+               "lut_register", "lut_mux")
+
+NODES = SITES * SB_OUTPUTS
+
+
+def _read_nodes():
+    nodes = set(OUTPUT_EDGE)
+    for source in SB_READERS:
+        if source[0] == "sb":
+            nodes.add(source[1])
+    for readers in CB_READERS:
+        for source in readers:
+            if source[0] == "sb":
+                nodes.add(source[1])
+    return nodes
+
+
+READ_NODES = _read_nodes()
+
+
+def testable(fault):
+    """False for faults that no configuration can show, on outputs that
+    nothing in the array reads and on bypasses and inputs tied to 0."""
+    kind = fault[0]
+    if kind.startswith("sb_"):
+        node = fault[1]
+        if node not in READ_NODES:
+            return False
+        x, y, heading, k = node_fields(node)
+        if kind == "sb_bypass":
+            return sb_source(x, y, heading, k, 0)[0] != "zero"
+        if kind == "sb_choice":
+            return sb_source(x, y, heading, k, fault[2])[0] != "zero"
+    if kind == "cb_choice":
+        y, x = divmod(fault[1], SITE_COLUMNS)
+        return cb_source(x, y, fault[2], fault[3])[0] != "zero"
+    return True
+
+
+def sample_faults(rng, count):
+    """`count` testable faults, each kind equally likely."""
+    faults = []
+    while len(faults) < count:
+        kind = rng.choice(FAULT_KINDS)
+        site = rng.randrange(SITES)
+        node = SB_OUTPUTS * site + rng.randrange(SB_OUTPUTS)
+        i = rng.randrange(CLUSTER_INPUTS)
+        n = rng.randrange(LUTS)
+        j = rng.randrange(LUT_INPUTS)
+        output = rng.randrange(CLUSTER_OUTPUTS)
+        stuck = rng.choice("01")
+        change = rng.choice("01x")
+        fault = {
+            "sb_register":  ("sb_register", node, change),
+            "sb_mux":       ("sb_mux", node, stuck),
+            "sb_select":    ("sb_select", node, rng.randrange(4), change),
+            "sb_choice":    ("sb_choice", node, rng.randrange(LIVE_SB_SELECTS)),
+            "sb_bypass":    ("sb_bypass", node, change),
+            "cb_register":  ("cb_register", site, i, change),
+            "cb_mux":       ("cb_mux", site, i, stuck),
+            "cb_select":    ("cb_select", site, i, rng.randrange(5), change),
+            "cb_choice":    ("cb_choice", site, i, rng.randrange(CB_CHOICES)),
+            "xbar_select":  ("xbar_select", site, n, j, rng.randrange(XBAR_WIDTH), change),
+            "xbar_choice":  ("xbar_choice", site, n, j, rng.randrange(LIVE_XBAR)),
+            "lut_mode":     ("lut_mode", site, n, rng.choice(("six", "five", "inverted", "input5"))),
+            "lut_table":    ("lut_table", site, n, rng.randrange(64)),
+            "lut_register": ("lut_register", site, output, change),
+            "lut_mux":      ("lut_mux", site, output, stuck),
+        }[kind]
+        if testable(fault):
+            faults.append(fault)
+    return faults
+
+
+def changed_select(select, bit, change):
+    if change == "0":
+        return select & ~(1 << bit)
+    if change == "1":
+        return select | 1 << bit
+    return select ^ 1 << bit
+
+
+def _track_order():
+    """Switch-box outputs ordered so that each comes after its straight-on source."""
+    def position(node):
+        x, y, heading, _ = node_fields(node)
+        return heading, x * STEP_X[heading] + y * STEP_Y[heading]
+    return sorted(range(NODES), key=position)
+
+
+TRACK_ORDER = _track_order()
+
+# Value slots: 0 is a constant 0, then tracks and the three kinds of register
+TRACK_BASE    = 1
+SB_REGISTERS  = TRACK_BASE + NODES
+CB_REGISTERS  = SB_REGISTERS + NODES
+LUT_REGISTERS = CB_REGISTERS + SITES * CLUSTER_INPUTS
+VALUE_SLOTS   = LUT_REGISTERS + SITES * CLUSTER_OUTPUTS
+
+
+class Register:
+    """D source with per-lane replacements, then D and Q masks."""
+
+    def __init__(self, source, lanes):
+        self.source = source
+        self.replaced = []
+        self.d_keep = lanes
+        self.d_set = 0
+        self.q_keep = lanes
+        self.q_set = 0
+        self.q_invert = 0
+
+    def change(self, kind, change, lane):
+        if kind == "register":
+            if change == "0":
+                self.q_keep &= ~lane
+            elif change == "1":
+                self.q_set |= lane
+            else:
+                self.q_invert |= lane
+        elif change == "0":
+            self.d_keep &= ~lane
+        else:
+            self.d_set |= lane
+
+    def reset_value(self):
+        return self.q_set ^ self.q_invert
+
+    def trivial(self, lanes):
+        return (not self.replaced and self.d_keep == lanes and not self.d_set
+                and self.q_keep == lanes and not self.q_set and not self.q_invert)
+
+    def next_value(self, value):
+        return (((value & self.d_keep) | self.d_set) & self.q_keep | self.q_set) ^ self.q_invert
+
+
+class LutLanes:
+    """Crossbar sources with replacements, table leaves, the lanes whose
+    output 0 may take the upper half, and the two output registers."""
+
+    def __init__(self, site, n, inputs, leaves, six_input, lanes):
+        self.slot = LUT_REGISTERS + CLUSTER_OUTPUTS * site + 2 * n
+        self.inputs = inputs
+        self.leaves = leaves
+        self.six_input = six_input
+        self.input5_inverted = 0
+        self.registers = (Register(0, lanes), Register(0, lanes))
+
+
+class FaultGrader:
+    """The array without input, one fault a lane, all lanes at once.
+
+    Each value is an integer whose bit f is the value in lane f. Lane 0 has
+    no fault and follows the reference model. Stream inputs are empty.
+    """
+
+    def __init__(self, frames, faults):
+        self.sites = array_sites(frames)
+        self.faults = faults
+        self.lanes = (1 << (len(faults) + 1)) - 1
+        self._compile()
+
+    def _config(self, site):
+        y, x = divmod(site, SITE_COLUMNS)
+        return self.sites[(x, y)]
+
+    def _node_config(self, node):
+        x, y, heading, k = node_fields(node)
+        return self.sites[(x, y)], TRACKS * heading + k
+
+    def _compile(self):
+        lanes = self.lanes
+        faults = list(enumerate(self.faults, 1))
+
+        # Lanes of each bypass cell that take the register and the straight-on wire
+        bypass = {}
+        for lane, fault in faults:
+            if fault[0] != "sb_bypass":
+                continue
+            node, change = fault[1], fault[2]
+            config, output = self._node_config(node)
+            enable = config.sb_enable[output]
+            register, direct = bypass.get(node, (lanes, 0) if enable else (0, lanes))
+            bit = 1 << lane
+            if change == "0":
+                direct &= ~bit
+            elif change == "1":
+                direct |= bit
+            elif enable:
+                direct |= bit
+            else:
+                register &= ~bit
+                direct &= ~bit
+            bypass[node] = (register, direct)
+
+        self.wire = []
+        for node in range(NODES):
+            config, output = self._node_config(node)
+            combinational = node in bypass or not config.sb_enable[output]
+            self.wire.append(TRACK_BASE + node if combinational else SB_REGISTERS + node)
+
+        self.tracks = []
+        for node in TRACK_ORDER:
+            if self.wire[node] == SB_REGISTERS + node:
+                continue
+            x, y, heading, k = node_fields(node)
+            direct = self._slot(sb_source(x, y, heading, k, 0))
+            register, direct_lanes = bypass.get(node, (0, lanes))
+            self.tracks.append((TRACK_BASE + node, SB_REGISTERS + node, register, direct,
+                                direct_lanes))
+
+        # Registers of the switch boxes and connection boxes
+        self.registers = []
+        for node in range(NODES):
+            config, output = self._node_config(node)
+            x, y, heading, k = node_fields(node)
+            source = sb_source(x, y, heading, k, config.sb_select[output])
+            self.registers.append((SB_REGISTERS + node, Register(self._slot(source), lanes)))
+        for site in range(SITES):
+            y, x = divmod(site, SITE_COLUMNS)
+            config = self._config(site)
+            for i in range(CLUSTER_INPUTS):
+                source = cb_source(x, y, i, config.cb_select[i])
+                self.registers.append((CB_REGISTERS + CLUSTER_INPUTS * site + i,
+                                       Register(self._slot(source), lanes)))
+
+        # LUTs
+        self.luts = []
+        for site in range(SITES):
+            config = self._config(site)
+            for n in range(LUTS):
+                inputs = [(self._xbar_slot(site, select), []) for select in config.xbar[n]]
+                table = config.lut_table[n]
+                leaves = [lanes if (table >> address) & 1 else 0 for address in range(64)]
+                six_input = 0 if config.lut_mode[n] else lanes
+                self.luts.append(LutLanes(site, n, inputs, leaves, six_input, lanes))
+
+        for lane, fault in faults:
+            self._inject(1 << lane, fault)
+
+    def _slot(self, source):
+        kind = source[0]
+        if kind in ("zero", "in"):
+            return 0
+        if kind == "sb":
+            return self.wire[source[1]]
+        return LUT_REGISTERS + CLUSTER_OUTPUTS * source[1] + source[2]
+
+    def _xbar_slot(self, site, select):
+        if select < CLUSTER_INPUTS:
+            return CB_REGISTERS + CLUSTER_INPUTS * site + select
+        if select < CLUSTER_INPUTS + CLUSTER_OUTPUTS:
+            return LUT_REGISTERS + CLUSTER_OUTPUTS * site + select - CLUSTER_INPUTS
+        return 0
+
+    def _inject(self, lane, fault):
+        kind = fault[0]
+        if kind.startswith("sb_") and kind != "sb_bypass":
+            node = fault[1]
+            config, output = self._node_config(node)
+            x, y, heading, k = node_fields(node)
+            register = self.registers[node][1]
+            self._change_register(register, kind[3:], fault[2:], lane, config.sb_select[output],
+                                  lambda s: self._slot(sb_source(x, y, heading, k, s)))
+        elif kind.startswith("cb_"):
+            site, i = fault[1], fault[2]
+            y, x = divmod(site, SITE_COLUMNS)
+            register = self.registers[NODES + CLUSTER_INPUTS * site + i][1]
+            self._change_register(register, kind[3:], fault[3:], lane,
+                                  self._config(site).cb_select[i],
+                                  lambda s: self._slot(cb_source(x, y, i, s)))
+        elif kind.startswith("xbar_"):
+            site, n, j = fault[1:4]
+            select = self._config(site).xbar[n][j]
+            replaced = self.luts[LUTS * site + n].inputs[j][1]
+            if kind == "xbar_select":
+                other = changed_select(select, fault[4], fault[5])
+                if other != select:
+                    replaced.append((self._xbar_slot(site, other), lane))
+            elif select == fault[4]:
+                replaced.append((0, lane))
+        elif kind == "lut_mode":
+            lut = self.luts[LUTS * fault[1] + fault[2]]
+            change = fault[3]
+            if change == "six":
+                lut.six_input |= lane
+            elif change == "five":
+                lut.six_input &= ~lane
+            elif change == "inverted":
+                lut.six_input ^= lane
+            else:
+                lut.input5_inverted |= lane
+        elif kind == "lut_table":
+            self.luts[LUTS * fault[1] + fault[2]].leaves[fault[3]] ^= lane
+        elif kind in ("lut_register", "lut_mux"):
+            site, output, change = fault[1:4]
+            register = self.luts[LUTS * site + output // 2].registers[output % 2]
+            register.change("register" if kind == "lut_register" else "mux", change, lane)
+
+    def _change_register(self, register, kind, parameters, lane, select, source_of):
+        if kind in ("register", "mux"):
+            register.change(kind, parameters[0], lane)
+        elif kind == "select":
+            other = changed_select(select, parameters[0], parameters[1])
+            if other != select:
+                register.replaced.append((source_of(other), lane))
+        elif select == parameters[0]:
+            register.replaced.append((0, lane))
+
+    def run(self, minimum, cycle_limit):
+        """Lanes whose results differ from lane 0's up to its `minimum`-th result.
+
+        Returns the detected lanes, with lane 0 cleared, and lane 0's results.
+        """
+        lanes = self.lanes
+        values = [0] * VALUE_SLOTS
+        for slot, register in self.registers:
+            values[slot] = register.reset_value()
+        for lut in self.luts:
+            for m in range(2):
+                values[lut.slot + m] = lut.registers[m].reset_value()
+        out_slots = [self.wire[node] for node in OUTPUT_EDGE]
+        plain = [(slot, register.source) for slot, register in self.registers
+                 if register.trivial(lanes)]
+        changed = [(slot, register) for slot, register in self.registers
+                   if not register.trivial(lanes)]
+        detected = 0
+        results = []
+
+        for _ in range(cycle_limit):
+            if len(results) >= minimum:
+                break
+            for slot, register_slot, register_lanes, direct, direct_lanes in self.tracks:
+                values[slot] = (values[register_slot] & register_lanes) | (values[direct] & direct_lanes)
+
+            # Output edge register
+            out = [values[slot] for slot in out_slots]
+            valid = out[STREAM_BITS]
+            if valid & 1:
+                differ = valid ^ lanes
+                data = 0
+                for bit in range(STREAM_BITS + 2):
+                    value = out[bit]
+                    if value & 1:
+                        differ |= value ^ lanes
+                        if bit < STREAM_BITS:
+                            data |= 1 << bit
+                    else:
+                        differ |= value
+                results.append((out[STREAM_BITS + 1] & 1, data))
+            else:
+                differ = valid
+            detected |= differ
+
+            # Next register values from the present ones
+            updates = [(slot, values[source]) for slot, source in plain]
+            for slot, register in changed:
+                value = values[register.source]
+                for other, lane in register.replaced:
+                    value = (value & ~lane) | (values[other] & lane)
+                updates.append((slot, register.next_value(value)))
+            for lut in self.luts:
+                address = []
+                for slot, replaced in lut.inputs:
+                    value = values[slot]
+                    for other, lane in replaced:
+                        value = (value & ~lane) | (values[other] & lane)
+                    address.append(value)
+                level = lut.leaves
+                for j in range(5):
+                    high = address[j]
+                    low = high ^ lanes
+                    level = [level[p] if level[p] == level[p + 1]
+                             else (level[p] & low) | (level[p + 1] & high)
+                             for p in range(0, len(level), 2)]
+                lower, upper = level
+                upper_chosen = (address[5] ^ lut.input5_inverted) & lut.six_input
+                output0 = (lower & ~upper_chosen) | (upper & upper_chosen)
+                updates.append((lut.slot, lut.registers[0].next_value(output0)))
+                updates.append((lut.slot + 1, lut.registers[1].next_value(upper)))
+            for slot, value in updates:
+                values[slot] = value
+        return detected & ~1, results
+
+# --------------------------------------------------------------------------
+# Random configurations
+# --------------------------------------------------------------------------
+
+
+def free_results(frames, count, cycle_limit):
+    """The first `count` results of the reference model without input, or None."""
+    model = FabricModel(frames)
+    results = []
+    for _ in range(cycle_limit):
+        valid, last, data = model.step()
+        if valid:
+            results.append((last, data))
+            if len(results) == count:
+                return results
+    return None
+
+
+def copy_tried(tried):
+    return {key: set(selects) for key, selects in tried.items()}
+
+
+def choose_configurations(faults):
+    """Each configuration is the candidate that shows the most faults not yet
+    shown. Returns (rows, results, read share) of each and the faults shown."""
+    chosen = []
+    covered = 0
+    tried = {}
+    for index in range(RANDOM_CONFIGS):
+        best = None
+        for candidate in range(RANDOM_CANDIDATES):
+            seed = RANDOM_SEED * 10007 + RANDOM_CANDIDATES * index + candidate
+            trial = copy_tried(tried)
+            builder = RandomConfiguration(random.Random(seed), trial)
+            share = builder.build()
+            rows = frames_from_rows(builder.frames())
+            frames = [tile_from_rows(frame_rows) for frame_rows in rows]
+            results = free_results(frames, RANDOM_RESULTS, RANDOM_CYCLES)
+            if results is None:
+                continue
+            detected, lane_results = FaultGrader(frames, faults).run(RANDOM_MINIMUM, RANDOM_CYCLES)
+            if lane_results != results[:RANDOM_MINIMUM]:
+                raise CaseError(f"random configuration {index}: the fault grader differs from the model")
+            gain = bin(detected & ~covered).count("1")
+            if best is None or gain > best[0]:
+                best = (gain, rows, results, share, detected, trial)
+        if best is None:
+            raise CaseError(f"random configuration {index}: no candidate gives {RANDOM_RESULTS} results")
+        gain, rows, results, share, detected, tried = best
+        covered |= detected
+        chosen.append((rows, results, share))
+        print(f"random configuration {index}: {share:.0%} of the switch-box outputs read, "
+              f"{bin(detected).count('1')} faults shown, {gain} new, "
+              f"{bin(covered).count('1')} of {len(faults)} in all")
+    return chosen, covered
+
+
+def write_random(root):
+    faults = sample_faults(random.Random(FAULT_SEED), FAULT_SAMPLE)
+    chosen, covered = choose_configurations(faults)
+
+    folder = root / "random"
+    write_lines(folder / "frames.hex", [f"{row:032x}" for rows, _, _ in chosen
+                                        for frame_rows in rows for row in frame_rows])
+    write_lines(folder / "expected_out.hex", [beat_line(last, data) for _, results, _ in chosen
+                                              for last, data in results])
+    write_lines(folder / "info.txt", [f"rows {ROWS}",
+                                      f"frame_words {FRAME_WORDS}",
+                                      f"configs {RANDOM_CONFIGS}",
+                                      f"results {RANDOM_RESULTS}",
+                                      f"minimum {RANDOM_MINIMUM}"])
+
+    shown = Counter()
+    sampled = Counter()
+    for lane, fault in enumerate(faults, 1):
+        sampled[fault[0]] += 1
+        if (covered >> lane) & 1:
+            shown[fault[0]] += 1
+    total = bin(covered).count("1")
+    print(f"random: {RANDOM_CONFIGS} configurations show {total} of {len(faults)} sampled faults "
+          f"({total / len(faults):.1%}) within {RANDOM_MINIMUM} results each")
+    for kind in FAULT_KINDS:
+        print(f"  {kind:13s} {shown[kind]:4d} of {sampled[kind]:4d}")
+
+# --------------------------------------------------------------------------
 # Cases
 # --------------------------------------------------------------------------
 
@@ -176,13 +673,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
     parser.add_argument("--out", type=Path, default=cases)
-    parser.add_argument("operators", nargs="*", default=list(BUILDERS))
+    names = list(BUILDERS) + ["random"]
+    parser.add_argument("cases", nargs="*", default=names, help=", ".join(names))
     arguments = parser.parse_args()
+    unknown = [name for name in arguments.cases if name not in names]
+    if unknown:
+        parser.error(f"unknown case {unknown[0]}")
 
     try:
         rows = {}
-        for name in arguments.operators:
-            rows[name] = write_operator(arguments.out, name)
+        for name in arguments.cases:
+            if name == "random":
+                write_random(arguments.out)
+            else:
+                rows[name] = write_operator(arguments.out, name)
         if "identity" in rows:
             crc_vectors(arguments.out, rows["identity"])
     except (CaseError, RouteError) as error:

@@ -7,9 +7,9 @@ import sys
 from collections import deque
 from dataclasses import dataclass, field
 
-from bitmap import (CB_CHOICES, CB_SELECT_WIDTH, CLUSTER_INPUTS, FRAMES, LUT_INPUTS, LUTS,
-                    SB_OUTPUTS, SB_SELECT_WIDTH, SITES_PER_TILE, TRACKS, XBAR_WIDTH, SiteConfig,
-                    tile_site_position)
+from bitmap import (CB_CHOICES, CB_SELECT_WIDTH, CLUSTER_INPUTS, CLUSTER_OUTPUTS, FRAMES,
+                    LUT_INPUTS, LUTS, SB_OUTPUTS, SB_SELECT_WIDTH, SITES_PER_TILE, TRACKS,
+                    XBAR_WIDTH, SiteConfig, tile_site_position)
 from fabric_model import (LAST_BIT, OUTPUT_EDGE, SITE_COLUMNS, SITES, STREAM_BITS, VALID_BIT,
                           cb_source, node_fields, node_number, sb_source, site_number)
 
@@ -682,3 +682,217 @@ BUILDERS = {
     "merge":    build_merge,
     "workload": build_workload,
 }
+
+# --------------------------------------------------------------------------
+# Random configurations
+# --------------------------------------------------------------------------
+
+LIVE_SB_SELECTS  = 6 + LUTS
+LIVE_XBAR        = CLUSTER_INPUTS + CLUSTER_OUTPUTS
+BYPASS_SHARE     = 0.3
+FEEDBACK_SHARE   = 0.3
+RANDOM_LUT_SHARE = 0.15
+VALID_ONES       = 0.9
+
+# A source that nothing reads yet outweighs a select that no earlier
+# configuration used, which outweighs the random tie-break
+SOURCE_WEIGHT    = 4
+UNTRIED_WEIGHT   = 4.5
+
+
+def parity_table(inputs, invert):
+    """Table of the parity of the listed LUT inputs, inverted when `invert` is 1."""
+    table = 0
+    for address in range(64):
+        value = invert
+        for j in inputs:
+            value ^= (address >> j) & 1
+        table |= value << address
+    return table
+
+
+class RandomConfiguration:
+    """A random configuration that runs without input and shows most of the array.
+
+    The configuration is grown back from the result wires. A switch-box
+    output, cluster input or LUT gets its source when a part that the results
+    already depend on reads it, and prefers a source that nothing reads yet,
+    so that most registers and multiplexers reach the results. Most LUTs are
+    parities of all six inputs, which pass every change on, and some are
+    inverted so that the array leaves its reset state. The valid flag comes
+    from a LUT that is mostly one. `tried` maps each multiplexer to the
+    selects that earlier configurations gave it, and those are taken last.
+    """
+
+    def __init__(self, rng, tried):
+        self.rng = rng
+        self.tried = tried
+        self.sites = [SiteConfig() for _ in range(SITES)]
+        self.nodes_read = set()
+        self.inputs_read = set()
+        self.luts_read = set()
+        self.pending = []
+
+    def frames(self):
+        frames = []
+        for frame in range(FRAMES):
+            tile = []
+            for s in range(SITES_PER_TILE):
+                x, y = tile_site_position(frame, s)
+                tile.append(self.sites[site_number(x, y)])
+            frames.append(tile)
+        return frames
+
+    def choose(self, key, scores):
+        """Select of the best (select, score) pair, untried selects first."""
+        tried = self.tried.setdefault(key, set())
+        best_select = None
+        best_value = None
+        for select, score in scores:
+            value = SOURCE_WEIGHT * score + self.rng.random()
+            if select not in tried:
+                value += UNTRIED_WEIGHT
+            if best_value is None or value > best_value:
+                best_select = select
+                best_value = value
+        tried.add(best_select)
+        return best_select
+
+    def score(self, source):
+        """Stream inputs and ties carry nothing in these runs, so they score lowest."""
+        kind = source[0]
+        if kind in ("zero", "in"):
+            return -10
+        if kind == "sb":
+            return 0 if source[1] in self.nodes_read else 1
+        return 0.25 if (source[1], source[2] // 2) in self.luts_read else 0.5
+
+    def read(self, source):
+        kind = source[0]
+        if kind == "sb" and source[1] not in self.nodes_read:
+            self.nodes_read.add(source[1])
+            self.pending.append(("sb", source[1]))
+        elif kind == "cluster":
+            lut = (source[1], source[2] // 2)
+            if lut not in self.luts_read:
+                self.luts_read.add(lut)
+                self.pending.append(("lut",) + lut)
+
+    def read_input(self, site, i):
+        if (site, i) not in self.inputs_read:
+            self.inputs_read.add((site, i))
+            self.pending.append(("input", site, i))
+
+    # Sources of the parts read
+
+    def grow_output(self, node):
+        x, y, heading, k = node_fields(node)
+        config = self.sites[site_number(x, y)]
+        output = TRACKS * heading + k
+        straight = sb_source(x, y, heading, k, 0)
+        if straight[0] == "sb" and self.rng.random() < BYPASS_SHARE:
+            config.sb_enable[output] = 0
+            config.sb_select[output] = self.rng.randrange(LIVE_SB_SELECTS)
+            self.read(straight)
+            return
+        scores = [(s, self.score(sb_source(x, y, heading, k, s))) for s in range(LIVE_SB_SELECTS)]
+        select = self.choose(("sb", node), scores)
+        config.sb_enable[output] = 1
+        config.sb_select[output] = select
+        self.read(sb_source(x, y, heading, k, select))
+
+    def grow_input(self, site, i):
+        y, x = divmod(site, SITE_COLUMNS)
+        scores = [(s, self.score(cb_source(x, y, i, s))) for s in range(CB_CHOICES)]
+        select = self.choose(("cb", site, i), scores)
+        self.sites[site].cb_select[i] = select
+        self.read(cb_source(x, y, i, select))
+
+    def grow_lut(self, site, n, table=None):
+        config = self.sites[site]
+        selects = []
+        for j in range(LUT_INPUTS):
+            scores = []
+            for s in range(LIVE_XBAR):
+                if s < CLUSTER_INPUTS:
+                    score = 0 if (site, s) in self.inputs_read else 1
+                else:
+                    score = 0.2 if self.rng.random() < FEEDBACK_SHARE else -1
+                if s in selects:
+                    score -= 5
+                scores.append((s, score))
+            select = self.choose(("xbar", site, n, j), scores)
+            selects.append(select)
+            if select < CLUSTER_INPUTS:
+                self.read_input(site, select)
+            else:
+                self.read(("cluster", site, select - CLUSTER_INPUTS))
+        config.xbar[n] = selects
+        config.lut_mode[n] = self.rng.getrandbits(1)
+        if table is not None:
+            config.lut_table[n] = table
+        elif self.rng.random() < RANDOM_LUT_SHARE:
+            config.lut_table[n] = self.rng.getrandbits(64)
+        else:
+            config.lut_table[n] = parity_table(range(LUT_INPUTS), self.rng.getrandbits(1))
+
+    def grow_valid(self):
+        """Valid from the lower half of a LUT in mode 1, one for most inputs."""
+        node = OUTPUT_EDGE[VALID_BIT]
+        x, y, heading, k = node_fields(node)
+        site = site_number(x, y)
+        n = self.rng.randrange(LUTS)
+        config = self.sites[site]
+        config.sb_enable[TRACKS * heading + k] = 1
+        config.sb_select[TRACKS * heading + k] = 6 + n
+        self.nodes_read.add(node)
+        self.luts_read.add((site, n))
+        lower = 0
+        for address in range(32):
+            if self.rng.random() < VALID_ONES:
+                lower |= 1 << address
+        upper = parity_table(range(5), self.rng.getrandbits(1)) & 0xFFFF_FFFF
+        self.grow_lut(site, n, lower | upper << 32)
+        config.lut_mode[n] = 1
+
+    def fill_unread(self):
+        """Parts outside the cone of the results get random values."""
+        rng = self.rng
+        for node in range(SITES * SB_OUTPUTS):
+            if node not in self.nodes_read:
+                x, y, heading, k = node_fields(node)
+                config = self.sites[site_number(x, y)]
+                config.sb_select[TRACKS * heading + k] = rng.randrange(LIVE_SB_SELECTS)
+                config.sb_enable[TRACKS * heading + k] = int(rng.random() >= BYPASS_SHARE)
+        for site in range(SITES):
+            config = self.sites[site]
+            for i in range(CLUSTER_INPUTS):
+                if (site, i) not in self.inputs_read:
+                    config.cb_select[i] = rng.randrange(CB_CHOICES)
+            for n in range(LUTS):
+                if (site, n) not in self.luts_read:
+                    config.xbar[n] = [rng.randrange(LIVE_XBAR) for _ in range(LUT_INPUTS)]
+                    config.lut_table[n] = parity_table(range(LUT_INPUTS), rng.getrandbits(1))
+                    config.lut_mode[n] = rng.getrandbits(1)
+
+    def build(self):
+        """Grows the configuration and returns the share of switch-box outputs that it reads."""
+        self.grow_valid()
+        for node in OUTPUT_EDGE:
+            if node not in self.nodes_read:
+                self.nodes_read.add(node)
+                self.pending.append(("sb", node))
+
+        # Parts in random order, so that no region takes every free source first
+        while self.pending:
+            index = self.rng.randrange(len(self.pending))
+            self.pending[index], self.pending[-1] = self.pending[-1], self.pending[index]
+            part = self.pending.pop()
+            if part[0] == "sb":
+                self.grow_output(part[1])
+            elif part[0] == "input":
+                self.grow_input(part[1], part[2])
+            else:
+                self.grow_lut(part[1], part[2])
+        self.fill_unread()
+        return len(self.nodes_read) / (SITES * SB_OUTPUTS)

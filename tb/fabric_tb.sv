@@ -68,6 +68,8 @@ module fabric_tb;
   localparam int  LATENCY_LIMIT   = 8;
   localparam int  PERMILLE_LIMIT  = 995;
   localparam int  CONFIG_LIMIT    = 400;
+  localparam int  FREE_LIMIT      = 4000;
+  localparam int  DROPPED_PACKETS = 80;
 
   string            test_name      = "";
   real              fabric_period  = 1.0;
@@ -103,6 +105,7 @@ module fabric_tb;
       "workload":            begin phase_ps = 371; watchdog_us = 100; seed = 18; end
       "aborted_packet":      begin phase_ps = 627; watchdog_us = 100; seed = 19; end
       "reset_pulses":        begin phase_ps =  51; watchdog_us = 200; seed = 20; end
+      "random_configs":      begin phase_ps = 283; watchdog_us = 200; seed = 21; end
       default:               fail($sformatf("unknown test '%s'", test_name));
     endcase
     void'($value$plusargs("noc_phase_ps=%d", phase_ps));
@@ -344,6 +347,22 @@ module fabric_tb;
       waited++;
       if (waited > QUIET_LIMIT)
         fail($sformatf("time-out waiting for %0d results: %s", count, scoreboard.pending_text()));
+    end
+  endtask
+
+  // Results of a run without input, counted from its start's status beat
+  task automatic wait_free_results(int configuration);
+    int waited;
+    waited = 0;
+    while (scoreboard.free_config != configuration || scoreboard.free_index < scoreboard.random_minimum) begin
+      @(negedge noc_clk);
+      waited++;
+      if (scoreboard.free_config == configuration && waited > FREE_LIMIT)
+        fail($sformatf("random configuration %0d: %0d results in %0d noc_clk cycles, expected %0d",
+                       configuration, scoreboard.free_index, FREE_LIMIT, scoreboard.random_minimum));
+      if (waited > QUIET_LIMIT)
+        fail($sformatf("time-out waiting for random configuration %0d: %s", configuration,
+                       scoreboard.pending_text()));
     end
   endtask
 
@@ -704,6 +723,7 @@ module fabric_tb;
 
   task automatic test_fabric_reset();
     int results_before;
+    int aborts_before;
     scoreboard.configure(OPERATOR_IDENTITY);
     wait_quiet();
 
@@ -753,6 +773,44 @@ module fabric_tb;
     scoreboard.configure(OPERATOR_IDENTITY);
     scoreboard.send_data_packets(3);
     scoreboard.send_read(6);
+    wait_quiet();
+
+    // A held result that opens a packet is closed by an aborted beat, and
+    // one that ends a packet is not
+    for (int held = 7; held <= 8; held++) begin
+      aborts_before = scoreboard.aborts_received;
+      ready_mode = READY_COUNT;
+      ready_budget = held;
+      results_before = scoreboard.results_received;
+      scoreboard.send_data_packets(2);
+      wait_results(results_before + held);
+      wait_noc(60);
+      apply_reset(1, 0, 30, 0);
+      ready_mode = READY_HIGH;
+      wait_quiet();
+      if (scoreboard.aborts_received != aborts_before + ((held == 8) ? 1 : 0))
+        fail($sformatf("%0d aborted beats after a held result %0d, expected %0d",
+                       scoreboard.aborts_received - aborts_before, held, (held == 8) ? 1 : 0));
+      scoreboard.fabric_reset_window = 1'b0;
+      scoreboard.configure(OPERATOR_IDENTITY);
+      wait_quiet();
+    end
+
+    // A read held up by a full output FIFO is cut early by fabric_rst_n,
+    // which leaves the chains rotated part of the way
+    ready_mode = READY_LOW;
+    scoreboard.send_data_packets(1);
+    wait_noc(100);
+    scoreboard.send_read(3, 0);
+    wait_noc(200);
+    apply_reset(1, 0, 30, 0);
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    scoreboard.fabric_reset_window = 1'b0;
+    scoreboard.tile_cut_early[3] = 1'b1;
+    scoreboard.send_read(3);
+    scoreboard.configure(OPERATOR_IDENTITY);
+    scoreboard.send_data_packets(2);
     wait_quiet();
   endtask
 
@@ -989,6 +1047,27 @@ module fabric_tb;
     wait_quiet();
   endtask
 
+  // Each random configuration runs without input from its start until the
+  // write of the next stops it. The last write is followed by more dropped
+  // beats than the low nine bits of the status count can hold.
+  task automatic test_random_configs();
+    int last;
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < scoreboard.random_configs; c++) begin
+      for (int f = 0; f < TILE_COUNT; f++)
+        scoreboard.send_write(f, scoreboard.random_source(c));
+      scoreboard.send_free_start(c);
+      wait_free_results(c);
+    end
+    last = scoreboard.random_configs - 1;
+    scoreboard.send_write(0, scoreboard.random_source(last));
+    scoreboard.send_data_packets(DROPPED_PACKETS);
+    scoreboard.send_read(0);
+    wait_quiet();
+    $display("%0d random configurations, %0d results", scoreboard.random_configs,
+             scoreboard.free_received);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -997,6 +1076,7 @@ module fabric_tb;
     read_settings();
     fill_crc_table();
     scoreboard.read_cases();
+    scoreboard.read_random();
     scoreboard.check_crc_vectors();
     settings_ready = 1'b1;
     initial_reset();
@@ -1011,6 +1091,7 @@ module fabric_tb;
       "noc_reset":           test_noc_reset();
       "workload":            test_workload();
       "aborted_packet":      test_aborted_packet();
+      "random_configs":      test_random_configs();
       default:               test_reset_pulses();
     endcase
 

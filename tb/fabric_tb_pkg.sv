@@ -39,6 +39,8 @@ package fabric_tb_pkg;
   localparam int MAX_BEATS         = 8192;
   localparam int DRAIN_MARGIN      = 8;
   localparam int RESPONSE_SLOTS    = 256;
+  localparam int MAX_CONFIGS       = 48;
+  localparam int MAX_FREE_RESULTS  = 256;
 
   // ==========================================================================
   // Types
@@ -88,6 +90,9 @@ package fabric_tb_pkg;
     logic        running_before;
     logic        rewrite;
     logic        header_failed;
+    logic        rotation_required;
+    int          free_config;
+    logic        free_end;
   } response_item_t;
 
   function automatic void fail(string reason);
@@ -226,6 +231,13 @@ package fabric_tb_pkg;
     int           output_beats  [OPERATORS];
     int           depth         [OPERATORS];
 
+    // Random configurations, each with the results it gives without input
+    logic [127:0] random_frame_memory  [0:MAX_CONFIGS*TILE_COUNT*ROWS-1];
+    logic [131:0] random_result_memory [0:MAX_CONFIGS*MAX_FREE_RESULTS-1];
+    int           random_configs       = 0;
+    int           random_results       = 0;
+    int           random_minimum       = 0;
+
     // Input side
     input_item_t input_queue [$];
     int          next_seq         = 0;
@@ -260,6 +272,12 @@ package fabric_tb_pkg;
     int             responses_sent      = 0;
     int             resets_applied      = 0;
 
+    // Runs without input, from a start to the write that stops them
+    logic           free_queued         = 1'b0;
+    int             free_config         = -1;
+    int             free_index          = 0;
+    int             free_received       = 0;
+
     // Workload figures
     logic    measuring     = 1'b0;
     int      measure_depth = 0;
@@ -275,6 +293,7 @@ package fabric_tb_pkg;
     int           tile_source     [TILE_COUNT];
     logic         tile_known      [TILE_COUNT];
     logic         tile_rotated    [TILE_COUNT];
+    logic         tile_cut_early  [TILE_COUNT];
     int           stream_position = 0;
     int           next_tag        = 0;
     logic [15:0]  last_tag        = '0;
@@ -287,6 +306,7 @@ package fabric_tb_pkg;
         tile_source[f] = -1;
         tile_known[f] = 1'b0;
         tile_rotated[f] = 1'b0;
+        tile_cut_early[f] = 1'b0;
       end
       for (int i = 0; i < OPERATORS; i++) begin
         input_beats[i] = 0;
@@ -299,7 +319,8 @@ package fabric_tb_pkg;
     // Case files
     // ========================================================================
 
-    // Memory 0 holds frames, 1 input beats and 2 expected results
+    // Memory 0 holds frames, 1 input beats, 2 expected results, 3 random
+    // frames and 4 the results of random frames
     function int read_hex(string path, int memory, int base, int digits, int limit);
       int           file;
       int           count;
@@ -328,7 +349,9 @@ package fabric_tb_pkg;
         case (memory)
           0:       frame_memory[base + count] = value[127:0];
           1:       input_memory[base + count] = value;
-          default: output_memory[base + count] = value;
+          2:       output_memory[base + count] = value;
+          3:       random_frame_memory[base + count] = value[127:0];
+          default: random_result_memory[base + count] = value;
         endcase
         count++;
       end
@@ -397,6 +420,63 @@ package fabric_tb_pkg;
       end
     endfunction
 
+    function void read_random_info(string path);
+      int    file;
+      int    line_number;
+      int    value;
+      string line;
+      string key;
+      bit    seen [string];
+      file = open_case(path);
+      line_number = 0;
+      while (!$feof(file)) begin
+        line = "";
+        if ($fgets(line, file) == 0)
+          break;
+        line_number++;
+        if (is_comment(compact(line)))
+          continue;
+        key = "";
+        value = 0;
+        if ($sscanf(line, "%s %d", key, value) != 2)
+          fail($sformatf("%s line %0d: unparsed '%s'", path, line_number, line));
+        seen[key] = 1'b1;
+        case (key)
+          "rows":        if (value != ROWS) fail($sformatf("%s: rows %0d, not %0d", path, value, ROWS));
+          "frame_words": if (value != FRAME_WORDS) fail($sformatf("%s: frame_words %0d", path, value));
+          "configs":     random_configs = value;
+          "results":     random_results = value;
+          "minimum":     random_minimum = value;
+          default:       fail($sformatf("%s line %0d: unknown key '%s'", path, line_number, key));
+        endcase
+      end
+      $fclose(file);
+      if (!seen.exists("rows") || !seen.exists("frame_words") || !seen.exists("configs") ||
+          !seen.exists("results") || !seen.exists("minimum"))
+        fail($sformatf("%s: a key is missing", path));
+      if (random_configs < 1 || random_configs > MAX_CONFIGS)
+        fail($sformatf("%s: %0d configurations, not 1 to %0d", path, random_configs, MAX_CONFIGS));
+      if (random_results < 1 || random_results > MAX_FREE_RESULTS)
+        fail($sformatf("%s: %0d results, not 1 to %0d", path, random_results, MAX_FREE_RESULTS));
+      if (random_minimum < 1 || random_minimum > random_results)
+        fail($sformatf("%s: minimum %0d outside 1 to %0d", path, random_minimum, random_results));
+    endfunction
+
+    function void read_random();
+      string directory;
+      int    count;
+      directory = {case_root, "/random"};
+      read_random_info({directory, "/info.txt"});
+      count = read_hex({directory, "/frames.hex"}, 3, 0, 32, MAX_CONFIGS * TILE_COUNT * ROWS);
+      if (count != random_configs * TILE_COUNT * ROWS)
+        fail($sformatf("%s/frames.hex: %0d rows, not %0d", directory, count,
+                       random_configs * TILE_COUNT * ROWS));
+      count = read_hex({directory, "/expected_out.hex"}, 4, 0, 33, MAX_CONFIGS * MAX_FREE_RESULTS);
+      if (count != random_configs * random_results)
+        fail($sformatf("%s/expected_out.hex: %0d results, not %0d", directory, count,
+                       random_configs * random_results));
+    endfunction
+
     // Each line holds 64-bit words in hex and then their CRC
     function void check_crc_vectors();
       int          file;
@@ -456,8 +536,18 @@ package fabric_tb_pkg;
         fail("crc_vectors.txt holds no vector");
     endfunction
 
-    function logic [127:0] case_row(int operator_id, int frame, int row);
-      return frame_memory[(operator_id * TILE_COUNT + frame) * ROWS + row];
+    // Sources 0 to OPERATORS - 1 are the operators, and random configuration
+    // c is source OPERATORS + c
+    function logic [127:0] case_row(int source, int frame, int row);
+      if (source >= OPERATORS)
+        return random_frame_memory[((source - OPERATORS) * TILE_COUNT + frame) * ROWS + row];
+      return frame_memory[(source * TILE_COUNT + frame) * ROWS + row];
+    endfunction
+
+    function int random_source(int configuration);
+      if (configuration < 0 || configuration >= random_configs)
+        fail($sformatf("bench: random configuration %0d of %0d", configuration, random_configs));
+      return OPERATORS + configuration;
     endfunction
 
     // ========================================================================
@@ -551,6 +641,10 @@ package fabric_tb_pkg;
         fail("a result inside a response packet");
       if (results_forbidden)
         fail("a result between the first write's status and the start's status");
+      if (free_config >= 0) begin
+        take_free_result(beat);
+        return;
+      end
       if (result_queue.size() == 0)
         fail($sformatf("unexpected result last %0d data %h", beat.last, beat.data));
       item = result_queue.pop_front();
@@ -563,6 +657,26 @@ package fabric_tb_pkg;
         output_times.push_back(at);
         measure_latency(item.accepted_at, at);
       end
+    endfunction
+
+    // Results of a run without input follow the model's list for the
+    // configuration in order. How many arrive before the write that stops
+    // the run is not known, but the list holds more than can.
+    function void take_free_result(beat_t beat);
+      logic [131:0] expected;
+      if (result_queue.size() > 0)
+        fail("bench: data beats sent into a run without input");
+      if (free_index >= random_results)
+        fail($sformatf("random configuration %0d gave more than %0d results", free_config,
+                       random_results));
+      expected = random_result_memory[free_config * random_results + free_index];
+      if ({beat.last, beat.data} !== expected[128:0])
+        fail($sformatf("random configuration %0d result %0d: last %0d data %h, expected last %0d data %h",
+                       free_config, free_index, beat.last, beat.data, expected[128],
+                       expected[127:0]));
+      free_index++;
+      free_received++;
+      data_open = !beat.last;
     endfunction
 
     function void take_row(logic [127:0] data);
@@ -582,7 +696,8 @@ package fabric_tb_pkg;
       return 1'b1;
     endfunction
 
-    function bit rows_rotated(response_item_t expected);
+    // Rows by which the chains stand rotated, or -1
+    function int rows_rotated(response_item_t expected);
       bit same;
       for (int shift = 0; shift < ROWS; shift++) begin
         same = 1'b1;
@@ -590,9 +705,9 @@ package fabric_tb_pkg;
           if (response_rows[r] !== expected_rows[expected.slot][(r + shift) % ROWS])
             same = 1'b0;
         if (same)
-          return 1'b1;
+          return shift;
       end
-      return 1'b0;
+      return -1;
     endfunction
 
     function void check_rows(response_item_t expected);
@@ -600,8 +715,12 @@ package fabric_tb_pkg;
         fail($sformatf("read of frame %0d sent %0d rows", expected.frame, response_rows.size()));
       if (!expected.rows_known)
         return;
-      if (expected.rotation_allowed) begin
-        if (!rows_rotated(expected))
+      if (expected.rotation_required) begin
+        if (rows_rotated(expected) <= 0)
+          fail($sformatf("read of frame %0d: the rotation cut by fabric_rst_n was not left in part",
+                         expected.frame));
+      end else if (expected.rotation_allowed) begin
+        if (rows_rotated(expected) < 0)
           fail($sformatf("read of frame %0d: rows are not a rotation of the frame", expected.frame));
       end else begin
         for (int r = 0; r < ROWS; r++)
@@ -749,6 +868,16 @@ package fabric_tb_pkg;
         if (data[95:64] !== 32'h0)
           fail($sformatf("CRC field %h in a status without readback", data[95:64]));
       end
+      if (expected.free_end) begin
+        if (free_config >= 0 && free_index < random_minimum)
+          fail($sformatf("random configuration %0d: %0d results before the write that stops it, expected %0d or more",
+                         free_config, free_index, random_minimum));
+        free_config = -1;
+      end
+      if (expected.free_config >= 0) begin
+        free_config = expected.free_config;
+        free_index = 0;
+      end
       if (quiet_armed && tag == quiet_from_tag)
         results_forbidden = 1'b1;
       if (quiet_armed && tag == quiet_to_tag) begin
@@ -817,10 +946,10 @@ package fabric_tb_pkg;
       packet.push_back(config_beat(data, 1'b1));
     endfunction
 
-    function void build_write(int frame, int operator_id);
+    function void build_write(int frame, int source);
       build_header(OP_WRITE, frame, drain_cycles);
       for (int r = 0; r < ROWS; r++)
-        packet.push_back(config_beat(case_row(operator_id, frame, r), 1'b0));
+        packet.push_back(config_beat(case_row(source, frame, r), 1'b0));
       add_crc_beat();
     endfunction
 
@@ -935,6 +1064,9 @@ package fabric_tb_pkg;
       response.valid_before = model_valid;
       response.running_before = model_running;
       response.rewrite = 1'b0;
+      response.rotation_required = 1'b0;
+      response.free_config = -1;
+      response.free_end = 1'b0;
 
       // Header checks
       if (crc32_word(word0) !== word1[31:0])
@@ -953,8 +1085,11 @@ package fabric_tb_pkg;
         code = CODE_DONE;
       response.header_failed = (code != CODE_DONE);
 
-      // Rows shift as they arrive, up to an early tlast or the CRC beat
+      // Rows shift as they arrive, up to an early tlast or the CRC beat. A
+      // write that passes its header stops a run without input.
       if (code == CODE_DONE && op == OP_WRITE) begin
+        response.free_end = free_queued;
+        free_queued = 1'b0;
         store_rows(response.slot, frame);
         model_running = 1'b0;
         model_valid[frame] = 1'b0;
@@ -988,6 +1123,8 @@ package fabric_tb_pkg;
           response.rows_sent = 1'b1;
           response.rows_known = tile_known[frame];
           response.rotation_allowed = tile_rotated[frame];
+          response.rotation_required = tile_cut_early[frame];
+          tile_cut_early[frame] = 1'b0;
           store_rows(response.slot, frame);
         end else if (model_valid == ALL_VALID) begin
           model_running = 1'b1;
@@ -1012,10 +1149,11 @@ package fabric_tb_pkg;
     endfunction
 
     // A write of a whole frame leaves the tile's rows known
-    function void send_write(int frame, int operator_id);
-      build_write(frame, operator_id);
+    function void send_write(int frame, int source);
+      build_write(frame, source);
       tile_known[frame] = 1'b1;
       tile_rotated[frame] = 1'b0;
+      tile_cut_early[frame] = 1'b0;
       send_packet(CODE_DONE);
     endfunction
 
@@ -1027,6 +1165,17 @@ package fabric_tb_pkg;
     function void send_start(logic [3:0] intended = CODE_DONE);
       build_start();
       send_packet(intended);
+    endfunction
+
+    // A start of a random configuration, whose results follow the start's
+    // status beat until the next write
+    function void send_free_start(int configuration);
+      void'(random_source(configuration));
+      if (model_valid != ALL_VALID)
+        fail("bench: a run without input on a fabric that is not configured");
+      send_start();
+      response_queue[response_queue.size() - 1].free_config = configuration;
+      free_queued = 1'b1;
     endfunction
 
     function void configure(int operator_id);
@@ -1106,6 +1255,8 @@ package fabric_tb_pkg;
       discard_until = -1;
       stream_position = 0;
       resets_applied++;
+      if (free_queued || free_config >= 0)
+        fail("bench: a reset during a run without input");
 
       first = -1;
       foreach (response_queue[i]) begin

@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import bitmap
 import fabric_model
+import gen_cases
 import operators
 import packets
 from bitmap import (CHAINS, CLUSTER_INPUTS, LUTS, ROWS, SITE_BITS, XBAR_WIDTH,
@@ -296,6 +297,54 @@ class OperatorTest(unittest.TestCase):
                 self.assertTrue(all(a != b for a, b in zip(outputs, previous)))
             previous = outputs
         self.assertEqual(len(operator.terms), 128)
+
+
+# --------------------------------------------------------------------------
+# Random configurations and fault grading
+# --------------------------------------------------------------------------
+
+
+class RandomConfigurationTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        builder = operators.RandomConfiguration(random.Random(11), {})
+        cls.share = builder.build()
+        cls.frames = builder.frames()
+
+    def test_most_outputs_reach_the_results(self):
+        self.assertGreater(self.share, 0.6)
+        rows = gen_cases.frames_from_rows(self.frames)
+        self.assertEqual(len(rows), bitmap.FRAMES)
+
+    def test_grader_follows_model(self):
+        expected = gen_cases.free_results(self.frames, 40, 200)
+        self.assertIsNotNone(expected)
+        detected, results = gen_cases.FaultGrader(self.frames, []).run(40, 200)
+        self.assertEqual(results, expected)
+        self.assertEqual(detected, 0)
+
+    def test_grader_shows_faults(self):
+        """An inverted result register shows at once, a track that nothing reads never."""
+        sites = fabric_model.array_sites(self.frames)
+        registered = [node for node in OUTPUT_EDGE[:128]
+                      if sites[fabric_model.node_fields(node)[:2]].sb_enable[node % 64]]
+        unread = next(node for node in range(fabric_model.SITES * 64)
+                      if node not in gen_cases.READ_NODES)
+        faults = [("sb_register", registered[0], "x"), ("sb_register", unread, "x")]
+        detected, _ = gen_cases.FaultGrader(self.frames, faults).run(40, 200)
+        self.assertEqual(detected, 0b010)
+        self.assertFalse(gen_cases.testable(faults[1]))
+
+    def test_tried_selects_are_avoided(self):
+        tried = {}
+        first = operators.RandomConfiguration(random.Random(12), tried)
+        first.build()
+        chosen = {key: set(selects) for key, selects in tried.items()}
+        operators.RandomConfiguration(random.Random(13), tried).build()
+        repeated = sum(1 for key, selects in tried.items()
+                       if key in chosen and len(selects) == len(chosen[key]))
+        self.assertLess(repeated, len(chosen) // 4)
 
 
 if __name__ == "__main__":
