@@ -263,7 +263,7 @@ ci:
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
 	diff -r $(CI_OUT)/cases tests/cases
-	signoff run signoff/fabric.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/fabric
+	signoff run signoff/fabric.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fabric
 	signoff run signoff/tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile
 	$(MAKE) LEVEL=tile ci-flow
 	signoff run signoff/tile.toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) --out $(CI_OUT)/tile_early
