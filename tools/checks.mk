@@ -1,0 +1,29 @@
+# ==========================================================================
+# checks.mk: tool commands of the project's own sign-off checks
+# ==========================================================================
+
+# signoff/checks.mk includes this file and passes these commands to the
+# scripts, which add their own Tcl script or file list.
+
+CHECK_THREADS ?= 4
+
+# ==========================================================================
+# Timing
+# ==========================================================================
+
+# Flat timing of both levels: laypnr read and timed the 200,000 cells of
+# one corner in 30 s, where OpenSTA's sta took five minutes to read the
+# netlists and the eight copies of the tile's parasitics. It runs the
+# OpenSTA commands of scripts/flat_*.tcl unchanged.
+CHECK_TIMER := laypnr -exit
+
+# ==========================================================================
+# Simulation
+# ==========================================================================
+
+# poppy is four-state by default, so flip-flops start unknown and a cut
+# scan connection shows as an unknown.
+CHECK_SIMULATOR := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+SCAN_SIMULATOR    := $(CHECK_SIMULATOR) --top scan_bench
+RESET_X_SIMULATOR := $(CHECK_SIMULATOR) --top fabric_tb --top reset_x_monitor
