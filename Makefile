@@ -275,7 +275,7 @@ ci:
 # ==========================================================================
 
 # The project's own checks of what the sign-off command does not measure
--include signoff/checks.mk
+include signoff/checks.mk
 
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # (the tile first, since the fabric's check of the levels reads its run),

@@ -1,0 +1,86 @@
+# ==========================================================================
+# check_ir.py: static IR drop of both levels at peak power
+# ==========================================================================
+
+import argparse
+import json
+import re
+
+import check_report
+
+DROP_ITEM = re.compile(r"^drop/(\S+)$")
+DROP_TEXT = re.compile(r"^\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%")
+
+
+def level_drops(path):
+    """{net: drop in percent of the supply, at the workload's power} from the
+    items drop/NET of the ir check of one sign-off report."""
+    path = check_report.need_file(path, "sign-off report")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise check_report.CannotRun(f"{path} is no JSON: {error}")
+
+    check = report.get("checks", {}).get("ir")
+    if not check:
+        raise check_report.CannotRun(f"{path} has no ir check")
+    if check.get("status") not in ("pass", "fail"):
+        raise check_report.CannotRun(f"{path}: the ir check has status {check.get('status')!r}")
+
+    drops = {}
+    for item in check.get("items", []):
+        name = DROP_ITEM.match(item.get("name", ""))
+        if not name:
+            continue
+        value = DROP_TEXT.match(item.get("text", ""))
+        if not value:
+            raise check_report.CannotRun(f"{path}: unreadable item {item.get('name')}: {item.get('text')!r}")
+        drops[name.group(1)] = float(value.group(1))
+    if not drops:
+        raise check_report.CannotRun(f"{path}: the ir check has no drop/NET item")
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Static IR drop of each rail through both levels at peak power.")
+    parser.add_argument("--tile-report", required=True, help="report.json of the tile's sign-off run")
+    parser.add_argument("--fabric-report", required=True, help="report.json of the fabric's sign-off run")
+    parser.add_argument("--scale", type=float, default=1.25, help="peak power over the workload's")
+    parser.add_argument("--limit", type=float, default=3.0, help="largest drop at peak power, in percent")
+    parser.add_argument("--tile-budget", type=float, default=1.0, help="the tile's share at workload power")
+    parser.add_argument("--fabric-budget", type=float, default=1.4, help="the fabric's share at workload power")
+    parser.add_argument("--out", required=True, help="figures as key value lines")
+    arguments = parser.parse_args()
+
+    def body(report):
+        tile = level_drops(arguments.tile_report)
+        fabric = level_drops(arguments.fabric_report)
+        if tile.keys() != fabric.keys():
+            raise check_report.CannotRun(f"the levels analyse different nets: tile {sorted(tile)}, "
+                                         f"fabric {sorted(fabric)}")
+
+        report.figure("scale", arguments.scale)
+        report.figure("limit_pct", arguments.limit)
+        # Static drop is linear in current, so the levels' drops add and scale.
+        for net in sorted(tile):
+            total = arguments.scale * (tile[net] + fabric[net])
+            report.figure(f"{net}_tile_pct", f"{tile[net]:.3f}")
+            report.figure(f"{net}_fabric_pct", f"{fabric[net]:.3f}")
+            report.figure(f"{net}_peak_pct", f"{total:.3f}")
+            report.require(total <= arguments.limit,
+                           f"{net}: {arguments.scale:g} x ({tile[net]:.3f} + {fabric[net]:.3f})% = "
+                           f"{total:.3f}%, over {arguments.limit:g}%")
+
+            # The split between the levels is a budget, not the bar, so it is only reported.
+            for level, share, budget in (("tile", tile[net], arguments.tile_budget),
+                                         ("fabric", fabric[net], arguments.fabric_budget)):
+                if share > budget:
+                    print(f"ir: note: {net} drops {share:.3f}% in the {level}, over its budget of {budget:g}%")
+        report.figure("tile_budget_pct", arguments.tile_budget)
+        report.figure("fabric_budget_pct", arguments.fabric_budget)
+
+    check_report.run("ir", arguments.out, body)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,102 @@
+# ==========================================================================
+# flat_timing.tcl: flat setup, hold and hop slack of both levels
+# ==========================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# Figures as key value lines in ps, and the worst paths in full
+set figures [open $::env(FLAT_FIGURES) w]
+set reports $::env(FLAT_REPORTS)
+puts $figures "unannotated_drivers [expr {$::flat_unannotated + $::flat_partial}]"
+
+# A slack of a group with no path is reported as none.
+proc slack_figure {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  format %.1f $value
+}
+
+# ==========================================================================
+# Setup and hold
+# ==========================================================================
+
+foreach {check side} {setup max hold min} {
+  puts $figures "${check}_wns_ps [slack_figure [worst_slack -$side]]"
+  puts $figures "${check}_tns_ps [slack_figure [total_negative_slack -$side]]"
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports
+}
+flat_progress "slack measured"
+
+# ==========================================================================
+# Length-four hops
+# ==========================================================================
+
+# A hop starts at a switch-box register of one tile, crosses the next tile
+# on its length-four feedthroughs and ends in the tile beyond. Only rows
+# hold three tiles in a line. Hops are timed in the function mode alone.
+# The middle tile's outputs share their nets with the far tile's inputs, so
+# the far tile's inputs alone mark the exit.
+set hops_wanted [expr {[info exists ::env(FLAT_HOPS)] && $::env(FLAT_HOPS)}]
+set hops 0
+set worst_hop {}
+
+if {$hops_wanted} {
+  foreach cell $::flat_blocks {
+    if {![regexp {^u_tile_r(\d+)_c(\d+)$} $cell -> row column]} {
+      error "flat_timing.tcl: $cell is not named u_tile_rROW_cCOLUMN"
+    }
+    dict set array $row $column $cell
+  }
+
+  dict for {row columns} $array {
+    foreach column [dict keys $columns] {
+      foreach {step enter} {1 west -1 east} {
+        set far [expr {$column + 2 * $step}]
+        if {![dict exists $columns $far]} {
+          continue
+        }
+        set first  [dict get $columns $column]
+        set second [dict get $columns [expr {$column + $step}]]
+        set third  [dict get $columns $far]
+
+        set starts [get_pins -quiet $first/*u_switch_box*registered*/CLK]
+        if {![llength $starts]} {
+          error "flat_timing.tcl: no switch-box register in $first"
+        }
+        set paths [find_timing_paths -path_delay max -group_path_count 1 \
+                     -from $starts \
+                     -through [get_pins $second/${enter}_l4_in*] \
+                     -through [get_pins $third/${enter}_l4_in*]]
+        incr hops
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$worst_hop eq {} || $slack < [lindex $worst_hop 0]} {
+            set worst_hop [list $slack $path [list $first $third]]
+          }
+        }
+      }
+    }
+  }
+
+  puts $figures "hop_lines $hops"
+  if {$worst_hop eq {}} {
+    puts $figures "hop_slack_ps none"
+  } else {
+    lassign $worst_hop slack path ends
+    puts $figures "hop_slack_ps [slack_figure $slack]"
+    puts $figures "hop_tiles [join $ends _to_]"
+    puts $figures "hop_start [get_full_name [get_property $path startpoint]]"
+    puts $figures "hop_end [get_full_name [get_property $path endpoint]]"
+
+    set handle [open $reports a]
+    puts $handle "\nWorst length-four hop, [join $ends { to }]"
+    close $handle
+    report_checks -path_delay max -from [get_property $path startpoint] -to [get_property $path endpoint] \
+      -format full_clock_expanded -digits 1 >> $reports
+  }
+  flat_progress "hops measured"
+}
+
+close $figures
+puts "FLAT DONE"

@@ -1,0 +1,165 @@
+# ==========================================================================
+# checks.mk: the project's own checks beside the sign-off command
+# ==========================================================================
+
+# Each check writes its figures to build/checks/NAME.txt as key value lines.
+
+include tools/checks.mk
+
+CHECKS_ROOT := $(abspath $(shell readlink -f build))
+CHECKS_OUT  := $(CHECKS_ROOT)/checks
+
+.PHONY: own-checks check-hold-area check-slvt check-utilization check-ir check-clock \
+        check-flat-timing check-scan check-reset-x check-latency
+
+# ==========================================================================
+# Inputs
+# ==========================================================================
+
+# Layouts
+TILE_RESULTS_DIR   ?= $(CHECKS_ROOT)/tile/results/asap7/tile/base
+FABRIC_RESULTS_DIR ?= $(CHECKS_ROOT)/fabric/results/asap7/fabric/base
+CHECK_TILE_DEF     ?= $(TILE_RESULTS_DIR)/6_final.def
+CHECK_FABRIC_DEF   ?= $(FABRIC_RESULTS_DIR)/6_final.def
+
+# The tile's abstract that the fabric was laid out with
+CHECK_TILE_LEF ?= $(CHECKS_ROOT)/fabric/tile_views/tile.lef
+
+# Sign-off runs of both levels: netlists, parasitics, reports and bench logs
+TILE_SIGNOFF_DIR   ?= $(CHECKS_ROOT)/signoff/tile
+FABRIC_SIGNOFF_DIR ?= $(CHECKS_ROOT)/signoff/fabric
+
+# Netlists of the scan simulation
+CHECK_TILE_NETLIST   ?= $(TILE_RESULTS_DIR)/6_final.v
+CHECK_FABRIC_NETLIST ?= $(FABRIC_RESULTS_DIR)/6_final.v
+
+# Synthesized netlists of the four-state reset simulation
+CHECK_TILE_SYNTH_NETLIST   ?= $(CHECKS_ROOT)/tile/synth/tile.v
+CHECK_FABRIC_SYNTH_NETLIST ?= $(CHECKS_ROOT)/fabric/synth/fabric.v
+
+# The workload run's log, from the sign-off run, one of its variants, or CI
+CHECK_LATENCY_LOGS ?= $(FABRIC_SIGNOFF_DIR)/bench/run.test=workload.log \
+                      $(wildcard $(CHECKS_ROOT)/signoff/fabric*/bench/run.test=workload.log) \
+                      $(CHECKS_ROOT)/ci/fabric/bench/run.test=workload.log
+
+# Kit views, set when used, since FLOW_HOME may come from a later include
+KIT_DIR       = $(FLOW_HOME)/platforms/asap7
+KIT_LEF       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_liberty   = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+                  $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_*.lib*)))
+SLOW_LIBERTY  = $(call kit_liberty,SS)
+FAST_LIBERTY  = $(call kit_liberty,FF)
+
+# ==========================================================================
+# Layout figures
+# ==========================================================================
+
+LAYOUT_DEFS  = --def tile=$(CHECK_TILE_DEF) --def fabric=$(CHECK_FABRIC_DEF) \
+               --lef $(KIT_LEF) $(CHECK_TILE_LEF)
+
+check-hold-area:
+	$(PYTHON) scripts/check_hold_area.py $(LAYOUT_DEFS) --limit 8 --out $(CHECKS_OUT)/hold-area.txt
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(LAYOUT_DEFS) --limit 25 --out $(CHECKS_OUT)/slvt.txt
+
+check-utilization:
+	$(PYTHON) scripts/check_utilization.py --tile-def $(CHECK_TILE_DEF) --fabric-def $(CHECK_FABRIC_DEF) \
+	  --lef $(KIT_LEF) $(CHECK_TILE_LEF) --target 52 --tolerance 2 --columns 4 --rows 2 --max-channel 10 \
+	  --out $(CHECKS_OUT)/utilization.txt
+
+check-ir:
+	$(PYTHON) scripts/check_ir.py --tile-report $(TILE_SIGNOFF_DIR)/report.json \
+	  --fabric-report $(FABRIC_SIGNOFF_DIR)/report.json --scale 1.25 --limit 3 \
+	  --tile-budget 1.0 --fabric-budget 1.4 --out $(CHECKS_OUT)/ir.txt
+
+# ==========================================================================
+# Flat timing
+# ==========================================================================
+
+FLAT_LEVELS  = --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) \
+               --block-netlist $(TILE_SIGNOFF_DIR)/layout/final.v \
+               --top-netlist $(FABRIC_SIGNOFF_DIR)/layout/final.v
+
+check-clock:
+	$(PYTHON) scripts/check_clock.py $(FLAT_LEVELS) --liberty $(SLOW_LIBERTY) \
+	  --block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef \
+	  --sdc constraints/fabric_func.sdc \
+	  --limit fabric_clk_insertion=600 --limit noc_clk_insertion=350 --limit fabric_clk_skew=100 \
+	  --work $(CHECKS_OUT)/clock --out $(CHECKS_OUT)/clock.txt
+
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py $(FLAT_LEVELS) \
+	  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
+	  --block-spef slow=$(TILE_SIGNOFF_DIR)/parasitics/SS.spef --block-spef fast=$(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
+	  --top-spef slow=$(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --top-spef fast=$(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
+	  --sdc func=constraints/fabric_func.sdc --sdc shift=constraints/fabric_shift.sdc \
+	  --work $(CHECKS_OUT)/flat_timing --out $(CHECKS_OUT)/flat-timing.txt
+
+# ==========================================================================
+# Simulation
+# ==========================================================================
+
+# Both levels are shifted, the second even when the first fails, and the
+# check fails if either does.
+check-scan:
+	rm -f $(CHECKS_OUT)/scan.txt
+	status=0; \
+	$(PYTHON) scripts/check_scan.py --prefix tile --netlist $(CHECK_TILE_NETLIST) --top tile --chains 4 \
+	  --clock fabric_clk --liberty $(SLOW_LIBERTY) --simulator "$(SCAN_SIMULATOR)" \
+	  --work $(CHECKS_OUT)/scan/tile --out $(CHECKS_OUT)/scan.txt || status=1; \
+	$(PYTHON) scripts/check_scan.py --prefix fabric --netlist $(CHECK_FABRIC_NETLIST) $(CHECK_TILE_NETLIST) \
+	  --top fabric --chains 16 --clock fabric_clk --clock noc_clk --hold fabric_rst_n=1 --hold noc_rst_n=1 \
+	  --liberty $(SLOW_LIBERTY) --simulator "$(SCAN_SIMULATOR)" \
+	  --work $(CHECKS_OUT)/scan/fabric --out $(CHECKS_OUT)/scan.txt || status=1; \
+	exit $$status
+
+# The RTL, and the synthesized netlists of both levels in its place
+RESET_X_RUN = $(PYTHON) scripts/check_reset_x.py --design design.json --monitor scripts/reset_x_monitor.sv \
+                --liberty $(SLOW_LIBERTY) --plusargs "+test=config_readback" --simulator "$(RESET_X_SIMULATOR)" \
+                --out $(CHECKS_OUT)/reset-x.txt
+
+check-reset-x:
+	rm -f $(CHECKS_OUT)/reset-x.txt
+	status=0; \
+	$(RESET_X_RUN) --prefix rtl --work $(CHECKS_OUT)/reset_x/rtl || status=1; \
+	$(RESET_X_RUN) --prefix netlist --netlist $(CHECK_TILE_SYNTH_NETLIST) $(CHECK_FABRIC_SYNTH_NETLIST) \
+	  --work $(CHECKS_OUT)/reset_x/netlist || status=1; \
+	exit $$status
+
+check-latency:
+	$(PYTHON) scripts/check_latency.py --log $(CHECK_LATENCY_LOGS) --limit 8 --out $(CHECKS_OUT)/latency.txt
+
+# ==========================================================================
+# All checks
+# ==========================================================================
+
+OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency
+
+# The figures that each check's summary line quotes
+HEADLINE_hold-area   := tile_hold_area_pct fabric_hold_area_pct
+HEADLINE_slvt        := tile_slvt_pct fabric_slvt_pct
+HEADLINE_utilization := tile_utilization_pct channel_across_max_um channel_up_max_um
+HEADLINE_ir          := VDD_peak_pct VSS_peak_pct
+HEADLINE_clock       := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps
+HEADLINE_flat-timing := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_slack_ps
+HEADLINE_scan        := tile_status tile_chain_flops fabric_status fabric_chain_flops
+HEADLINE_reset-x     := rtl_edges_unknown netlist_edges_unknown
+HEADLINE_latency     := stream_latency_cycles
+
+# $(call own_check,name): runs check-NAME into its log and prints its line
+define own_check
+	rm -f $(CHECKS_OUT)/$(1).txt; \
+	if $(MAKE) --no-print-directory check-$(1) > $(CHECKS_OUT)/$(1).log 2>&1; then verdict=PASS; \
+	else verdict=FAIL; touch $(CHECKS_OUT)/own-checks.failed; fi; \
+	figures=$$(awk '$(foreach key,$(HEADLINE_$(1)),$$1 == "$(key)" ||) $$1 ~ /reason$$/' \
+	  $(CHECKS_OUT)/$(1).txt 2>/dev/null | tr '\n' ' ' || true); \
+	printf '%-4s %-12s %s\n' $$verdict $(1) "$${figures:-no figures, see $(CHECKS_OUT)/$(1).log}"
+endef
+
+own-checks:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/own-checks.failed
+	@$(foreach check,$(OWN_CHECKS),$(call own_check,$(check));)
+	@! test -e $(CHECKS_OUT)/own-checks.failed
