@@ -699,6 +699,11 @@ VALID_ONES       = 0.9
 SOURCE_WEIGHT    = 4
 UNTRIED_WEIGHT   = 4.5
 
+# Selects past the live sources give a constant 0 in the multiplexer. They
+# are taken now and then, untried ones first, so that a constant that
+# turns to 1 reaches the results.
+DEAD_SCORE       = -0.5
+
 
 def parity_table(inputs, invert):
     """Table of the parity of the listed LUT inputs, inverted when `invert` is 1."""
@@ -796,6 +801,7 @@ class RandomConfiguration:
             self.read(straight)
             return
         scores = [(s, self.score(sb_source(x, y, heading, k, s))) for s in range(LIVE_SB_SELECTS)]
+        scores += [(s, DEAD_SCORE) for s in range(LIVE_SB_SELECTS, SB_SELECTS)]
         select = self.choose(("sb", node), scores)
         config.sb_enable[output] = 1
         config.sb_select[output] = select
@@ -804,6 +810,7 @@ class RandomConfiguration:
     def grow_input(self, site, i):
         y, x = divmod(site, SITE_COLUMNS)
         scores = [(s, self.score(cb_source(x, y, i, s))) for s in range(CB_CHOICES)]
+        scores += [(s, DEAD_SCORE) for s in range(CB_CHOICES, CB_SELECTS)]
         select = self.choose(("cb", site, i), scores)
         self.sites[site].cb_select[i] = select
         self.read(cb_source(x, y, i, select))
@@ -821,11 +828,12 @@ class RandomConfiguration:
                 if s in selects:
                     score -= 5
                 scores.append((s, score))
+            scores += [(s, DEAD_SCORE) for s in range(LIVE_XBAR, 1 << XBAR_WIDTH)]
             select = self.choose(("xbar", site, n, j), scores)
             selects.append(select)
             if select < CLUSTER_INPUTS:
                 self.read_input(site, select)
-            else:
+            elif select < LIVE_XBAR:
                 self.read(("cluster", site, select - CLUSTER_INPUTS))
         config.xbar[n] = selects
         config.lut_mode[n] = self.rng.getrandbits(1)
