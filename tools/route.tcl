@@ -1,6 +1,13 @@
 # ==========================================================================
-# route.tcl: laypnr's layer ranges for nets that a level names
+# route.tcl: laypnr's settings for the routing of a level with blocks
 # ==========================================================================
+
+# Repairs cure no net for what switching neighbours would do to it, which
+# no limit asks for. After the fabric's global routing they buffered the
+# nets into and over its tiles by the tens of thousands:
+#   [INFO RSZ-9972] Found 9343 net(s) into or over blocks that need sharper edges.
+#   [INFO RSZ-0038] Inserted 58235 buffers in 39131 nets.
+set_signoff_parts -noise_cures 0
 
 # A level's hook lists nets in ::route_layer_nets, a dict of layer range
 # and net names. The routers and repairs keep each net to its range, and
