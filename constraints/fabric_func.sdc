@@ -59,8 +59,13 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ==========================================================================
-# Ports on noc_clk: streams and noc_rst_n
+# Ports on noc_clk: streams and the noc_clk scan chain
 # ==========================================================================
+
+# Scan chain 8 holds the noc_clk flops, and the other chains the fabric_clk
+# flops and the tiles.
+set noc_scan_inputs  [get_ports {scan_in[8]}]
+set noc_scan_outputs [get_ports {scan_out[8]}]
 
 set stream_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axis_tready}]
@@ -71,21 +76,29 @@ set_input_delay  {*}$outside -min 0   $stream_inputs
 set_output_delay {*}$outside -max 360 $stream_outputs
 set_output_delay {*}$outside -min 0   $stream_outputs
 
-set_input_delay  {*}$outside -max 400 [get_ports noc_rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports noc_rst_n]
+set_input_delay  {*}$outside -max 400 $noc_scan_inputs
+set_input_delay  {*}$outside -min 0   $noc_scan_inputs
+set_output_delay {*}$outside -max 400 $noc_scan_outputs
+set_output_delay {*}$outside -min 0   $noc_scan_outputs
 
 # ==========================================================================
-# Ports on fabric_clk: fabric_rst_n and scan
+# Ports on fabric_clk: scan
 # ==========================================================================
 
-set fabric_inputs  [get_ports {fabric_rst_n scan_in[*]}]
-set fabric_outputs [get_ports {scan_out[*]}]
+set fabric_scan_inputs  {}
+set fabric_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain != 8} {
+    lappend fabric_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend fabric_scan_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
 
 set outside [at_mean_arrival fabric_clk]
-set_input_delay  {*}$outside -max 500 $fabric_inputs
-set_input_delay  {*}$outside -min 0   $fabric_inputs
-set_output_delay {*}$outside -max 500 $fabric_outputs
-set_output_delay {*}$outside -min 0   $fabric_outputs
+set_input_delay  {*}$outside -max 500 $fabric_scan_inputs
+set_input_delay  {*}$outside -min 0   $fabric_scan_inputs
+set_output_delay {*}$outside -max 500 $fabric_scan_outputs
+set_output_delay {*}$outside -min 0   $fabric_scan_outputs
 
 # In the flow scan_en is timed from the clock edge itself: it changes only
 # between shift and capture, many cycles apart, and its tree into the tiles
@@ -100,8 +113,16 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 # ==========================================================================
 
 # Each reset port drives only the first stage of a two-flop synchronizer,
-# which samples it at any time. The port keeps an 800 ps bound to that flop in
-# place of a setup check against either clock.
+# which samples it at any time. Its input delay counts from the clock's edge
+# at the port, not from the registers' mean arrival, which the bound below
+# leaves out and which would otherwise take 320 ps of it.
+set_input_delay -clock fabric_clk -max 500 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 0   [get_ports fabric_rst_n]
+set_input_delay -clock noc_clk    -max 400 [get_ports noc_rst_n]
+set_input_delay -clock noc_clk    -min 0   [get_ports noc_rst_n]
+
+# The port keeps an 800 ps bound to that flop in place of a setup check
+# against either clock.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {fabric_rst_n noc_rst_n}]
 
 # The synchronizer takes a reset edge in either cycle, so there is no hold check.

@@ -356,8 +356,10 @@ def main():
     # Power grid zones
     # ======================================================================
 
-    # M7 crosses the tiles only outside the centre pin row's columns, which
-    # carry the spine's wires to both rows of tiles.
+    # M7 crosses the tiles only outside the spans of the centre pin row,
+    # whose columns carry the spine's wires to both rows of tiles. The gaps
+    # that the tile leaves in the row take one strap pair each, which feeds
+    # the tile's M6 straps along the row.
     band = centre_row_band(tile, settings["edge_depth"])
     keepout = settings["m7_band_keepout"]
     taken = merge([(x0 - keepout, x1 + keepout) for x0, x1, _, _ in band], 0.0)
@@ -409,8 +411,32 @@ def main():
     if len(m5_zones) != len(m5_spans):
         fail("a side ring is too narrow for an M5 strap pair")
     # The keep-out starts halfway into the halo, so that the straps still
-    # reach the rail on top of the spine's last row.
-    keepouts = {"M5": [(round(array_x - halo, 3), round(spine_top + halo / 2, 3), round(array_box[2] + halo, 3), core[3])]}
+    # reach the rail on top of the spine's last row. It leaves a window
+    # where a channel between tile rows crosses one between tile columns.
+    # No segment wire runs there, so the straps pass and feed the rails of
+    # the clock drivers that stand in the windows. The rails of a channel
+    # are otherwise fed only from the side rings, up to 180 um away.
+    keep_left = round(array_x - halo, 3)
+    keep_right = round(array_box[2] + halo, 3)
+    windows = []
+    keepouts = {"M5": []}
+    low = round(spine_top + halo / 2, 3)
+    for row in range(TILE_ROWS - 1):
+        bottom = round(array_y + row * pitch_y + tile_height + halo, 3)
+        top = round(array_y + (row + 1) * pitch_y - halo, 3)
+        keepouts["M5"].append((keep_left, low, keep_right, bottom))
+        left = keep_left
+        for column in range(1, TILE_COLUMNS):
+            window = (round(array_x + column * pitch_x - channel_x + halo, 3), bottom,
+                      round(array_x + column * pitch_x - halo, 3), top)
+            if window[2] - window[0] < settings["m5_straps"][2] + 2 * settings["m5_straps"][0] + settings["m5_straps"][1]:
+                fail(f"a window of {window[2] - window[0]:.3f} um holds no M5 strap pair at its pitch")
+            windows.append(window)
+            keepouts["M5"].append((left, bottom, window[0], top))
+            left = window[2]
+        keepouts["M5"].append((left, bottom, keep_right, top))
+        low = top
+    keepouts["M5"].append((keep_left, low, keep_right, core[3]))
 
     # ======================================================================
     # Placement keep-outs
@@ -445,7 +471,8 @@ def main():
         "halo": halo,
         "origins": origins,
         "pins": pins,
-        "centre_band": {"x": band_x, "y": band_y},
+        "centre_band": {"x": band_x, "y": band_y, "pins": [list(span) for span in taken]},
+        "grid_windows": windows,
         "grid_zones": {"M5": m5_zones, "M6": m6_zones, "M7": m7_zones},
         "grid_keepouts": keepouts,
         "placement_keepouts": blockages,
@@ -482,6 +509,7 @@ def main():
     lines += ["", "# Grid and placement keep-outs"]
     for layer, boxes in keepouts.items():
         lines.append(f"set grid_keepouts({layer}) {{{' '.join(box(b) for b in boxes)}}}")
+    lines.append(f"set grid_windows(M5) {{{' '.join(box(b) for b in windows)}}}")
     lines.append(f"set placement_keepouts {{{' '.join(box(b) for b in blockages)}}}")
     (out_dir / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 

@@ -16,6 +16,7 @@ SITE_COLUMNS = 2 * TILE_COLUMNS
 TILE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
 FABRIC_ONLY_LAYERS = ("M7", "M8", "M9")
 TIE_REACH = 10.0
+ACCESS_ROOM = 0.15
 
 
 # ==========================================================================
@@ -120,6 +121,25 @@ def read_def(path):
             y1 = y0 if y1 == "*" else y1
             wires.append((layer, int(width) / scale, int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale))
     return die, components, pins, nets, wires
+
+
+def open_rectangles(boxes, area):
+    """The parts of the area (x0, y0, x1, y1) that no box covers, as rectangles."""
+    low_x, low_y, high_x, high_y = area
+    edges = sorted({low_x, high_x, *(x for box in boxes for x in (box[0], box[2]) if low_x < x < high_x)})
+    found = []
+    for left, right in zip(edges, edges[1:]):
+        covered = sorted((y0, y1) for x0, y0, x1, y1 in boxes if x0 <= left and x1 >= right)
+        cursor = low_y
+        for y0, y1 in covered:
+            if y0 > cursor + 1e-6:
+                found.append((left, cursor, right, min(y0, high_y)))
+            cursor = max(cursor, y1)
+            if cursor >= high_y:
+                break
+        if cursor < high_y - 1e-6:
+            found.append((left, cursor, right, high_y))
+    return found
 
 
 # ==========================================================================
@@ -276,10 +296,23 @@ def main():
     check(settings.get("MIN_ROUTING_LAYER") == "M2", f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not M2")
     check(settings.get("MAX_ROUTING_LAYER") == "M7", f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not M7")
 
+    # The flow's copy of the abstract opens M6 around each centre pin, so
+    # that a via from M7 fits, and nowhere else: every open rectangle of the
+    # outline must lie within ACCESS_ROOM of such a pin.
+    centre_pins = [shape[1:] for pin in tile["pins"].values() if pin["use"] == "SIGNAL"
+                   for shape in pin["shapes"] if shape[0] == "M6"
+                   and 1.0 < shape[1] and shape[3] < width - 1.0 and 1.0 < shape[2] and shape[4] < height - 1.0]
     for layer in TILE_LAYERS:
-        covered = [box for box in tile["obs"] if box[0] == layer and box[1] <= 0 and box[2] <= 0
-                   and box[3] >= width and box[4] >= height]
-        check(covered, f"the tile abstract does not block {layer} over its whole outline")
+        boxes = [box[1:] for box in tile["obs"] if box[0] == layer]
+        if layer != "M6":
+            check(any(x0 <= 0 and y0 <= 0 and x1 >= width and y1 >= height for x0, y0, x1, y1 in boxes),
+                  f"the tile abstract does not block {layer} over its whole outline")
+            continue
+        rooms = [(x0 - ACCESS_ROOM, y0 - ACCESS_ROOM, x1 + ACCESS_ROOM, y1 + ACCESS_ROOM) for x0, y0, x1, y1 in centre_pins]
+        stray = [piece for hole in open_rectangles(boxes, (0.0, 0.0, width, height))
+                 for piece in open_rectangles(rooms, hole)]
+        check(not stray, f"the tile abstract leaves M6 open in {len(stray)} places away from its centre pins,"
+              f" first {stray[:1]}")
     for layer in FABRIC_ONLY_LAYERS:
         used = [box for box in tile["obs"] if box[0] == layer]
         used += [shape for pin in tile["pins"].values() for shape in pin["shapes"] if shape[0] == layer]
@@ -291,7 +324,8 @@ def main():
             check(all(shape[0] == edge_layers[edge] for shape in pin["shapes"]),
                   f"tile pin {name} is not on {edge_layers[edge]}")
 
-    band = plan["centre_band"]["x"]
+    pin_spans = plan["centre_band"]["pins"]
+    windows = plan["grid_windows"]
     m7_over_band = 0
     m5_over_array = 0
     m5_limit = min(box[1] for box in plan["grid_keepouts"]["M5"])
@@ -304,16 +338,20 @@ def main():
                   f"a {layer} strap at ({x0}, {y0}) runs against the layer's direction")
         if layer == "M7" and x0 == x1:
             for column_x in sorted({x for x, _ in origin.values()}):
-                low, high = column_x + band[0], column_x + band[1]
-                if x0 + wire_width / 2 > low and x0 - wire_width / 2 < high:
-                    m7_over_band += 1
+                for low, high in pin_spans:
+                    if x0 + wire_width / 2 > column_x + low and x0 - wire_width / 2 < column_x + high:
+                        m7_over_band += 1
         if layer == "M5" and x0 == x1 and max(y0, y1) > m5_limit + 1e-3:
-            if array[0] - 1e-3 < x0 < array[2] + 1e-3:
+            inside = any(box[0] - 1e-3 <= x0 - wire_width / 2 and x0 + wire_width / 2 <= box[2] + 1e-3
+                         and box[1] - 1e-3 <= min(y0, y1) and max(y0, y1) <= box[3] + 1e-3 for box in windows)
+            if array[0] - 1e-3 < x0 < array[2] + 1e-3 and not inside:
                 m5_over_array += 1
-    check(m7_over_band == 0, f"{m7_over_band} M7 straps cross the tiles' centre pin columns")
-    check(m5_over_array == 0, f"{m5_over_array} M5 straps run above the spine between the rings")
+    check(m7_over_band == 0, f"{m7_over_band} M7 straps cross the spans of the tiles' centre pins")
+    check(m5_over_array == 0, f"{m5_over_array} M5 straps run above the spine between the rings, outside the windows")
+    check(not windows or any(wire[0] == "M5" and min(wire[3], wire[5]) > m5_limit for wire in wires),
+          "no M5 strap stands in a window of the channel between the tile rows")
     check(any(wire[0] == "M8" for wire in wires) and any(wire[0] == "M9" for wire in wires), "the M8 and M9 mesh is missing")
-    checked.append("routing M2 to M7, tiles own M1 to M6, M7 straps clear of the centre pin columns, M8 and M9 mesh")
+    checked.append("routing M2 to M7, tiles own M1 to M6, M7 straps clear of the centre pins, M5 only in the windows, M8 and M9 mesh")
 
     # ======================================================================
     # Verdict

@@ -28,4 +28,4 @@ puts "abstract.tcl: [file tail $::env(TILE_DB)], $placed placed cells"
 # Every layer that the tile uses is blocked over its whole outline, pins
 # aside.
 write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/tile.lef
-write_timing_model -library_name tile -cell_name tile $::env(TILE_VIEWS)/tile.lib
+write_timing_model -library_name tile -cell_name tile $::env(TILE_VIEWS)/tile_slow.lib

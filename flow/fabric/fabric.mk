@@ -4,7 +4,9 @@
 
 # The top Makefile includes this file at every level. fabric-TARGET runs at
 # the fabric level, with that level's config.mk and build folder.
-FABRIC_TARGETS  := fabric-synth fabric-floorplan fabric-place fabric-check-floorplan
+FABRIC_TARGETS  := fabric-synth fabric-floorplan fabric-place fabric-check-floorplan \
+                   fabric-cts fabric-route fabric-final fabric-gds fabric-views \
+                   fabric-layout fabric-picture
 FABRIC_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: $(FABRIC_TARGETS)
@@ -19,6 +21,13 @@ else
 fabric-synth:           $(BUILD)/synth.done
 fabric-floorplan:       $(BUILD)/fabric_floorplan.done
 fabric-place:           $(BUILD)/fabric_place.done $(BUILD)/fabric_placement.png
+fabric-cts:             $(BUILD)/fabric_cts.done
+fabric-route:           $(BUILD)/fabric_route.done
+fabric-final:           $(BUILD)/fabric_final.done $(BUILD)/fabric_routing.png
+fabric-gds:             $(BUILD)/fabric_gds.done
+fabric-views:           $(BUILD)/fabric_views.done
+fabric-layout:          fabric-views fabric-final
+fabric-picture:         $(BUILD)/fabric_routing.png
 fabric-check-floorplan: $(BUILD)/fabric_place.done
 	$(WITH_FLOW) $(PYTHON) scripts/check_fabric_floorplan.py \
 	  --def $(RESULTS)/3_3_place_gp.def --plan $(BUILD)/floorplan/floorplan.json \
@@ -30,27 +39,45 @@ fabric-check-floorplan: $(BUILD)/fabric_place.done
 
 # The tile flow's own views when TILE_OWN_VIEWS names their folder, else an
 # abstract of its latest database: placed, whose inputs are buffered, or
-# else its floorplan
+# else its floorplan. The abstract has one timing view, which stands in for
+# every corner.
+#
+# The tile's own abstract blocks M6 over its whole outline, and with it the
+# room that a via from M7 needs beside each centre pin, so the router found
+# no way into any of them. The copy here opens the pin row and blocks only
+# the tile's own metal in it, as its GDS draws it.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 TILE_RESULTS := $(abspath $(BUILD)/../tile)/results/$(PLATFORM)/tile/base
 TILE_DB      := $(firstword $(wildcard $(TILE_RESULTS)/3_3_place_gp.odb) $(TILE_RESULTS)/2_floorplan.odb)
 TILE_SDC     := $(TILE_RESULTS)/2_floorplan.sdc
-TILE_SOURCES := $(if $(TILE_OWN_VIEWS),$(TILE_OWN_VIEWS)/tile.lef $(TILE_OWN_VIEWS)/tile.lib,$(TILE_DB) $(TILE_SDC))
+TILE_FILES   := tile.lef tile.gds tile.v tile_slow.lib tile_fast.lib tile_typical.lib
+TILE_SOURCES := $(if $(TILE_OWN_VIEWS),$(addprefix $(TILE_OWN_VIEWS)/,$(TILE_FILES)),$(TILE_DB) $(TILE_SDC))
 
 $(BUILD)/tile_views.inputs: $(BUILD)/flow.env FORCE
-	$(call hash_inputs,$(TILE_SOURCES) flow/fabric/abstract.tcl $<)
+	$(call hash_inputs,$(TILE_SOURCES) flow/fabric/abstract.tcl flow/tile_access.py $<)
 
 $(BUILD)/tile_views.done: $(BUILD)/tile_views.inputs
 	rm -rf $(TILE_VIEWS) && mkdir -p $(TILE_VIEWS)
 ifneq ($(TILE_OWN_VIEWS),)
-	cp $(TILE_OWN_VIEWS)/tile.lef $(TILE_OWN_VIEWS)/tile.lib $(TILE_VIEWS)/
+	cp $(addprefix $(TILE_OWN_VIEWS)/,$(TILE_FILES)) $(TILE_VIEWS)/
+	$(LAYOUT_PYTHON) flow/tile_access.py --lef $(TILE_OWN_VIEWS)/tile.lef --gds $(TILE_OWN_VIEWS)/tile.gds \
+	  --out $(TILE_VIEWS)/tile.lef
 else
 	$(WITH_FLOW) TILE_DB=$(TILE_DB) TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(TILE_VIEWS) \
 	  $(LAYOUT_EXE) -exit flow/fabric/abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_VIEWS)/abstract.log; exit 1; }
+	cp $(TILE_VIEWS)/tile_slow.lib $(TILE_VIEWS)/tile_fast.lib
+	cp $(TILE_VIEWS)/tile_slow.lib $(TILE_VIEWS)/tile_typical.lib
 endif
 	touch $@
 
 $(BUILD)/synth.done: $(BUILD)/tile_views.done
+
+# The stages after placement need the tile's own views
+.PHONY: tile-own-views
+tile-own-views:
+	@test -n "$(TILE_OWN_VIEWS)" || { echo "fabric: the tile has no views of its own yet (build/tile/views.done)"; exit 1; }
 
 # ==========================================================================
 # Floorplan
@@ -59,7 +86,7 @@ $(BUILD)/synth.done: $(BUILD)/tile_views.done
 # The plan comes from the netlist and the tile's abstract, the bump map and
 # its mesh from the plan's outline.
 $(BUILD)/fabric_floorplan.inputs: $(BUILD)/synth.done $(BUILD)/tile_views.done FORCE
-	$(call hash_inputs,$(SYNTH_NETLIST_FILES) $(SDC_FILE) $(TILE_VIEWS)/tile.lef $(TILE_VIEWS)/tile.lib \
+	$(call hash_inputs,$(SYNTH_NETLIST_FILES) $(SDC_FILE) $(addprefix $(TILE_VIEWS)/,tile.lef tile_slow.lib) \
 	  flow/fabric_floorplan.py scripts/bump_map.py $(FLOW_FILES) $(BUILD)/flow.env)
 
 $(BUILD)/fabric_floorplan.done: $(BUILD)/fabric_floorplan.inputs
@@ -68,11 +95,11 @@ $(BUILD)/fabric_floorplan.done: $(BUILD)/fabric_floorplan.inputs
 	  --netlist $(SYNTH_NETLIST_FILES) --tile-lef $(TILE_VIEWS)/tile.lef --out-dir $(BUILD)/floorplan
 	$(PYTHON) scripts/bump_map.py --out-dir $(BUILD)/bumps \
 	  --die $$(sed -n 's/^export DIE_AREA *= *//p' $(BUILD)/floorplan/floorplan.mk)
-	$(LAYOUT_FLOW) $(FLOORPLAN_STEPS)
+	$(call run_layout,$(BUILD)/floorplan.log,$(FLOORPLAN_STEPS))
 	touch $@
 
 # ==========================================================================
-# Placement
+# Placement and scan chains
 # ==========================================================================
 
 $(BUILD)/fabric_place.inputs: $(BUILD)/fabric_floorplan.done FORCE
@@ -80,11 +107,73 @@ $(BUILD)/fabric_place.inputs: $(BUILD)/fabric_floorplan.done FORCE
 
 $(BUILD)/fabric_place.done: $(BUILD)/fabric_place.inputs
 	rm -f $(RESULTS)/3_* $(REPORTS)/3_*
-	$(LAYOUT_FLOW) $(PLACE_STEPS)
-	@cat $(REPORTS)/3_placed_summary.rpt
+	$(call run_layout,$(BUILD)/place.log,$(PLACE_STEPS))
+	$(call record_run,place)
 	touch $@
 
 $(BUILD)/fabric_placement.png: $(BUILD)/fabric_place.done flow/fabric/picture.tcl
 	$(call run_picture,$(RESULTS)/3_3_place_gp.def,$@)
+
+# ==========================================================================
+# Clock trees, routing and finishing
+# ==========================================================================
+
+# Each stage starts from the saved database of the one before.
+$(BUILD)/fabric_cts.inputs: $(BUILD)/fabric_place.done FORCE
+	$(call hash_inputs,$(BUILD)/fabric_place.inputs $(FLOW_FILES) $(SDC_FILE))
+
+$(BUILD)/fabric_cts.done: $(BUILD)/fabric_cts.inputs | tile-own-views
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/4_*
+	$(call run_layout,$(BUILD)/cts.log,$(CTS_STEPS))
+	$(call record_run,cts)
+	touch $@
+
+$(BUILD)/fabric_route.inputs: $(BUILD)/fabric_cts.done FORCE
+	$(call hash_inputs,$(BUILD)/fabric_cts.inputs $(FLOW_FILES) tools/route.tcl)
+
+$(BUILD)/fabric_route.done: $(BUILD)/fabric_route.inputs
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(call run_layout,$(BUILD)/route.log,$(ROUTE_STEPS))
+	$(call record_run,grt)
+	$(call record_run,drt)
+	touch $@
+
+$(BUILD)/fabric_final.inputs: $(BUILD)/fabric_route.done FORCE
+	$(call hash_inputs,$(BUILD)/fabric_route.inputs $(FLOW_FILES))
+
+$(BUILD)/fabric_final.done: $(BUILD)/fabric_final.inputs
+	rm -f $(RESULTS)/6_*
+	$(call run_layout,$(BUILD)/final.log,$(FINAL_STEPS))
+	$(call record_run,final)
+	touch $@
+
+$(BUILD)/fabric_routing.png: $(BUILD)/fabric_final.done flow/fabric/picture.tcl
+	$(call run_picture,$(RESULTS)/6_final.def,$@)
+
+# The tile's GDS is merged in, from the copy in TILE_VIEWS.
+$(BUILD)/fabric_gds.done: $(BUILD)/fabric_final.done
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(call run_layout,$(BUILD)/gds.log,$(GDS_STEPS))
+	test -s $(RESULTS)/6_final.gds
+	touch $@
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+# The abstract, a timing view of each corner, the GDS, the final netlist and
+# the constraints that the views were made from
+VIEWS := $(BUILD)/views
+
+$(BUILD)/fabric_views.done: $(BUILD)/fabric_gds.done flow/fabric/views.tcl $(SDC_FILE)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(call write_flow_variables,$(BUILD)/corners.env,$(CORNER_VARIABLES))
+	$(call run_views,slow,$(VIEWS))
+	$(call run_views,fast,$(VIEWS))
+	$(call run_views,typical,$(VIEWS))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	ls -l $(VIEWS)
+	touch $@
 
 endif

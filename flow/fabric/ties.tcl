@@ -198,10 +198,13 @@ if {$far} {
 # ==========================================================================
 
 # Spine logic stays below the array. The rings hold only the ties, and the
-# channel between the rows stays free for the clock drivers.
+# channel between the rows stays free for the clock drivers. The keep-outs
+# are soft, since the taps in those rows are fixed under them and the
+# legalizer fails a fixed cell under a hard one.
 foreach box $placement_keepouts {
   lassign $box xl yl xh yh
-  odb::dbBlockage_create $block [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
-                                [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+                                              [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]]
+  $blockage setSoft
 }
 puts "ties.tcl: [llength $placement_keepouts] placement keep-outs"

@@ -1,0 +1,29 @@
+# ==========================================================================
+# final.tcl: figures, paths and clocks of the finished fabric
+# ==========================================================================
+
+source [file join [file dirname [info script]] summary.tcl]
+
+# The stock report reads the parasitics once for all corners, which left
+# hold at the fast corner a few ps off. Each corner reads them on its own.
+foreach scene $::summary_scenes {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+
+write_stage_summary final
+
+foreach scene $::summary_scenes {
+  report_checks -path_delay max -scene $scene -group_path_count 5 -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/6_final_setup_$scene.rpt
+  report_checks -path_delay min -scene $scene -group_path_count 5 -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/6_final_hold_$scene.rpt
+}
+
+set handle [open $::env(REPORTS_DIR)/6_final_clock.rpt w]
+foreach scene $::summary_scenes {
+  with_output_to_variable text [list report_clock_latency -include_internal_latency -scenes $scene]
+  puts $handle "Corner $scene\n$text"
+  with_output_to_variable text [list report_clock_skew -include_internal_latency -scenes $scene]
+  puts $handle $text
+}
+close $handle
