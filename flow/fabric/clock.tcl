@@ -28,7 +28,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # ==========================================================================
-# Helpers
+# Procedures
 # ==========================================================================
 
 proc box_centre {box} {
