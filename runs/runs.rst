@@ -135,6 +135,19 @@ fill. A dash means that the stage did not report the figure.
      - Density 0.32, row-1 wires kept off row 0's pin spans, row-0 pins
        extended: detailed routing stops with 9 M6 spacing violations at
        iteration 12
+   * - F5
+     - fabric
+     - final
+     - +37.6
+     - 0
+     - +5.6
+     - 1,679
+     - 34
+     - 3,747
+     - Detailed routing ended at iteration 12 and the run went on to the
+       final stage with the overflow and violations left; skew among the
+       spine's registers rose to 72 ps. Not a clean layout: a scripted
+       repair on the routed database was started
 
 2. Sign-off runs
 ================

@@ -25,8 +25,9 @@ logic synthesizes to about 17,000 cells, and its die is 372.5 um by
 204.5 um (76,163 um2). After the freeze an RTL change needs a reason from
 a report, a review or a failing test.
 
-The table below gives the state of each part. Figures come from runs of
-commit `a641a8d` unless a row names another.
+The table below gives the state of each part. Tile and bench figures
+come from runs of commit `a641a8d`; the fabric's layout figures come from
+its first routed run, made with the flow of commit `c6f2561`.
 
 | Part | State |
 |---|---|
@@ -38,7 +39,7 @@ commit `a641a8d` unless a row names another.
 | Coverage | 100% of lines, 98.6% of branches |
 | Deliberate faults of R1, R2, R3, R5, R6, R7 | Each fails its bench run |
 | Tile layout and sign-off | Routed and clean; 25 checks pass, none fails but the recorded figures (see below) |
-| Fabric layout | Placed, clock tree built; detailed routing not yet converged (9 spacing violations on M6) |
+| Fabric layout | Placed, clock tree built and routed once: global routing left 1,679 overflowed edges and detailed routing 34 violations, so the layout is not clean; a scripted repair of the routed database was in progress |
 | Fabric sign-off | Not run: **the fabric is not signed off** |
 | Project's own checks | Written and seen to fail on bad input; tile figures pass; fabric figures wait for its layout; four-state reset check fails on the netlists |
 
@@ -53,25 +54,25 @@ the requirements (listed in `signoff/pending`).
 
 The table below gives each target of the requirements against the measured
 figure. Tile figures are from the sign-off command's whole run of the tile;
-fabric figures marked *flow* are the layout flow's own reports after the
-clock tree, not signed off.
+fabric figures marked *flow* are the layout flow's own reports of its
+first routed run, not signed off.
 
 | Target | Limit | Tile | Fabric |
 |---|---|---|---|
-| Fabric clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +14.4 ps, hold +5.5 ps | setup +55 ps, hold +18 ps (*flow*) |
-| NoC clock | 1.25 GHz | none | setup met (*flow*) |
+| Fabric clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +14.4 ps, hold +5.5 ps | setup +46 ps, hold +6.9 ps after routing (*flow*) |
+| NoC clock | 1.25 GHz | none | setup +80 ps, hold +5.6 ps after routing (*flow*) |
 | Stream throughput, in and out | at least 995 a 1,000 cycles | 1000, 1000 (bench) | same bench |
 | Whole configuration | at most 400 beats | 282 (bench) | same bench |
 | Stream beat to row 0 | at most 8 cycles | 7, derived at the ports (bench) | same bench |
 | Static IR drop, 1.25 x peak, per rail | 3% (shares 1.0% tile, 1.4% fabric) | 0.54% VDD, 0.57% VSS at workload power | not run |
-| `fabric_clk` insertion | 600 ps | 153 ps inside the tile | 328 ps to the spine's registers (*flow*) |
-| `noc_clk` insertion | 350 ps | none | 117 ps (*flow*) |
-| `fabric_clk` skew, all tiles and spine | 100 ps | 10 ps | 10 ps among the spine's registers (*flow*); flat not run |
-| Hold buffers | under 8% of cell area | 1.76% | 0.54% (*flow*) |
-| SLVT cells | at most 25% | 5.4% | 8.3% (*flow*) |
+| `fabric_clk` insertion | 600 ps | 153 ps inside the tile | 408 ps to the spine's registers after routing (*flow*) |
+| `noc_clk` insertion | 350 ps | none | 136 ps after routing (*flow*) |
+| `fabric_clk` skew, all tiles and spine | 100 ps | 10 ps | 72 ps among the spine's registers after routing (*flow*); flat not run |
+| Hold buffers | under 8% of cell area | 1.76% | 2.72% after routing (*flow*) |
+| SLVT cells | at most 25% | 5.4% | 12.2% after routing (*flow*) |
 | Tile utilization | 52% | 52.2% routed | none |
 | Channels between tiles | at most 10 um | none | 8.19 um |
-| DRC, LVS | no error beyond a stock block's | clean | not run |
+| DRC, LVS | no error beyond a stock block's | clean | 34 router violations; deck not run |
 
 ## Building and testing
 
