@@ -170,4 +170,16 @@ last lines).
 
 The mutant check alone, run again after the random configurations took the
 constant selects, caught 27 of 30 and 20 of 20 (``--only bench,mutants``).
+A whole run T7 of the same layout on commit ``a641a8d`` then ended:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1033 s
+   PASS  drc          3 of 3 items passed, 1202 s
+   PASS  mutants      2 of 2 items passed, 1220 s
+   PASS  ir           2 of 2 items passed, 1293 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults
+
 No whole sign-off run of the fabric exists.

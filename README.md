@@ -38,7 +38,7 @@ its first routed run, made with the flow of commit `c6f2561`.
 | Mutants | Fabric 28 of 30 and 20 of 20; tile 27 of 30 and 20 of 20 |
 | Coverage | 100% of lines, 98.6% of branches |
 | Deliberate faults of R1, R2, R3, R5, R6, R7 | Each fails its bench run |
-| Tile layout and sign-off | Routed and clean; 25 checks pass, none fails but the recorded figures (see below) |
+| Tile layout and sign-off | **SIGNOFF PASS** (27 checks pass, the rest not applicable), whole run on commit `a641a8d` |
 | Fabric layout | Placed, clock tree built and routed once: global routing left 1,679 overflowed edges and detailed routing 34 violations, so the layout is not clean; a scripted repair of the routed database was in progress |
 | Fabric sign-off | Not run: **the fabric is not signed off** |
 | Project's own checks | Written and seen to fail on bad input; tile figures pass; fabric figures wait for its layout; four-state reset check fails on the netlists |
@@ -53,7 +53,8 @@ the requirements (listed in `signoff/pending`).
 ## Targets and results
 
 The table below gives each target of the requirements against the measured
-figure. Tile figures are from the sign-off command's whole run of the tile;
+figure. Tile figures are from the sign-off command's whole run of the tile,
+which gave SIGNOFF PASS;
 fabric figures marked *flow* are the layout flow's own reports of its
 first routed run, not signed off.
 
