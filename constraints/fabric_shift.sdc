@@ -9,7 +9,7 @@
 # ==========================================================================
 
 # The tester shifts both domains at 100 MHz from one source, so the two
-# clocks are timed as synchronous and chains may pass between them.
+# clocks are timed as synchronous.
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 create_clock -name noc_clk    -period 10000 [get_ports noc_clk]
 
@@ -61,24 +61,46 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ==========================================================================
-# Ports on noc_clk: streams
+# Ports on noc_clk: streams and the noc_clk scan chain
 # ==========================================================================
 
-set stream_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
-set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axis_tready}]
+# Scan chain 8 holds the noc_clk flops, and the other chains the fabric_clk
+# flops and the tiles.
+set noc_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready scan_in[8]}]
+set noc_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axis_tready scan_out[8]}]
 
 set outside [at_mean_arrival noc_clk]
-set_input_delay  {*}$outside -max 4000 $stream_inputs
-set_input_delay  {*}$outside -min 0    $stream_inputs
-set_output_delay {*}$outside -max 4000 $stream_outputs
-set_output_delay {*}$outside -min 0    $stream_outputs
+set_input_delay  {*}$outside -max 4000 $noc_inputs
+set_input_delay  {*}$outside -min 0    $noc_inputs
+set_output_delay {*}$outside -max 4000 $noc_outputs
+set_output_delay {*}$outside -min 0    $noc_outputs
 
 # ==========================================================================
-# Ports on fabric_clk: scan
+# Ports on fabric_clk: the other scan chains
 # ==========================================================================
+
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain != 8} {
+    lappend scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
 
 set outside [at_mean_arrival fabric_clk]
-set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 4000 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
+
+# ==========================================================================
+# Paths between the clocks
+# ==========================================================================
+
+# No chain passes between the clocks, and in shift every flop takes its
+# scan input, so the function paths between them, such as a Gray pointer
+# into its synchronizer, carry nothing. Their hold against the 200 ps
+# between the two trees is not checked, and their setup stays timed.
+set_false_path -hold -from [get_clocks noc_clk]    -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks noc_clk]

@@ -108,7 +108,7 @@ lassign [box_centre [$port getBBox]] port_x port_y
 # Root in the spine's lowest rows above the pin
 set core [$block getCoreArea]
 set reach [expr {3 * $dbu}]
-set root [place_clock_buffer $block $root_master fabric_clk_root \
+set root [place_clock_buffer $block $root_master fabric_clk_root_buffer \
   [list [expr {$port_x - $reach}] [$core yMin] [expr {$port_x + $reach}] [expr {[$core yMin] + $reach}]]]
 
 # Windows from west to east; the middle one takes the spreading buffer
@@ -116,11 +116,11 @@ set windows [lsort -real -index 0 $grid_windows(M5)]
 if {[llength $windows] != 3} {
   error "clock.tcl: the channel between the tile rows has [llength $windows] windows, not 3"
 }
-set spread [place_clock_buffer $block $spread_master fabric_clk_spread [scaled [lindex $windows 1] $dbu]]
+set spread [place_clock_buffer $block $spread_master fabric_clk_spread_buffer [scaled [lindex $windows 1] $dbu]]
 
 set drivers {}
 foreach column {0 1 2 3} window {0 0 2 2} {
-  dict set drivers $column [place_clock_buffer $block $column_master fabric_clk_column$column \
+  dict set drivers $column [place_clock_buffer $block $column_master fabric_clk_column${column}_buffer \
     [scaled [lindex $windows $window] $dbu]]
 }
 

@@ -41,7 +41,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_balance "after the tree"
 
-set spread      [$block findInst fabric_clk_spread]
+set spread      [$block findInst fabric_clk_spread_buffer]
 set delay_cell  BUFx24_ASAP7_75t_SL
 set delay_count 0
 
@@ -55,7 +55,7 @@ foreach iterm [$head_net getITerms] {
     lappend spine_head [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
-set tile_head [get_pins fabric_clk_spread/A]
+set tile_head [get_pins fabric_clk_spread_buffer/A]
 set dbu       [$block getDbUnitsPerMicron]
 foreach iterm [$head_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -75,11 +75,11 @@ for {set step 0} {$step < 8} {incr step} {
   } else {
     set side  tiles
     set loads $tile_head
-    unset_dont_touch [get_cells fabric_clk_spread]
+    unset_dont_touch [get_cells fabric_clk_spread_buffer]
   }
   insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
-    -buffer_name fabric_clk_${side}_delay$step -net_name fabric_clk_${side}_delay$step
-  set_dont_touch [get_cells [list fabric_clk_spread fabric_clk_${side}_delay${step}*]]
+    -buffer_name fabric_clk_${side}_delay_buffer$step -net_name fabric_clk_${side}_delay$step
+  set_dont_touch [get_cells [list fabric_clk_spread_buffer fabric_clk_${side}_delay_buffer${step}*]]
   incr delay_count
   estimate_parasitics -placement
 }

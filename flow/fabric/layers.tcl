@@ -44,50 +44,57 @@ puts "layers.tcl: [llength $spine_nets] spine nets kept to M2 to M6"
 # Row-0 centre pins
 # ==========================================================================
 
-# A row-0 tile's centre pins stand three M7 tracks apart, and each takes a
-# via from M7 on one of its own two tracks. When global routing sent the
-# wires to the row-1 tiles across them as well, 451 routing faults were left
-# at the row-0 pins, nearly all on M6 and its vias, where wires without a
-# track of their own jogged between the pins. With a third of M7 kept over
-# the spans of the pins alone, 9 to 34 were left, where row-1 wires
-# squeezed past the ends of the spans. Global routing now keeps a third of
-# M7 over the whole row, from 1 um before its first pin to 1 um past its
-# last, and sends the row-1 wires through the channels between the columns.
-set row_margin [expr {round(1.0 * $dbu)}]
-set master     [[ord::get_db] findMaster $::env(TILE_MASTER)]
-set pins       {}
-foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "M6" &&
-          [$box xMin] > $dbu && [$box xMax] < [$master getWidth] - $dbu &&
-          [$box yMin] > $dbu && [$box yMax] < [$master getHeight] - $dbu} {
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-set pins [lsort -integer -index 0 $pins]
-set spans [list [list [expr {[lindex $pins 0 0] - $dbu}] [lindex $pins 0 1] \
-                      [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]] + $dbu}] [lindex $pins 0 3]]]
-
-set regions 0
+# A row-0 tile's centre pins stand three M7 tracks apart, and each M6 stub
+# covers two of them; the third is free. The wires to the row-1 tiles pass
+# over the row on M7. Left to choose, the router ran such wires on both
+# tracks of a stub, so that the stub's own net came down on the third track
+# and reached its pin by an M6 jog, which broke the end-of-line and spacing
+# rules against the next stub: 47 faults, all on M6 and V6 in the row, and
+# the router's mending found no answer in any of their windows. A third of
+# M7 kept over the row by global routing left 12 to 47 of them and 3,149
+# tracks of overflow there.
+#
+# Each stub's west track is now blocked on M7 for a short length north of
+# the pin. No wire can pass the row on that track, so every stub keeps it
+# for its own net, which comes down on it from the south; a net fed from
+# the north takes the east track. The passing wires keep the east tracks
+# and the free ones. A blockage of the least width keeps the least spacing.
+set block_gap    [expr {round(0.15 * $dbu)}]
+set block_length [expr {round(0.40 * $dbu)}]
+set m7           [[ord::get_db_tech] findLayer M7]
+set m7_width     [$m7 getWidth]
+set blocks       0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match *_r0_* [$inst getName]]} {
     continue
   }
-  set origin_x [lindex [$inst getOrigin] 0]
-  set origin_y [lindex [$inst getOrigin] 1]
-  foreach span $spans {
-    lassign $span xl yl xh yh
-    set_global_routing_region_adjustment [list \
-      [expr {double($origin_x + $xl) / $dbu}] [expr {double($origin_y + $yl - $row_margin) / $dbu}] \
-      [expr {double($origin_x + $xh) / $dbu}] [expr {double($origin_y + $yh + $row_margin) / $dbu}]] \
-      -layer M7 -adjustment 0.67
-    incr regions
+  lassign [$inst getOrigin] origin_x origin_y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6" ||
+            [$box xMin] <= $dbu || [$box xMax] >= $width - $dbu ||
+            [$box yMin] <= $dbu || [$box yMax] >= $height - $dbu} {
+          continue
+        }
+        # Stubs only: a pin's own wire beside it is narrower than two tracks
+        if {[$box xMax] - [$box xMin] < 2 * $m7_width} {
+          continue
+        }
+        set x [expr {$origin_x + [$box xMin]}]
+        set y [expr {$origin_y + [$box yMax] + $block_gap}]
+        odb::dbObstruction_create $block $m7 $x $y [expr {$x + $m7_width}] [expr {$y + $block_length}]
+        incr blocks
+      }
+    }
   }
 }
-puts "layers.tcl: M7 cut to a third over the centre pin row of $regions row-0 tiles"
+if {$blocks == 0} {
+  error "layers.tcl: no centre stub found in the row-0 tiles"
+}
+puts "layers.tcl: M7 blocked north of $blocks row-0 centre stubs"

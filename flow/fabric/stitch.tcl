@@ -226,6 +226,10 @@ for {set index 0} {$index < $share_count} {incr index} {
 set input_master  [$db findMaster BUFx4_ASAP7_75t_R]
 set output_master [$db findMaster BUFx4_ASAP7_75t_R]
 
+# A tile's scan input passes an AND gate with scan_en, which holds it low
+# in function as the RTL does, so that the tiles' inputs match it there.
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
+
 # Flops in the tiles, for the report of chain lengths
 set tile_flops {}
 if {[info exists ::env(TILE_NETLIST)] && [file exists $::env(TILE_NETLIST)]} {
@@ -278,7 +282,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$tile eq "NULL"} {
         error "stitch.tcl: the design has no tile $tile_name"
       }
-      take_scan_input $block [$tile findITerm "scan_in\[$slot\]"] $net
+      set gate [place_buffer $block $gate_master ${tile_name}_scan_in${slot}_gate \
+                  [lindex [box_centre [$tile getBBox]] 0] [expr {$spine_top - $dbu}]]
+      [$gate findITerm A] connect $net
+      set gated [odb::dbNet_create $block ${tile_name}_scan_in$slot]
+      [$gate findITerm Y] connect $gated
+      take_scan_input $block [$tile findITerm "scan_in\[$slot\]"] $gated
       set net [output_net $block [$tile findITerm "scan_out\[$slot\]"] ${tile_name}_scan_out$slot]
       incr tiles
     }
@@ -456,6 +465,9 @@ for {set column 0} {$column < $tile_columns} {incr column} {
     set iterm [[$block findInst u_tile_r${row}_c$column] findITerm scan_en]
     $iterm disconnect
     $iterm connect $net
+    for {set slot 0} {$slot < $tile_chain_count} {incr slot} {
+      [[$block findInst u_tile_r${row}_c${column}_scan_in${slot}_gate] findITerm B] connect $net
+    }
   }
 }
 puts "stitch.tcl: scan_en drives [array size branch_loads] branches, [array size leaf_loads] leaves\
