@@ -83,9 +83,40 @@ reason = "the tester holds both resets inactive while it shifts"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out and the tiles' scan inputs low"
+
+# ==========================================================================
+# Faults
+# ==========================================================================
+
+# Deliberate faults of the review's findings, each seen to fail its bench
+# run (tests/faults/README.rst)
+
+[[fault]]
+patch = "tests/faults/no_drain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_chain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_fill_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_when_frozen.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_input_discard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_header_crc.patch"
+fails = "bench"
 
 # ==========================================================================
 # Power
@@ -95,34 +126,34 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 # the outline (scripts/bump_map.py)
 [power.sources]
 VDD = [
-  ["M9", 26.450, 26.180], ["M9", 32.700, 26.180], ["M9", 38.950, 26.180],
-  ["M9", 126.450, 26.180], ["M9", 132.700, 26.180], ["M9", 138.950, 26.180],
-  ["M9", 226.450, 26.180], ["M9", 232.700, 26.180], ["M9", 238.950, 26.180],
-  ["M9", 326.450, 26.180], ["M9", 332.700, 26.180], ["M9", 338.950, 26.180],
-  ["M9", 76.450, 76.180], ["M9", 82.700, 76.180], ["M9", 88.950, 76.180],
-  ["M9", 176.450, 76.180], ["M9", 182.700, 76.180], ["M9", 188.950, 76.180],
-  ["M9", 276.450, 76.180], ["M9", 282.700, 76.180], ["M9", 288.950, 76.180],
-  ["M9", 26.450, 126.180], ["M9", 32.700, 126.180], ["M9", 38.950, 126.180],
-  ["M9", 126.450, 126.180], ["M9", 132.700, 126.180], ["M9", 138.950, 126.180],
-  ["M9", 226.450, 126.180], ["M9", 232.700, 126.180], ["M9", 238.950, 126.180],
-  ["M9", 326.450, 126.180], ["M9", 332.700, 126.180], ["M9", 338.950, 126.180],
-  ["M9", 76.450, 176.180], ["M9", 82.700, 176.180], ["M9", 88.950, 176.180],
-  ["M9", 176.450, 176.180], ["M9", 182.700, 176.180], ["M9", 188.950, 176.180],
-  ["M9", 276.450, 176.180], ["M9", 282.700, 176.180], ["M9", 288.950, 176.180],
+  ["M9", 26.450, 32.230], ["M9", 32.700, 32.230], ["M9", 38.950, 32.230],
+  ["M9", 126.450, 32.230], ["M9", 132.700, 32.230], ["M9", 138.950, 32.230],
+  ["M9", 226.450, 32.230], ["M9", 232.700, 32.230], ["M9", 238.950, 32.230],
+  ["M9", 326.450, 32.230], ["M9", 332.700, 32.230], ["M9", 338.950, 32.230],
+  ["M9", 76.450, 82.230], ["M9", 82.700, 82.230], ["M9", 88.950, 82.230],
+  ["M9", 176.450, 82.230], ["M9", 182.700, 82.230], ["M9", 188.950, 82.230],
+  ["M9", 276.450, 82.230], ["M9", 282.700, 82.230], ["M9", 288.950, 82.230],
+  ["M9", 26.450, 132.230], ["M9", 32.700, 132.230], ["M9", 38.950, 132.230],
+  ["M9", 126.450, 132.230], ["M9", 132.700, 132.230], ["M9", 138.950, 132.230],
+  ["M9", 226.450, 132.230], ["M9", 232.700, 132.230], ["M9", 238.950, 132.230],
+  ["M9", 326.450, 132.230], ["M9", 332.700, 132.230], ["M9", 338.950, 132.230],
+  ["M9", 76.450, 182.230], ["M9", 82.700, 182.230], ["M9", 88.950, 182.230],
+  ["M9", 176.450, 182.230], ["M9", 182.700, 182.230], ["M9", 188.950, 182.230],
+  ["M9", 276.450, 182.230], ["M9", 282.700, 182.230], ["M9", 288.950, 182.230],
 ]
 VSS = [
-  ["M9", 79.570, 26.180], ["M9", 85.820, 26.180], ["M9", 92.070, 26.180],
-  ["M9", 179.570, 26.180], ["M9", 185.820, 26.180], ["M9", 192.070, 26.180],
-  ["M9", 279.570, 26.180], ["M9", 285.820, 26.180], ["M9", 292.070, 26.180],
-  ["M9", 29.570, 76.180], ["M9", 35.820, 76.180], ["M9", 42.070, 76.180],
-  ["M9", 129.570, 76.180], ["M9", 135.820, 76.180], ["M9", 142.070, 76.180],
-  ["M9", 229.570, 76.180], ["M9", 235.820, 76.180], ["M9", 242.070, 76.180],
-  ["M9", 329.570, 76.180], ["M9", 335.820, 76.180], ["M9", 342.070, 76.180],
-  ["M9", 79.570, 126.180], ["M9", 85.820, 126.180], ["M9", 92.070, 126.180],
-  ["M9", 179.570, 126.180], ["M9", 185.820, 126.180], ["M9", 192.070, 126.180],
-  ["M9", 279.570, 126.180], ["M9", 285.820, 126.180], ["M9", 292.070, 126.180],
-  ["M9", 29.570, 176.180], ["M9", 35.820, 176.180], ["M9", 42.070, 176.180],
-  ["M9", 129.570, 176.180], ["M9", 135.820, 176.180], ["M9", 142.070, 176.180],
-  ["M9", 229.570, 176.180], ["M9", 235.820, 176.180], ["M9", 242.070, 176.180],
-  ["M9", 329.570, 176.180], ["M9", 335.820, 176.180], ["M9", 342.070, 176.180],
+  ["M9", 79.570, 32.230], ["M9", 85.820, 32.230], ["M9", 92.070, 32.230],
+  ["M9", 179.570, 32.230], ["M9", 185.820, 32.230], ["M9", 192.070, 32.230],
+  ["M9", 279.570, 32.230], ["M9", 285.820, 32.230], ["M9", 292.070, 32.230],
+  ["M9", 29.570, 82.230], ["M9", 35.820, 82.230], ["M9", 42.070, 82.230],
+  ["M9", 129.570, 82.230], ["M9", 135.820, 82.230], ["M9", 142.070, 82.230],
+  ["M9", 229.570, 82.230], ["M9", 235.820, 82.230], ["M9", 242.070, 82.230],
+  ["M9", 329.570, 82.230], ["M9", 335.820, 82.230], ["M9", 342.070, 82.230],
+  ["M9", 79.570, 132.230], ["M9", 85.820, 132.230], ["M9", 92.070, 132.230],
+  ["M9", 179.570, 132.230], ["M9", 185.820, 132.230], ["M9", 192.070, 132.230],
+  ["M9", 279.570, 132.230], ["M9", 285.820, 132.230], ["M9", 292.070, 132.230],
+  ["M9", 29.570, 182.230], ["M9", 35.820, 182.230], ["M9", 42.070, 182.230],
+  ["M9", 129.570, 182.230], ["M9", 135.820, 182.230], ["M9", 142.070, 182.230],
+  ["M9", 229.570, 182.230], ["M9", 235.820, 182.230], ["M9", 242.070, 182.230],
+  ["M9", 329.570, 182.230], ["M9", 335.820, 182.230], ["M9", 342.070, 182.230],
 ]
