@@ -150,11 +150,16 @@ module reset_control (
   assign noc_stop  = !noc_port_high || noc_request || hold_seen;
 
   // The handshakes stop one cycle before the FIFO pointers clear, and the
-  // pointers clear only once the fabric side holds its own.
+  // pointers clear only once the fabric side holds its own. While noc_rst_n
+  // is low, clearing and the acknowledge are held low: the fabric side then
+  // waits in STOP until the port rises. Without that the acknowledge has no
+  // reset, and its unknown start loops through the fabric side's state and
+  // back through hold_seen, which left the synthesized netlists unknown
+  // after reset in a four-state simulation.
   always_ff @(posedge noc_clk) begin
     noc_stopped     <= noc_stop;
-    noc_clearing    <= noc_stopped && hold_seen;
-    noc_acknowledge <= noc_clearing && hold_seen;
+    noc_clearing    <= noc_port_high && noc_stopped && hold_seen;
+    noc_acknowledge <= noc_port_high && noc_clearing && hold_seen;
   end
 
   assign noc_busy = noc_stop || noc_clearing;

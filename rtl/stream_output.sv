@@ -150,12 +150,14 @@ module stream_output
     end
 
     // The flags are reset so that the port never shows an unknown tlast or
-    // tuser.
+    // tuser, and load only while the handshakes run: during a reset sequence
+    // the FIFO's synchronized pointers may still be unknown, and the flags
+    // matter only from the fill, which needs noc_busy low too.
     always_ff @(posedge noc_clk) begin
       if (noc_reset) begin
         entry_last[entry] <= 1'b0;
         entry_user[entry] <= 1'b0;
-      end else if (entry_load[entry]) begin
+      end else if (entry_load[entry] && !noc_busy) begin
         entry_last[entry] <= fill_last;
         entry_user[entry] <= fill_user;
       end
