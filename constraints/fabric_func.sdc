@@ -103,9 +103,16 @@ set_output_delay {*}$outside -min 0   $fabric_scan_outputs
 # In the flow scan_en is timed from the clock edge itself: it changes only
 # between shift and capture, many cycles apart, and its tree into the tiles
 # should stay short without competing with the function paths.
+# Its noc_clk loads would be timed against the 200 ps between the nearest
+# edges of the two clocks, which no shift or capture sees: at that bound
+# the tree into the input FIFO missed by 73 ps in one run, and repair
+# resized 2,748 cells for it. Their setup is left out in the flow; the
+# sign-off modes hold scan_en constant (0 here, 1 in shift) and time no
+# path from it.
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks noc_clk]
 }
 
 # ==========================================================================

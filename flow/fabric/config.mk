@@ -179,6 +179,7 @@ export DETAILED_ROUTE_END_ITERATION = 12
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FABRIC_FLOW_DIR)/layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FABRIC_FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FABRIC_FLOW_DIR)/pin_tracks.tcl
 export POST_DETAIL_ROUTE_TCL = $(FABRIC_FLOW_DIR)/detail_route.tcl
 
 # ==========================================================================
