@@ -253,7 +253,8 @@ fabric-%:
 
 # The README's test command: the model's own tests, the generated cases,
 # the function checks of both levels, the tile through global placement
-# with its equivalence proof, and each level's constraints before routing.
+# with its equivalence proof, each level's constraints before routing, and
+# the four-state reset check of the RTL and both synthesized netlists.
 # Each sign-off run writes to a folder of its own.
 CI_OUT := build/ci
 
@@ -269,6 +270,7 @@ ci:
 	signoff run signoff/tile.toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) --out $(CI_OUT)/tile_early
 	$(MAKE) fabric-synth
 	signoff run signoff/fabric.toml --early build/fabric/synth/fabric.v -j $(THREADS) --out $(CI_OUT)/fabric_early
+	$(MAKE) check-reset-x
 
 # ==========================================================================
 # Sign-off

@@ -163,8 +163,8 @@ The findings are listed below in the order in which they were raised.
 3. Later changes
 ================
 
-The change below altered the architecture after the first review and was
-reviewed the same way.
+The changes below were made after the first review, C2 after the RTL
+freeze on the failing check that it names, and were reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +189,19 @@ reviewed the same way.
        bypassed routes are not timed.
      - Every bench run (a configuration load in the cycle-based
        simulator); structure check of the final netlists (no loop)
+   * - C2
+     - In a four-state simulation of the synthesized netlists, the stream
+       control outputs stayed unknown after reset (28 of 31 edges): the
+       reset handshake's acknowledge had no reset, and its unknown start
+       looped through the fabric side's state and back. Once that was
+       mended, ``m_axis_tlast`` and ``m_axis_tuser`` were still unknown for
+       two edges, loaded from the output FIFO's pointers while they were
+       unknown during the sequence. The RTL passed, since an unknown
+       condition takes the else branch there.
+     - Moderate
+     - Clearing and the acknowledge are held low while ``noc_rst_n`` is
+       low, so the fabric side waits in STOP until the port rises; the
+       output stage's flags load only while the handshakes run. The release
+       still comes within 24 ``fabric_clk`` cycles (Interface, 6).
+     - The project's four-state reset check on the RTL and both synthesized
+       netlists (0 of 1,916 edges unknown); bench run ``reset_pulses``
