@@ -5,15 +5,15 @@ tile,bench_stream_in_permille,1000
 tile,bench_stream_latency_cycles,7
 tile,bench_stream_out_permille,1000
 tile,bench_stream_total_latency_cycles,16
-tile,cell_area_um2,3552.21
+tile,cell_area_um2,3552.91
 tile,core_area_um2,6870.75
 tile,die_area_um2,7050.96
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,0.005494
+tile,hold_slack_ns,0.004908
 tile,period_ns,1
-tile,power_mw,6.88059
-tile,setup_slack_ns,0.014371
+tile,power_mw,6.84002
+tile,setup_slack_ns,0.028396
 tile,synth_cells,20482
 tile,timed_endpoints,19936
-tile,wire_length_um,137882
+tile,wire_length_um,135811

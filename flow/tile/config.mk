@@ -83,9 +83,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Straps as width, spacing within the pair and pitch, in um. The floorplan
-# script reads them too, to keep pins off the straps.
+# script reads them too, to keep pins off the straps. The M6 straps are the
+# tile's supply pins, which the fabric's M7 reaches only beside the centre
+# pin row, so they carry the tile's current sideways to it: at 0.16 um the
+# fabric's drop analysis read 12.7 mV of its 17 mV along them.
 export GRID_M5_STRAPS = 0.120 0.072  6.480
-export GRID_M6_STRAPS = 0.160 0.096 12.960
+export GRID_M6_STRAPS = 0.416 0.096 12.960
 export PDN_TCL        = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL   = $(TILE_FLOW_DIR)/check_design.tcl
 
@@ -144,6 +147,7 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW_DIR)/centre_row.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/detail_route.tcl
 
