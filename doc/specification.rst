@@ -377,14 +377,17 @@ partner input on the opposite edge. East and west pins are on M4 and north
 and south pins on M5. The clock pin is an M6 pin at the tile centre, and the
 control, configuration and scan pins form one row of M6 pins across the
 centre, each stub two M7 tracks wide with a free M7 track beside it. The tile
-routes M1 to M6. Its grid has M1 and M2 rails and narrow M5 and M6 straps,
-with the supply pins on M6.
+routes M1 to M6, and keeps its own M6 wires at least 0.28 um above and below
+the row, so that the fabric's vias onto the stubs have room. Its grid has M1
+and M2 rails, narrow M5 straps and 0.416 um M6 straps, with the supply pins
+on M6.
 
 The fabric's M7 straps can reach the tile's M6 straps only where the centre
 row leaves room, so the row is split into nine segments with eight gaps of
 2.72 um, about 10 um apart, and the fabric drops a strap pair into every gap
 and beyond both ends of the row. The tile's current then flows at most about
-5 um along the M6 straps. The M5 straps are 6.48 um apart, half the first
+5 um along the M6 straps, which are wide because the sign-off command's drop
+analysis feeds a tile at its centre: at 0.16 um they alone took 12.7 mV. The M5 straps are 6.48 um apart, half the first
 pitch, because with the tile fed only at the gaps the M1 and M2 rails near
 the tile's edges took most of the drop (1.18% at 12.96 um, 0.54% at 6.48 um,
 against the tile's share of 1.0%).
@@ -403,7 +406,9 @@ the tiles, where M7 runs north to south. M8 and M9 carry power only.
 
 Bumps sit in a regular array at 50 um pitch over the fabric, VDD and VSS
 alternating in a checkerboard. The bump map is generated from the outline and
-is the only supply of the fabric's IR analysis. The static IR target is 3% of
+is the only supply of the fabric's IR analysis, which feeds each bump's
+rail at points one strap width apart along every strap of that rail under
+the 16 um pad. The static IR target is 3% of
 each rail at 1.25 times the peak-workload power, which is 2.4% at the
 workload's own power since static drop scales with current. It is shared as
 1.0% inside the tile and 1.4% from the bumps to the tile pins.

@@ -2,7 +2,7 @@
 # fabric.toml: sign-off of the top level
 # ==========================================================================
 
-include  = "signoff/fabric.limits.toml"
+include  = ["signoff/fabric.limits.toml", "signoff/fabric_sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -123,37 +123,4 @@ fails = "bench"
 # ==========================================================================
 
 # Feed points on the M9 straps under each bump pad, from the bump map of
-# the outline (scripts/bump_map.py)
-[power.sources]
-VDD = [
-  ["M9", 26.450, 32.230], ["M9", 32.700, 32.230], ["M9", 38.950, 32.230],
-  ["M9", 126.450, 32.230], ["M9", 132.700, 32.230], ["M9", 138.950, 32.230],
-  ["M9", 226.450, 32.230], ["M9", 232.700, 32.230], ["M9", 238.950, 32.230],
-  ["M9", 326.450, 32.230], ["M9", 332.700, 32.230], ["M9", 338.950, 32.230],
-  ["M9", 76.450, 82.230], ["M9", 82.700, 82.230], ["M9", 88.950, 82.230],
-  ["M9", 176.450, 82.230], ["M9", 182.700, 82.230], ["M9", 188.950, 82.230],
-  ["M9", 276.450, 82.230], ["M9", 282.700, 82.230], ["M9", 288.950, 82.230],
-  ["M9", 26.450, 132.230], ["M9", 32.700, 132.230], ["M9", 38.950, 132.230],
-  ["M9", 126.450, 132.230], ["M9", 132.700, 132.230], ["M9", 138.950, 132.230],
-  ["M9", 226.450, 132.230], ["M9", 232.700, 132.230], ["M9", 238.950, 132.230],
-  ["M9", 326.450, 132.230], ["M9", 332.700, 132.230], ["M9", 338.950, 132.230],
-  ["M9", 76.450, 182.230], ["M9", 82.700, 182.230], ["M9", 88.950, 182.230],
-  ["M9", 176.450, 182.230], ["M9", 182.700, 182.230], ["M9", 188.950, 182.230],
-  ["M9", 276.450, 182.230], ["M9", 282.700, 182.230], ["M9", 288.950, 182.230],
-]
-VSS = [
-  ["M9", 79.570, 32.230], ["M9", 85.820, 32.230], ["M9", 92.070, 32.230],
-  ["M9", 179.570, 32.230], ["M9", 185.820, 32.230], ["M9", 192.070, 32.230],
-  ["M9", 279.570, 32.230], ["M9", 285.820, 32.230], ["M9", 292.070, 32.230],
-  ["M9", 29.570, 82.230], ["M9", 35.820, 82.230], ["M9", 42.070, 82.230],
-  ["M9", 129.570, 82.230], ["M9", 135.820, 82.230], ["M9", 142.070, 82.230],
-  ["M9", 229.570, 82.230], ["M9", 235.820, 82.230], ["M9", 242.070, 82.230],
-  ["M9", 329.570, 82.230], ["M9", 335.820, 82.230], ["M9", 342.070, 82.230],
-  ["M9", 79.570, 132.230], ["M9", 85.820, 132.230], ["M9", 92.070, 132.230],
-  ["M9", 179.570, 132.230], ["M9", 185.820, 132.230], ["M9", 192.070, 132.230],
-  ["M9", 279.570, 132.230], ["M9", 285.820, 132.230], ["M9", 292.070, 132.230],
-  ["M9", 29.570, 182.230], ["M9", 35.820, 182.230], ["M9", 42.070, 182.230],
-  ["M9", 129.570, 182.230], ["M9", 135.820, 182.230], ["M9", 142.070, 182.230],
-  ["M9", 229.570, 182.230], ["M9", 235.820, 182.230], ["M9", 242.070, 182.230],
-  ["M9", 329.570, 182.230], ["M9", 335.820, 182.230], ["M9", 342.070, 182.230],
-]
+# the outline: signoff/fabric_sources.toml, written by scripts/bump_map.py

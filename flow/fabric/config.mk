@@ -107,11 +107,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Power grid straps (width, spacing of the pair, pitch); M7 keeps clear of
-# the tiles' centre pin row and their edges by these margins.
+# the tiles' centre pin row and their edges by these margins. At 0.5 um
+# from the row's pins, the two gaps nearest the tile's centre (2.62 um, the
+# pins' own wires included) took no strap pair, so the tiles' M6 straps
+# carried their current up to 26 um sideways: sign-off's drop analysis,
+# which feeds a tile at its centre, read 2.4% on VDD and 2.9% on VSS.
 export GRID_M5_STRAPS       = 0.120 0.072 5.400
 export GRID_M6_STRAPS       = 0.416 0.096 5.400
 export GRID_M7_STRAPS       = 0.544 0.576 4.320
-export GRID_M7_BAND_KEEPOUT = 0.5
+export GRID_M7_BAND_KEEPOUT = 0.45
 export GRID_M7_EDGE_KEEPOUT = 0.5
 export PDN_TCL              = $(FABRIC_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(FABRIC_FLOW_DIR)/bumps.tcl

@@ -87,7 +87,7 @@ tile-own-views:
 # its mesh from the plan's outline.
 $(BUILD)/fabric_floorplan.inputs: $(BUILD)/synth.done $(BUILD)/tile_views.done FORCE
 	$(call hash_inputs,$(SYNTH_NETLIST_FILES) $(SDC_FILE) $(addprefix $(TILE_VIEWS)/,tile.lef tile_slow.lib) \
-	  flow/fabric_floorplan.py scripts/bump_map.py $(FLOW_FILES) $(BUILD)/flow.env)
+	  flow/fabric_floorplan.py scripts/bump_map.py signoff/fabric_sources.toml $(FLOW_FILES) $(BUILD)/flow.env)
 
 $(BUILD)/fabric_floorplan.done: $(BUILD)/fabric_floorplan.inputs
 	rm -rf $(RESULTS) $(REPORTS)
@@ -95,6 +95,8 @@ $(BUILD)/fabric_floorplan.done: $(BUILD)/fabric_floorplan.inputs
 	  --netlist $(SYNTH_NETLIST_FILES) --tile-lef $(TILE_VIEWS)/tile.lef --out-dir $(BUILD)/floorplan
 	$(PYTHON) scripts/bump_map.py --out-dir $(BUILD)/bumps \
 	  --die $$(sed -n 's/^export DIE_AREA *= *//p' $(BUILD)/floorplan/floorplan.mk)
+	cmp -s $(BUILD)/bumps/bump_sources.toml signoff/fabric_sources.toml || \
+	  { echo "signoff/fabric_sources.toml is not the bump map of this outline: see $(BUILD)/bumps/bump_sources.toml"; exit 1; }
 	$(call run_layout,$(BUILD)/floorplan.log,$(FLOORPLAN_STEPS))
 	touch $@
 
