@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set figures [open $::env(FLAT_FIGURES) w]
 puts $figures "unannotated_drivers [expr {$::flat_unannotated + $::flat_partial}]"
+puts $figures "dangling_drivers $::flat_dangling"
 
 # Insertion is the latest late arrival at a register. Skew is the spread of
 # the arrivals midway between early and late, since the derates widen early

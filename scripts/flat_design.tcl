@@ -53,12 +53,51 @@ foreach instance $::flat_blocks {
 }
 flat_progress "parasitics read"
 
-# A net that no SPEF names would be timed as an ideal wire.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> ::flat_unannotated]
+# A net that no SPEF names would be timed as an ideal wire. An output that
+# drives nothing, such as an adder's unused carry, has no wire and no SPEF
+# entry; it is counted apart and does not fail the check.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> ::flat_partial]} {
   error "flat_design.tcl: unreadable parasitic annotation report: $annotation"
 }
+set names   {}
+set inside  0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set inside 1
+  } elseif {[regexp {^Found } $line]} {
+    set inside 0
+  } elseif {$inside && [string trim $line] ne ""} {
+    lappend names [string trim $line]
+  }
+}
+if {[llength $names] != $listed} {
+  error "flat_design.tcl: the annotation report lists [llength $names] unannotated drivers, not $listed"
+}
+set ::flat_unannotated 0
+set ::flat_dangling    0
+foreach name $names {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "flat_design.tcl: unannotated driver $name is not one pin"
+  }
+  set net   [get_nets -of_objects $pin]
+  set loads {}
+  if {[llength $net]} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads]} {
+    incr ::flat_unannotated
+    if {$::flat_unannotated <= 10} {
+      puts "flat_design.tcl: unannotated driver $name"
+    }
+  } else {
+    incr ::flat_dangling
+  }
+}
+puts "flat_design.tcl: $listed drivers without parasitics, $::flat_dangling of them drive nothing"
 
 # ==========================================================================
 # Constraints

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set figures [open $::env(FLAT_FIGURES) w]
 set reports $::env(FLAT_REPORTS)
 puts $figures "unannotated_drivers [expr {$::flat_unannotated + $::flat_partial}]"
+puts $figures "dangling_drivers $::flat_dangling"
 
 # A slack of a group with no path is reported as none.
 proc slack_figure {value} {
