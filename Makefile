@@ -248,6 +248,23 @@ fabric-%:
 	$(MAKE) LEVEL=fabric $*
 
 # ==========================================================================
+# Pictures of the documents
+# ==========================================================================
+
+# The routed layouts of both levels, at a width that suits the documents,
+# from the same picture scripts as the build's own
+.PHONY: doc-images
+doc-images:
+	$(MAKE) LEVEL=tile final
+	$(MAKE) fabric-final
+	$(MAKE) LEVEL=tile IMAGE_WIDTH=700 doc-image-tile
+	$(MAKE) LEVEL=fabric IMAGE_WIDTH=900 doc-image-fabric
+
+doc-image-%:
+	$(call run_picture,$(RESULTS)/6_final.def,$(abspath doc/images/$*_routed.png))
+	rm -f doc/images/$*_routed.log
+
+# ==========================================================================
 # Continuous integration
 # ==========================================================================
 

@@ -55,6 +55,59 @@ write_stage_summary place [dict create spine_util_pct [format %.1f [expr {100.0 
 report_checks -path_delay max -group_path_count 3 -format full > [file join $::env(REPORTS_DIR) 3_placed_setup.rpt]
 
 # ==========================================================================
+# Row-0 tile outputs
+# ==========================================================================
+
+# The repairs buffered many of the row-0 tiles' centre outputs from cells in
+# the channel between the rows, since a buffer over the tile is legalized
+# to the nearer edge: such a net ran 42 um north to the buffer and 85 um
+# back south to the spine. Some 180 nets a run crossed the row-0 pin row
+# once more so, and some were routed round by the spine, and detailed
+# routing left 321 faults at the row in one run. A net from a row-0 centre
+# output to the spine alone is kept from the repairs, so that it runs
+# straight down to the spine.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *_r0_* [$inst getName]]} {
+    continue
+  }
+  set height [[$inst getMaster] getHeight]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # Centre pins only, away from the tile's edges
+    set centre 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] > $dbu && [$box yMax] < $height - $dbu &&
+            [$box xMin] > $dbu && [$box xMax] < [[$inst getMaster] getWidth] - $dbu} {
+          set centre 1
+        }
+      }
+    }
+    if {!$centre} {
+      continue
+    }
+    set spine_only 1
+    foreach other [$net getITerms] {
+      if {[$other getId] != [$iterm getId] && [[[$other getInst] getBBox] yMax] > $spine_top} {
+        set spine_only 0
+      }
+    }
+    if {$spine_only} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+if {$kept == 0} {
+  error "placed.tcl: no row-0 centre output drives the spine alone"
+}
+puts "placed.tcl: $kept nets from row-0 centre outputs to the spine kept from the repairs"
+
+# ==========================================================================
 # Fence and views
 # ==========================================================================
 

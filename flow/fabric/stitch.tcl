@@ -256,6 +256,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $port_net
   set net [odb::dbNet_create $block scan_chain${chain}_in]
   [$buffer findITerm Y] connect $net
+  # The repairs remove buffers that were put in by hand unless they are
+  # kept once wired: one layout lost seven of these, and sign-off's
+  # electrical check failed on the scan inputs that then met a tile's AND
+  # gate directly.
+  $buffer setDoNotTouch 1
 
   # Tile chains, then the spine's flops towards the scan_out pin
   set flops 0
@@ -324,6 +329,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffer [place_buffer $block $output_master scan_out${chain}_buffer {*}[box_centre [$port getBBox]]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
 
   set length [expr {$tile_flops eq "" ? "?" : $flops + $tiles * $tile_flops}]
   dict set lengths $chain $length

@@ -7,4 +7,4 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1400 $::env(IMAGE_FILE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1400}] $::env(IMAGE_FILE)
