@@ -22,8 +22,12 @@
 #     on the west track as a rule, which is blocked to the north;
 #   - a net whose other pins all lie north of it comes from the north, on
 #     the east track as a rule, which is blocked to the south;
-#   - a net with pins on both sides passes the row itself, and its stub gets
-#     no blockage.
+#   - a net with pins on both sides is kept as one fed from its driver's
+#     side, or from the south where the tile drives it: the router enters a
+#     pin once, so the net reaches its stub on the kept track and passes the
+#     row on another track like any passing wire. Left without a blockage,
+#     such a net found both tracks of its stub taken by passing wires in one
+#     run, and its jog from the free track left a fault in two tiles.
 # Blocking the west track to the north of every stub alone left 470 faults
 # in a run where most of the row-0 cfg_wdata nets were fed from buffers in
 # the channel north of the row. A blockage of the least width keeps the
@@ -77,10 +81,12 @@ proc end_rooms {shapes name x_low y_low x_high y_high} {
   return [list $west $east]
 }
 
-# Side of each pin of a net other than the stub's own, against the stub's y
+# Side of each pin of a net other than the stub's own, against the stub's
+# y, and the side of its driver: north, south or the stub itself (own)
 proc pin_sides {net own stub_y} {
-  set north 0
-  set south 0
+  set north  0
+  set south  0
+  set driver own
   foreach iterm [$net getITerms] {
     if {[$iterm getId] == [$own getId]} {
       continue
@@ -91,15 +97,20 @@ proc pin_sides {net own stub_y} {
     } else {
       set y [$box yMin]
     }
-    if {$y > $stub_y} {
-      incr north
-    } else {
-      incr south
+    set side [expr {$y > $stub_y ? "north" : "south"}]
+    incr $side
+    if {[$iterm isOutputSignal]} {
+      set driver $side
     }
   }
   # Ports lie on the south edge
-  incr south [llength [$net getBTerms]]
-  return [list $north $south]
+  foreach bterm [$net getBTerms] {
+    incr south
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver south
+    }
+  }
+  return [list $north $south $driver]
 }
 
 array set counts {south 0 north 0 through 0 turned 0}
@@ -130,10 +141,10 @@ foreach inst [$block getInsts] {
         set x_high [expr {$origin_x + [$box xMax]}]
         set y_low  [expr {$origin_y + [$box yMin]}]
         set y_high [expr {$origin_y + [$box yMax]}]
-        lassign [pin_sides $net $iterm $y_low] north south
+        lassign [pin_sides $net $iterm $y_low] north south driver
         if {$north && $south} {
           incr counts(through)
-          continue
+          set north [expr {$driver eq "north"}]
         }
         # The kept track: west for a net from the south, east for one from
         # the north, unless that end of the stub has too little room
@@ -165,5 +176,5 @@ if {$counts(south) + $counts(north) + $counts(through) == 0} {
   error "pin_tracks.tcl: no centre stub found in the row-0 tiles"
 }
 puts "pin_tracks.tcl: row-0 centre stubs fed from the south $counts(south) (kept track blocked to the north),\
-      from the north $counts(north) (blocked to the south), from both sides $counts(through) (none);\
+      from the north $counts(north) (blocked to the south), $counts(through) of them with pins on both sides;\
       $counts(turned) keep the other track for want of room at the end"

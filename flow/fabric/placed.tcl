@@ -63,31 +63,43 @@ report_checks -path_delay max -group_path_count 3 -format full > [file join $::e
 # to the nearer edge: such a net ran 42 um north to the buffer and 85 um
 # back south to the spine. Some 180 nets a run crossed the row-0 pin row
 # once more so, and some were routed round by the spine, and detailed
-# routing left 321 faults at the row in one run. A net from a row-0 centre
-# output to the spine alone is kept from the repairs, so that it runs
-# straight down to the spine.
-set kept 0
+# routing left 321 faults at the row in one run. Kept from the repairs
+# whole, the same nets ran straight down but broke the slew limit at 317
+# pins (743 ps at SS), since a tile's output drives up to 92 fF.
+#
+# Each net from a row-0 centre output to the spine alone now gets a buffer
+# of its own at the top of the spine, under its pin. The short net from the
+# pin to that buffer and the buffer itself are kept from the repairs; the
+# buffer's output net is theirs.
+set out_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+if {$out_master eq "NULL"} {
+  error "placed.tcl: no master BUFx4f_ASAP7_75t_R"
+}
+set out_y [expr {$spine_top - round(1.35 * $dbu)}]
+set kept  0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match *_r0_* [$inst getName]]} {
     continue
   }
+  set width  [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
+  lassign [$inst getOrigin] origin_x origin_y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
     # Centre pins only, away from the tile's edges
-    set centre 0
+    set pin_x {}
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         if {[$box yMin] > $dbu && [$box yMax] < $height - $dbu &&
-            [$box xMin] > $dbu && [$box xMax] < [[$inst getMaster] getWidth] - $dbu} {
-          set centre 1
+            [$box xMin] > $dbu && [$box xMax] < $width - $dbu} {
+          set pin_x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]
         }
       }
     }
-    if {!$centre} {
+    if {$pin_x eq ""} {
       continue
     }
     set spine_only 1
@@ -96,16 +108,25 @@ foreach inst [$block getInsts] {
         set spine_only 0
       }
     }
-    if {$spine_only} {
-      $net setDoNotTouch 1
-      incr kept
+    if {!$spine_only} {
+      continue
     }
+    set buffer [place_buffer $block $out_master row0_output_buffer$kept \
+                  [expr {$pin_x - [$out_master getWidth] / 2}] $out_y]
+    set short  [odb::dbNet_create $block row0_output_net$kept]
+    $iterm disconnect
+    $iterm connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $net
+    $short  setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    incr kept
   }
 }
 if {$kept == 0} {
   error "placed.tcl: no row-0 centre output drives the spine alone"
 }
-puts "placed.tcl: $kept nets from row-0 centre outputs to the spine kept from the repairs"
+puts "placed.tcl: $kept row-0 centre outputs buffered at the top of the spine"
 
 # ==========================================================================
 # Fence and views
