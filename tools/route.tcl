@@ -15,3 +15,11 @@ set_signoff_parts -noise_cures 0
 dict for {layers names} $::route_layer_nets {
   set_net_routing -layers $layers [get_nets $names]
 }
+
+# It may list nets in ::route_length_nets too, a dict of greatest length in
+# um and net names. Such nets are routed first and give way last.
+if {[info exists ::route_length_nets]} {
+  dict for {length names} $::route_length_nets {
+    set_net_routing -max_length $length [get_nets $names]
+  }
+}
