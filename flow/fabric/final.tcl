@@ -10,10 +10,10 @@ foreach scene $::summary_scenes {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 
-# Slew repair by threshold swaps; the final database, DEF and netlist are
-# written again when it swapped any cell.
-source [file join [file dirname [info script]] eco_slew.tcl]
-if {$::eco_slew_swapped > 0} {
+# Setup and slew repair by threshold swaps; the final database, DEF and
+# netlist are written again when it swapped any cell.
+source [file join [file dirname [info script]] eco.tcl]
+if {$::eco_swapped > 0} {
   write_db      $::env(RESULTS_DIR)/6_final.odb
   write_def     $::env(RESULTS_DIR)/6_final.def
   write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_final.v
