@@ -12,7 +12,8 @@ Runs
 The table below gives every layout run that decided something, in order,
 with the furthest stage that it reached. Setup is the worst slack at SS
 and hold the worst slack at FF, both from the flow's own reports at that
-stage unless the stage is sign-off. Area is the standard-cell area without
+stage unless the stage is sign-off. Overflow is the count of global-route
+edges over the derated capacity. Area is the standard-cell area without
 fill. A dash means that the stage did not report the figure.
 
 .. list-table::
@@ -148,6 +149,164 @@ fill. A dash means that the stage did not report the figure.
        final stage with the overflow and violations left; skew among the
        spine's registers rose to 72 ps. Not a clean layout: a scripted
        repair on the routed database was started
+   * - F6
+     - fabric
+     - final
+     - +58.5
+     - 0
+     - +5.6
+     - 367
+     - 0
+     - 3,721
+     - Flow of ``86158e4``: the third of M7 over the row-0 pins dropped,
+       each stub's west track blocked on M7 north of the pin. Detailed
+       routing clean in 90 s; the router's mending had found no answer for
+       F5's 47 faults
+   * - F7
+     - fabric
+     - detailed route
+     - -73.4
+     - \-
+     - \-
+     - 1
+     - 470
+     - 4,016
+     - RTL of ``2067acd`` (reset check), same flow: most row-0 cfg_wdata
+       nets now fed from buffers north of the row, whose own track the
+       blockage had taken; setup missed by scan_en into noc_clk registers,
+       timed against the 200 ps between the clocks' nearest edges. Final
+       stage stopped on the faults
+   * - F8
+     - fabric
+     - sign-off
+     - +82.0
+     - 0
+     - +6.2
+     - 926
+     - 0
+     - 3,786
+     - Commit ``68469b6``: each stub keeps the track on its net's side
+       (blockages set before detailed routing), scan_en's setup into
+       noc_clk left out in the flow. First whole sign-off run, stopped
+       after its IR check failed (2.44% VDD, 2.85% VSS against 1.4%) and
+       the tile changed; every check before it passed, mutants too.
+       Setup and hold here are the flow's
+   * - T8
+     - tile
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 540
+     - 3,553
+     - M6 straps 0.416 um for the fabric's drop; an M6 wire along the
+       centre row shut the fabric out of cfg_wdata[25], and an M6
+       blockage beside the row at the least spacing left 540 faults
+   * - T9
+     - tile
+     - sign-off
+     - +28.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,553
+     - Commit ``f806727``: the blockage from 0.08 um off the pins.
+       SIGNOFF PASS
+   * - F9
+     - fabric
+     - sign-off
+     - +16.0
+     - 0
+     - +5.5
+     - 466
+     - 0
+     - 3,783
+     - Commit ``7db76c9``, tile T9: strap pairs in every centre-row gap,
+       feed points along each bump pad; drop 1.07%. Hold buffers 3.66% of
+       cell area (1.91% in F8). The overflow is against the derated
+       capacity (862 tracks, all on edges with free tracks). SIGNOFF FAIL
+       on electrical alone: repair had removed seven scan input buffers
+   * - F10
+     - fabric
+     - sign-off
+     - +84.7
+     - 0
+     - +6.2
+     - 143
+     - 0
+     - 3,752
+     - Commit ``8c90b29``: nets from row-0 centre outputs to the spine kept
+       whole from the repairs (none runs north to a channel buffer and
+       back), scan port buffers kept; detailed routing clean in 68 s. The
+       whole run was stopped after electrical failed: 317 pins over the
+       slew limit at SS (743 ps against 320) on those unbuffered nets.
+       Setup and hold here are the flow's
+   * - F11
+     - fabric
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 2
+     - 8
+     - 3,741
+     - A buffer of its own at the spine's top for each such net; stubs of
+       nets with pins on both sides of the row got no blockage, and 8
+       faults were left at two of them after 12 iterations. A further
+       router call, and a rip-up of the nets at the faults, left 1 to 4
+   * - F12
+     - fabric
+     - sign-off
+     - +46.4
+     - 0
+     - +5.5
+     - 2
+     - 0
+     - 3,741
+     - Commit ``e5b72ca``: such stubs keep the track of their driver's
+       side. Detailed routing clean in 38 s. Whole run stopped after
+       electrical failed: 5 pins over the slew limit at SS, up to 359 ps,
+       four behind channel buffers and one at a row-0 output buffer whose
+       net ran some 300 um round by the channels. Setup and hold here are
+       the flow's
+   * - F13
+     - fabric
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 265
+     - 3,905
+     - Repairs aiming at 85% of the slew limit: many more buffers and 265
+       faults at both pin rows. Dropped
+   * - F14
+     - fabric
+     - sign-off
+     - -7.8
+     - \-
+     - +5.5
+     - 0
+     - 0
+     - 3,734
+     - Commit ``67e3dc7``: row-0 output nets routed first (at most 70 um),
+       slew repair by threshold swaps in the final stage (6 drivers). The
+       whole run was stopped after slack failed: a row-1 readback path at
+       -7.8 ps at SS, where the flow read +2.6. Hold is the flow's
+   * - F15
+     - fabric
+     - sign-off
+     - +42.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,734
+     - Commit ``0114343``: the final stage also swaps the cells of every
+       path under 25 ps of setup slack at SS to their fastest flavour (6
+       cells, then 6 slew drivers). SIGNOFF PASS, recorded
 
 2. Sign-off runs
 ================
@@ -182,4 +341,114 @@ A whole run T7 of the same layout on commit ``a641a8d`` then ended:
    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna,
      rebuilt, levels, goals, faults
 
-No whole sign-off run of the fabric exists.
+The tile's layout T9 (commit ``f806727``, 0.416 um M6 straps) was signed
+off again in a whole run, which wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 253 s
+   PASS  ir           2 of 2 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=6.84 period_ns=1 setup_slack_ns=0.028396
+            hold_slack_ns=0.004908 ...
+   SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+
+The fabric's first whole run, on layout F8, was stopped once its drop check
+had failed and the tile was to change:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 140 s
+   PASS  lvs          7 of 7 items passed, 535 s
+   FAIL  ir           0 of 2 items passed, 587 s
+           fail drop/VDD: 2.4361 % (at most 1.4), 17.1 mV at u_tile_r0_c0 (46.017, 76.289)
+           fail drop/VSS: 2.8549 % (at most 1.4), 20 mV at u_tile_r1_c0 (46.017, 168.193)
+   PASS  mutants      2 of 2 items passed, 1731 s
+
+The analysis draws each tile's current at the middle of each of its M6
+supply straps (its current file shows 1.4 mA a strap flowing 3.7 um along
+M6 to the nearest M7 strap, and 0.3 mA 22 um the other way), so the drop
+followed the distance from a tile's centre to the fabric's M7 straps and
+the straps' width. Widening them (T9), strap pairs in the two middle gaps
+and feed points along each pad (F9) took it to 1.07%.
+
+The whole run on layout F9 (commit ``7db76c9``, recorded) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 188 s
+           fail port_buffers: 7 ports meet logic with no buffer or pad between:
+             scan_in[0], scan_in[11], scan_in[12], scan_in[13], scan_in[14] and 2 more
+   PASS  slack        36 of 36 items passed, 189 s
+   PASS  ir           2 of 2 items passed, 633 s
+   PASS  mutants      2 of 2 items passed, 1761 s
+   PASS  drc          3 of 3 items passed, 1853 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 122 s
+   figures: ... die_area_um2=79033 power_mw=69.663 period_ns=1
+            setup_slack_ns=0.01601 hold_slack_ns=0.005474 ...
+   SIGNOFF FAIL fabric (not signed off): 29 passed; failed: electrical;
+     not applicable: frozen, antenna, rebuilt, record
+
+The repairs had removed the input buffer that the stitching script puts
+behind seven scan_in ports, whose chains start at a tile's AND gate. The
+script now keeps its port buffers from the repairs.
+
+Three more whole runs were stopped at their first failing check, each
+after the change that it called for had been made:
+
+.. code-block:: text
+
+   F10  FAIL  electrical   7 of 13 items passed, 115 s
+               fail slew/func/SS: 317 pins over; worst _27659_/A2 0.7429 ns (at most 0.32)
+   F12  FAIL  electrical   11 of 13 items passed, 138 s
+               fail slew/func/SS: 5 pins over; worst u_tile_r1_c3/cfg_wdata[124] 0.359 ns (at most 0.3199)
+   F14  FAIL  slack        35 of 36 items passed, 238 s
+               fail setup/func/SS: -0.007829 ns (at least 0), u_tile_r1_c3/cfg_rdata[52] to
+                 u_config_controller.readback_row[52]$_DFF_P_/D; 1 of 11314 endpoints miss
+
+The whole run on layout F15 (commit ``0114343``, recorded) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 208 s
+   PASS  slack        36 of 36 items passed, 215 s
+   PASS  ir           2 of 2 items passed, 540 s
+   PASS  mutants      2 of 2 items passed, 1494 s
+   PASS  drc          3 of 3 items passed, 1687 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 259 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=15894 die_area_um2=79033 cell_area_um2=3733.8
+            power_mw=69.705 period_ns=1 setup_slack_ns=0.042342
+            hold_slack_ns=0.005582 ...
+   SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its drop items read 1.0039% on VDD (7.03 mV) and 0.79214% on VSS, both at
+the root clock buffer in the channel between the rows; its mutant items
+caught 28 of 30 (one more proved equivalent) and 19 of 20 control mutants.
+
+
+3. Project's own checks
+=======================
+
+``make own-checks`` on the layouts and sign-off runs above (fabric commit
+``0114343``, tile layout of commit ``f806727``) printed:
+
+.. code-block:: text
+
+   PASS hold-area    tile_hold_area_pct 1.89 fabric_hold_area_pct 1.64
+   PASS slvt         tile_slvt_pct 7.43 fabric_slvt_pct 11.95
+   PASS utilization  tile_utilization_pct 52.17 channel_across_max_um 8.190 channel_up_max_um 8.190
+   PASS ir           VDD_peak_pct 1.814 VSS_peak_pct 1.538
+   PASS clock        fabric_clk_insertion_ps 370.2 fabric_clk_skew_ps 30.2 noc_clk_insertion_ps 132.2
+   PASS flat-timing  slow_func_setup_wns_ps 30.4 fast_func_hold_wns_ps 4.9 slow_hop_slack_ps 338.0
+   PASS scan         tile_status pass tile_chain_flops 4756 fabric_status pass fabric_chain_flops 42504
+   PASS reset-x      rtl_edges_unknown 0 netlist_edges_unknown 0
+   PASS latency      stream_latency_cycles 7
+
+The flat clock and timing checks count 306 outputs that drive nothing
+(adders' unused carries) apart; no driver with a load lacks parasitics.
