@@ -25,7 +25,9 @@ corner, GDS, netlist, SDC         ``build/tile/views/``
 Parasitics (SPEF) of each level   The sign-off command's extraction, in
                                   ``build/signoff/<level>/parasitics/``
 Bump map and grid description     ``make fabric-place``, in
-                                  ``build/fabric/bumps/``
+                                  ``build/fabric/bumps/``; the feed points
+                                  of the drop analysis in
+                                  ``signoff/fabric_sources.toml``
 IR report of each level           The sign-off command's ``ir`` folder, and
                                   the project's sum of both levels in
                                   ``build/checks/``

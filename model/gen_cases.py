@@ -37,7 +37,7 @@ GAP_SEED = 7
 
 # Random configurations: how many, the results stored and awaited for each,
 # and the candidates graded for each place
-RANDOM_CONFIGS    = 36
+RANDOM_CONFIGS    = 48
 RANDOM_RESULTS    = 160
 RANDOM_MINIMUM    = 112
 RANDOM_CYCLES     = 512

@@ -41,7 +41,7 @@ unchanged since. The run table and report excerpts are in `runs/runs.rst`.
 | Reference model and generated cases | Closed |
 | RTL of both levels | Frozen; C2 after the freeze |
 | Testbench, 11 runs | All pass on RTL and on both levels' netlists |
-| Mutants | Fabric 28 of 30 and 19 of 20 control; tile 27 of 30 and 20 of 20 (survivors listed below) |
+| Mutants | Fabric 28 of 30 and 19 of 20 control; tile 28 of 30 and 20 of 20 (bench and mutant runs of both levels with 48 random configurations, commit after `9ba2180`; survivors listed below) |
 | Coverage | 100% of lines, 98.6% of branches (fabric run); in CI |
 | Deliberate faults of R1, R2, R3, R5, R6, R7 | Each fails its bench run, as the fabric's `faults` check |
 | Tile layout and sign-off | **SIGNOFF PASS** (26 checks pass, the rest not applicable), whole run on commit `f806727`'s layout |
@@ -57,12 +57,13 @@ fails:
 - Every turn of the switch pattern keeps the track index modulo 4, so the
   routing falls into four planes joined only through the clusters
   (Specification, 2.2).
-- Surviving mutants: in the fabric, the bypass enable of two switch-box
-  drivers (inverted, and stuck at 1), which no bench run detects, and the
-  port term of the reset handshake's acknowledge (stuck at 1),
-  which is redundant in two-state simulation since clearing is already
-  held low while the port is low; no bench run tells them apart. No better
-  test was written for them.
+- Surviving mutants: the bypass enable of two switch-box drivers in each
+  level's draw (inverted, or stuck at 1), which no bench run detects, and
+  in the fabric the port term of the reset handshake's acknowledge (stuck
+  at 1), which is redundant in two-state simulation since clearing is
+  already held low while the port is low. Raising the random
+  configurations from 36 to 48 caught one more tile mutant and none of
+  these; no test aimed at them was written.
 - The fabric's row-0 centre pin row is the hard place of its routing: four
   of the eleven fabric layouts from F5 to F15 left faults there, on the way
   to the track blockages, the buffers at the spine's top and the routing
