@@ -100,7 +100,8 @@ set_output_delay {*}$outside -min 0    $scan_outputs
 
 # No chain passes between the clocks, and in shift every flop takes its
 # scan input, so the function paths between them, such as a Gray pointer
-# into its synchronizer, carry nothing. Their hold against the 200 ps
-# between the two trees is not checked, and their setup stays timed.
+# into its synchronizer, carry nothing. Their hold, against the two trees'
+# difference of some 200 ps in insertion delay, is not checked; their
+# setup stays timed.
 set_false_path -hold -from [get_clocks noc_clk]    -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks noc_clk]

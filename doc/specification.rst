@@ -387,8 +387,8 @@ row leaves room, so the row is split into nine segments with eight gaps of
 2.72 um, about 10 um apart, and the fabric drops a strap pair into every gap
 and beyond both ends of the row. The tile's current then flows at most about
 5 um along the M6 straps, which are wide because the sign-off command's drop
-analysis feeds a tile at its centre: at 0.16 um they alone took 12.7 mV. The M5 straps are 6.48 um apart, half the first
-pitch, because with the tile fed only at the gaps the M1 and M2 rails near
+analysis feeds a tile at its centre: at 0.16 um they alone took 12.7 mV.
+The M5 straps are 6.48 um apart, half the first pitch, because with the tile fed only at the gaps the M1 and M2 rails near
 the tile's edges took most of the drop (1.18% at 12.96 um, 0.54% at 6.48 um,
 against the tile's share of 1.0%).
 

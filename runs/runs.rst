@@ -161,7 +161,7 @@ fill. A dash means that the stage did not report the figure.
      - Flow of ``86158e4``: the third of M7 over the row-0 pins dropped,
        each stub's west track blocked on M7 north of the pin. Detailed
        routing clean in 90 s; the router's mending had found no answer for
-       F5's 47 faults
+       the 47 faults of a rerun of F5's flow
    * - F7
      - fabric
      - detailed route
@@ -172,8 +172,8 @@ fill. A dash means that the stage did not report the figure.
      - 470
      - 4,016
      - RTL of ``2067acd`` (reset check), same flow: most row-0 cfg_wdata
-       nets now fed from buffers north of the row, whose own track the
-       blockage had taken; setup missed by scan_en into noc_clk registers,
+       nets now fed from buffers north of the row, left the east track
+       alone by the blockage and found it taken by passing wires; setup missed by scan_en into noc_clk registers,
        timed against the 200 ps between the clocks' nearest edges. Final
        stage stopped on the faults
    * - F8

@@ -18,9 +18,9 @@
 # five pins, against 320, where the flow's repairs had left them at the
 # limit. This step runs in the final stage, on the routed database with its
 # extracted parasitics: each pin whose slew at SS is over eco_share of
-# its limit gets its driver swapped to the fastest threshold flavour of the
-# same cell. A pin driven by a tile, or by a cell already in its fastest
-# flavour, is reported and left.
+# the library's 320 ps limit gets its driver swapped to the fastest
+# threshold flavour of the same cell. A pin driven by a tile, or by a cell
+# already in its fastest flavour, is reported and left.
 
 set eco_setup_margin 25.0
 set eco_share 0.9
@@ -51,7 +51,11 @@ foreach path_end [find_timing_paths -path_delay max -scene $eco_scene -slack_max
                     -group_path_count 500 -endpoint_path_count 1] {
   # Pins from the endpoint back; the endpoint's own register stays
   foreach pin [lrange [[$path_end path] pins] 1 end] {
-    set cell [get_cells -of_objects $pin]
+    # A port, a tile or a register ends the data path
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} {
+      break
+    }
     set inst [$eco_block findInst [get_full_name $cell]]
     if {[[$inst getMaster] isBlock] || [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
       break

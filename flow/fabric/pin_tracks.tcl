@@ -34,7 +34,7 @@
 # least spacing.
 #
 # A via's M6 enclosure reaches 0.011 um past the stub's end. Where another
-# pin's metal lies closer than END_ROOM to the end that the kept track
+# pin's metal lies closer than end_room to the end that the kept track
 # would use, the other track is kept: the east end of cfg_wdata[89] lies
 # 0.053 um from cfg_rdata[89]'s own wire, and a via there left one fault at
 # that pin in each of two tiles.

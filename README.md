@@ -41,7 +41,7 @@ unchanged since. The run table and report excerpts are in `runs/runs.rst`.
 | Reference model and generated cases | Closed |
 | RTL of both levels | Frozen; C2 after the freeze |
 | Testbench, 11 runs | All pass on RTL and on both levels' netlists |
-| Mutants | Fabric 28 of 30 and 19 of 20 control; tile 28 of 30 and 20 of 20 (bench and mutant runs of both levels with 48 random configurations, commit after `9ba2180`; survivors listed below) |
+| Mutants | Fabric 28 of 30 and 19 of 20 control; tile 28 of 30 and 20 of 20 (bench and mutant runs of both levels with 48 random configurations, commit `4f0c802`; survivors listed below) |
 | Coverage | 100% of lines, 98.6% of branches (fabric run); in CI |
 | Deliberate faults of R1, R2, R3, R5, R6, R7 | Each fails its bench run, as the fabric's `faults` check |
 | Tile layout and sign-off | **SIGNOFF PASS** (26 checks pass, the rest not applicable), whole run on commit `f806727`'s layout |
@@ -114,8 +114,8 @@ checks (lock, design, bench, mutants) at both levels, takes the tile through
 synthesis and global placement with its equivalence proof and floorplan
 check, synthesizes the fabric, runs the early constraint checks of both
 levels, and runs the four-state reset check on the RTL and both synthesized
-netlists. On a clean checkout here it took 12 minutes 10 seconds (commit
-`0114343`). Other targets:
+netlists. On a clean checkout here it took 12 minutes 23 seconds (commit
+`4f0c802`). Other targets:
 
 | Target | Result |
 |---|---|
