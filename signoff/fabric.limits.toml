@@ -66,3 +66,8 @@ min = 995
 [[goal]]
 figure = "bench_config_beats"
 max = 400
+
+# Outline at RTL freeze: the 4 by 2 tile array, channels of at most 10 um, the spine
+[[goal]]
+figure = "die_area_um2"
+max = 80000

@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# Outline at RTL freeze: 52% routed utilization at LUTS_PER_CLUSTER = 6
+[[goal]]
+figure = "die_area_um2"
+max = 7100
