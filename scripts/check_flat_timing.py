@@ -12,7 +12,7 @@ CHECKS = ("setup", "hold")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Setup, hold and length-four hops of both levels timed flat, "
+    parser = argparse.ArgumentParser(description="Setup, hold, length-four and length-one hops of both levels timed flat, "
                                                  "at both corners and in every mode.")
     flat_session.add_level_arguments(parser)
     parser.add_argument("--slow-liberty", nargs="+", required=True)
@@ -87,6 +87,16 @@ def main():
             report.figure(f"{corner}_hop_end", figures.get("hop_end"))
             report.require(slack >= 0, f"{corner} corner: the worst length-four hop has {slack:.1f} ps of slack, "
                                        f"from {figures.get('hop_start')} to {figures.get('hop_end')}")
+
+            if figures.get("hold_hop_slack_ps", "none") == "none":
+                raise check_report.CannotRun(f"{where} found no length-one hop between neighbouring tiles")
+            slack = flat_session.number(figures, "hold_hop_slack_ps", where)
+            report.figure(f"{corner}_hold_hop_lines", figures.get("hold_hop_lines"))
+            report.figure(f"{corner}_hold_hop_slack_ps", f"{slack:.1f}")
+            report.figure(f"{corner}_hold_hop_start", figures.get("hold_hop_start"))
+            report.figure(f"{corner}_hold_hop_end", figures.get("hold_hop_end"))
+            report.require(slack >= 0, f"{corner} corner: the worst length-one hop has {slack:.1f} ps of hold slack, "
+                                       f"from {figures.get('hold_hop_start')} to {figures.get('hold_hop_end')}")
 
     check_report.run("flat-timing", arguments.out, body)
 

@@ -47,6 +47,41 @@ foreach clock $::env(FLAT_CLOCKS) {
   puts $figures "${clock}_latest_mid_ps [format %.1f [lindex $latest_mid 0]]"
 }
 
-close $figures
 flat_progress "clocks measured"
+
+# ==========================================================================
+# scan_en settling
+# ==========================================================================
+
+# No sign-off mode times scan_en, since each holds it constant. Here the
+# case analysis is lifted and scan_en is launched at the edge of one clock
+# at its port, so that the worst slack against a period T gives the time
+# T - slack that scan_en must settle at its port before a capture edge at
+# the clock's port, setup, uncertainty and derates included.
+if {[info exists ::env(FLAT_SCAN_EN)] && $::env(FLAT_SCAN_EN)} {
+  unset_case_analysis [get_ports scan_en]
+  set settle {}
+  foreach clock $::env(FLAT_CLOCKS) {
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports scan_en]
+    set paths [find_timing_paths -path_delay max -group_path_count 1 \
+                 -from [get_ports scan_en] -to [get_clocks $clock]]
+    if {![llength $paths]} {
+      error "flat_clock.tcl: scan_en reaches no register of $clock"
+    }
+    set path   [lindex $paths 0]
+    set period [get_property [get_clocks $clock] period]
+    set time   [expr {$period - [get_property $path slack]}]
+    puts $figures "scan_en_${clock}_settle_ps [format %.1f $time]"
+    puts $figures "scan_en_${clock}_end [get_full_name [get_property $path endpoint]]"
+    if {$settle eq {} || $time > $settle} {
+      set settle $time
+    }
+    report_checks -path_delay max -from [get_ports scan_en] -to [get_clocks $clock] \
+      -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORTS)
+  }
+  puts $figures "scan_en_settle_ps [format %.1f $settle]"
+  flat_progress "scan_en measured"
+}
+
+close $figures
 puts "FLAT DONE"

@@ -80,6 +80,50 @@ if {$hops_wanted} {
     }
   }
 
+  # A length-one hop starts at a switch-box register of one tile and ends
+  # in the neighbouring tile, in a row or a column. Its hold is the shortest
+  # path across a tile boundary.
+  set neighbours 0
+  set worst_short {}
+  dict for {row columns} $array {
+    dict for {column first} $columns {
+      set starts [get_pins $first/*u_switch_box*registered*/CLK]
+      foreach {next_row next_column} [list $row [expr {$column + 1}] $row [expr {$column - 1}] \
+                                           [expr {$row + 1}] $column [expr {$row - 1}] $column] {
+        if {![dict exists $array $next_row $next_column]} {
+          continue
+        }
+        set second [dict get $array $next_row $next_column]
+        set paths [find_timing_paths -path_delay min -group_path_count 1 \
+                     -from $starts -through [get_pins $second/*_l1_in*]]
+        incr neighbours
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$worst_short eq {} || $slack < [lindex $worst_short 0]} {
+            set worst_short [list $slack $path [list $first $second]]
+          }
+        }
+      }
+    }
+  }
+
+  puts $figures "hold_hop_lines $neighbours"
+  if {$worst_short eq {}} {
+    puts $figures "hold_hop_slack_ps none"
+  } else {
+    lassign $worst_short slack path ends
+    puts $figures "hold_hop_slack_ps [slack_figure $slack]"
+    puts $figures "hold_hop_tiles [join $ends _to_]"
+    puts $figures "hold_hop_start [get_full_name [get_property $path startpoint]]"
+    puts $figures "hold_hop_end [get_full_name [get_property $path endpoint]]"
+
+    set handle [open $reports a]
+    puts $handle "\nWorst length-one hop for hold, [join $ends { to }]"
+    close $handle
+    report_checks -path_delay min -from [get_property $path startpoint] -to [get_property $path endpoint] \
+      -format full_clock_expanded -digits 1 >> $reports
+  }
+
   puts $figures "hop_lines $hops"
   if {$worst_hop eq {}} {
     puts $figures "hop_slack_ps none"

@@ -85,7 +85,8 @@ FLAT_LEVELS  = --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) \
 check-clock:
 	$(PYTHON) scripts/check_clock.py $(FLAT_LEVELS) --liberty $(SLOW_LIBERTY) \
 	  --block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef \
-	  --sdc constraints/fabric_func.sdc \
+	  --fast-liberty $(FAST_LIBERTY) --fast-block-spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
+	  --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef --sdc constraints/fabric_func.sdc \
 	  --limit fabric_clk_insertion=600 --limit noc_clk_insertion=350 --limit fabric_clk_skew=100 \
 	  --work $(CHECKS_OUT)/clock --out $(CHECKS_OUT)/clock.txt
 
@@ -142,8 +143,8 @@ HEADLINE_hold-area   := tile_hold_area_pct fabric_hold_area_pct
 HEADLINE_slvt        := tile_slvt_pct fabric_slvt_pct
 HEADLINE_utilization := tile_utilization_pct channel_across_max_um channel_up_max_um
 HEADLINE_ir          := VDD_peak_pct VSS_peak_pct
-HEADLINE_clock       := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps
-HEADLINE_flat-timing := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_slack_ps
+HEADLINE_clock       := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps scan_en_settle_ps
+HEADLINE_flat-timing := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_slack_ps fast_hold_hop_slack_ps
 HEADLINE_scan        := tile_status tile_chain_flops fabric_status fabric_chain_flops
 HEADLINE_reset-x     := rtl_edges_unknown netlist_edges_unknown
 HEADLINE_latency     := stream_latency_cycles
