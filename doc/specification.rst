@@ -54,6 +54,18 @@ Write packet (beats)          R + 2                      35
 Whole-fabric load (beats)     8(R + 2) + 2               282
 ============================  =========================  =========
 
+The first plan gave the top's own logic 11,000 cells, beside 22,000 a tile
+and about 187,000 placed cells in all. Its synthesis gives 15,894 cells, of
+which 4,456 are flip-flops, so the planned size of the top's own logic is
+corrected to 16,000 synthesized and about 25,000 placed cells. The cause is
+the storage that the plan counted as memory. Both stream FIFOs are built of
+flip-flops (1,203 in the 8-entry input FIFO and 2,157 in the 16-entry output
+FIFO, with their read multiplexers), the edge registers add 260, and the
+configuration controller's CRC datapath folds a 128-bit beat into 32 bits in
+one cycle through wide XOR trees (the top holds 820 XOR and XNOR cells). The tile's figures stay
+within its estimate. The sizes measured at each build are given in the
+README's table of targets.
+
 2. Tile
 =======
 
