@@ -257,7 +257,7 @@ fabric-%:
 doc-images:
 	$(MAKE) LEVEL=tile final
 	$(MAKE) fabric-final
-	$(MAKE) LEVEL=tile IMAGE_WIDTH=700 doc-image-tile
+	$(MAKE) LEVEL=tile IMAGE_WIDTH=420 doc-image-tile
 	$(MAKE) LEVEL=fabric IMAGE_WIDTH=900 doc-image-fabric
 
 doc-image-%:
