@@ -86,23 +86,33 @@ def main():
     # each strap along the whole length that it covers, so the points follow
     # the strap at one strap width apart, from one end of the pad to the
     # other; a single point at the pad's centre put all of a bump's current
-    # through one strap width of metal.
-    steps = int(PAD_SIZE // STRAP_WIDTH)
+    # through one strap width of metal. The drop analysis feeds a square of
+    # one strap width around each point, so only straps whose whole width
+    # lies under the pad are used: the outer strap of each rail, 7.81 um
+    # from the centre, reaches 0.61 um past the pad's edge.
+    reach = PAD_SIZE / 2 - STRAP_WIDTH / 2
+    steps = int(2 * reach / STRAP_WIDTH + 1e-6) + 1
     along = [(k - (steps - 1) / 2) * STRAP_WIDTH for k in range(steps)]
     sources = {"VDD": [], "VSS": []}
     for name, net, x, y in bumps:
-        under = [strap for strap in m9[net] if abs(strap - x) <= PAD_SIZE / 2]
+        under = [strap for strap in m9[net] if abs(strap - x) <= reach + 1e-6]
         if not under:
-            sys.exit(f"bump_map: bump {name} has no {net} strap on {SOURCE_LAYER} under its pad")
+            sys.exit(f"bump_map: bump {name} has no {net} strap on {SOURCE_LAYER} wholly under its pad")
         sources[net].extend((strap, round(y + offset, 4)) for strap in under for offset in along)
 
     out_dir = Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
 
     # Bump map
-    lines = ["bump,net,x_um,y_um,pad_um"]
-    lines += [f"{name},{net},{x:.3f},{y:.3f},{PAD_SIZE:.1f}" for name, net, x, y in bumps]
+    lines = ["bump,x_um,y_um,net,pad_um"]
+    lines += [f"{name},{x:.3f},{y:.3f},{net},{PAD_SIZE:.1f}" for name, net, x, y in bumps]
     (out_dir / "bump_map.csv").write_text("\n".join(lines) + "\n")
+
+    rule = "=======  ========  ========  ====  ========"
+    lines = [rule, "Bump     x (um)    y (um)    Net   Pad (um)", rule]
+    lines += [f"{name:<7}  {x:>8.3f}  {y:>8.3f}  {net:<4}  {PAD_SIZE:>8.1f}" for name, net, x, y in bumps]
+    lines.append(rule)
+    (out_dir / "bump_map.rst").write_text("\n".join(lines) + "\n")
 
     # Sign-off sources, a file that the sign-off configuration includes
     lines = [
