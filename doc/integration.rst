@@ -6,69 +6,397 @@
 Aizpute-eFPGA Integration Notes
 ==================================
 
-1. Hand-off
-===========
+1. Block
+========
 
-The fabric is delivered as one hard block, built from this repository by
-``make signoff``. The views below are written by the make targets named, from
-committed files only.
+The fabric is one hard block of 368.514 um by 214.464 um (LEF class BLOCK)
+in ASAP7, with its origin at the south-west corner. Its eight tiles are
+merged into its GDS. Every signal pin lies on the south edge on
+M5, facing the NoC bridge, and the supplies enter only through the bumps over
+the block (section 7). The ports and every rule seen at them are given in
+*Aizpute-eFPGA Interface*, and the grid in *Aizpute-eFPGA Specification*,
+section 7.
 
-================================  ==========================================
-View                              Target and place
-================================  ==========================================
-Fabric GDS, tiles merged          ``make fabric-views``, in
-                                  ``build/fabric/views/fabric.gds``
-Fabric LEF, Liberty per corner,   ``make fabric-views``, in
-netlist, SDC                      ``build/fabric/views/``
-Tile abstract (LEF), Liberty per  ``make tile-views``, in
-corner, GDS, netlist, SDC         ``build/tile/views/``
-Parasitics (SPEF) of each level   The sign-off command's extraction, in
-                                  ``build/signoff/<level>/parasitics/``
-Bump map and grid description     ``make fabric-place``, in
-                                  ``build/fabric/bumps/``; the feed points
-                                  of the drop analysis in
-                                  ``signoff/fabric_sources.toml``
-IR report of each level           The sign-off command's ``ir`` folder, and
-                                  the project's sum of both levels in
-                                  ``build/checks/``
-================================  ==========================================
+1.1 Runs
+--------
 
-2. Placement in the accelerator
-===============================
+Every measured figure in this document names the run that it comes from,
+and each stands in one place only. The runs are listed below. When a later
+run refreshes a figure, the figure is changed where it stands and the run is
+entered here.
 
-The fabric's ports all sit on its south edge, facing the NoC bridge. Stream
-bit ``i`` of both streams has its port under site column ``i / 16``, and
-the clocks, resets, handshakes and scan ports sit at the middle of the edge.
-The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which
-takes supply only from bumps at 50 um pitch over the block, VDD and VSS
-alternating. The bump positions are those of the bump map. No signal of the
-top level may cross the block on M1 to M8.
+====  =====================================================================
+Run   Source
+====  =====================================================================
+S     Whole sign-off run of the fabric on the layout of commit ``0114343``
+      (SIGNOFF PASS), ``build/signoff/fabric/report.json``
+T     Whole sign-off run of the tile on its layout of commit ``f806727``
+      (SIGNOFF PASS), ``build/signoff/tile/report.json``
+F     The project's own checks (``make own-checks``) on runs S and T, which
+      read both levels flat, ``build/checks/``
+I     The sign-off command's ``ir`` check alone on the fabric layout of run
+      S, with the feed points wholly under the pads, and the project's IR
+      sum of it with run T
+====  =====================================================================
 
-3. Clocks and resets
-====================
+2. Placement and pins
+=====================
+
+The pins are listed below by interface. Stream bit ``i`` of both streams
+has its pin under site column ``i / 16``, and the clocks, resets, stream
+handshakes and ``scan_en`` sit at the middle of the edge. The table is
+generated from the fabric's LEF by ``scripts/pin_table.py``
+(``python3 scripts/pin_table.py build/fabric/views/fabric.lef``) and pasted
+here. Positions are pin centres along the edge, measured from the block's
+origin.
+
+=======================  =====  ==========  =====  ======  ===================================
+Pin                      Dir    Side        Layer  Shapes  Centres and shape (um)
+=======================  =====  ==========  =====  ======  ===================================
+**Clocks**
+``fabric_clk``           in     south       M5     1       x 183.756, 0.024 x 0.084
+``noc_clk``              in     south       M5     1       x 184.764, 0.024 x 0.084
+**Resets**
+``fabric_rst_n``         in     south       M5     1       x 183.276, 0.024 x 0.084
+``noc_rst_n``            in     south       M5     1       x 185.244, 0.024 x 0.084
+**AXI4-Stream input**
+``s_axis_tdata[127:0]``  in     south       M5     128     x 6.684 to 362.940, 0.024 x 0.084
+``s_axis_tvalid``        in     south       M5     1       x 181.260, 0.024 x 0.084
+``s_axis_tready``        out    south       M5     1       x 181.740, 0.024 x 0.084
+``s_axis_tlast``         in     south       M5     1       x 182.268, 0.024 x 0.084
+``s_axis_tuser``         in     south       M5     1       x 182.748, 0.024 x 0.084
+**AXI4-Stream output**
+``m_axis_tdata[127:0]``  out    south       M5     128     x 5.580 to 361.836, 0.024 x 0.084
+``m_axis_tvalid``        out    south       M5     1       x 185.772, 0.024 x 0.084
+``m_axis_tready``        in     south       M5     1       x 186.252, 0.024 x 0.084
+``m_axis_tlast``         out    south       M5     1       x 186.780, 0.024 x 0.084
+``m_axis_tuser``         out    south       M5     1       x 187.260, 0.024 x 0.084
+**Scan**
+``scan_in[15:0]``        in     south       M5     16      x 7.788 to 326.268, 0.024 x 0.084
+``scan_out[15:0]``       out    south       M5     16      x 8.940 to 327.372, 0.024 x 0.084
+``scan_en``              in     south       M5     1       x 184.236, 0.024 x 0.084
+**Supply**
+``VDD``                  inout  over block  M9     59      x 1.450 to 363.950, 1.600 x 212.238
+``VSS``                  inout  over block  M9     59      x 4.570 to 367.070, 1.600 x 212.238
+=======================  =====  ==========  =====  ======  ===================================
+
+3. Clocks and port timing
+=========================
+
+3.1 Clocks
+----------
 
 ``fabric_clk`` (1.0 GHz) and ``noc_clk`` (1.25 GHz) are asynchronous. The
-insertion delay of ``noc_clk`` inside the block is at most 350 ps, so that
-the accelerator's tree can be balanced to it at the NoC bridge, and the
-stream ports are timed with 360 ps of input and output delay from the mean
-clock arrival at the port registers. Each reset is active low and
-asynchronous at its port, and must be held for at least two cycles of its
-own clock while both clocks run. The effects of each reset alone are given in
-*Aizpute-eFPGA Interface*, section 6.
+stream ports' budgets count from the mean arrival of ``noc_clk`` at the
+fabric's port registers, so the NoC bridge is balanced to that arrival. The
+measured insertion delays are given below, in ps. The port registers' mean
+comes from run S, which times each tile by its Liberty view. The latest
+register and the skew come from run F, which times both levels flat.
 
-4. Configuration
+==============  ======  ===========  ===========  ======
+Clock           Corner  Port regs,   Latest reg.  Skew
+                        mean (S)     (F)          (F)
+==============  ======  ===========  ===========  ======
+``fabric_clk``  SS      322.7        370.2        30.2
+``fabric_clk``  FF      222.0        264.2        29.7
+``noc_clk``     SS      119.7        132.2        5.9
+``noc_clk``     FF      79.2         88.3         6.9
+==============  ======  ===========  ===========  ======
+
+Apart from ``fabric_rst_n``, the only ports timed on ``fabric_clk`` are the
+scan ports of the chains other than chain 8.
+
+3.2 Port budgets
+----------------
+
+The Liberty views were written from the routed block with its clock trees
+propagated and no source latency, so their arcs count from the clock pins
+and include the block's own insertion delay. The layout was closed against
+the budgets below, which are what the views assume of the top level. Delays
+are input delays of inputs and output delays of outputs, in ps, in function
+mode. Every input is driven by a ``BUFx4`` and every
+output loaded with 10 fF, with 30 ps of setup and 10 ps of hold uncertainty
+and 5% derating.
+
+==============  ================================  ==========  ====  ===  ==============
+Group           Ports                             Clock       Max   Min  Counted from
+==============  ================================  ==========  ====  ===  ==============
+Stream in       ``s_axis_tdata``, ``_tvalid``,    noc_clk     360   0    Port
+                ``_tlast``, ``_tuser``,                                  registers'
+                ``m_axis_tready``                                        mean arrival
+Stream out      ``m_axis_tdata``, ``_tvalid``,    noc_clk     360   0    Port
+                ``_tlast``, ``_tuser``,                                  registers'
+                ``s_axis_tready``                                        mean arrival
+Scan, chain 8   ``scan_in[8]``, ``scan_out[8]``   noc_clk     400   0    Port
+                                                                         registers'
+                                                                         mean arrival
+Scan, others    The other ``scan_in`` and         fabric_clk  500   0    Port
+                ``scan_out`` bits                                        registers'
+                                                                         mean arrival
+Resets          ``fabric_rst_n``                  fabric_clk  500   0    Clock port
+Resets          ``noc_rst_n``                     noc_clk     400   0    Clock port
+==============  ================================  ==========  ====  ===  ==============
+
+Each reset port also keeps a bound of 800 ps to its synchronizer and has no
+hold check. ``scan_en`` is held at 0 in function mode and at 1 in shift mode,
+and no sign-off mode times a path from it (section 6.3). In shift mode both clocks run at
+10 ns and every scan and stream port has 4,000 ps of input or output delay.
+
+4. Reset
+========
+
+Both reset ports are active low and asynchronous, and each feeds only a
+two-flop synchronizer. Each must be held low for at least two cycles of its
+own clock while both clocks run. A reset request holds from the moment
+either domain sees its port low until both domains have acknowledged it and
+both ports are high again. The stream handshakes stop first
+(``s_axis_tready`` low), and the ports are released within 24 ``fabric_clk``
+cycles after the later reset port rises.
+
+At power-up both clocks are started, both resets are held low for their
+minimum width, and both are released in either order. Once
+``s_axis_tready`` is high the fabric is configured (section 5). Both resets
+are held high while the tester shifts.
+
+The effect of each reset alone is summarized below. The full rules, and the
+case of both together, are given in *Aizpute-eFPGA Interface*, sections 5
+and 6.
+
+==========================  ===========================  ==========================
+Item                        ``fabric_rst_n`` alone       ``noc_rst_n`` alone
+==========================  ===========================  ==========================
+Configuration bits          Kept                         Kept
+Tile-valid flags            Cleared                      Kept
+Running state               Cleared                      Kept
+Both FIFOs                  Emptied                      Emptied
+Fabric and edge registers   Reset                        Reset
+Input packet cut short      Discarded to its             Forgotten, the next beat
+                            ``s_axis_tlast``             starts a packet
+Output beat offered         Held until taken             Withdrawn
+Afterwards                  Configure again, then start  Runs on with its
+                                                         configuration
+==========================  ===========================  ==========================
+
+5. Configuration
 ================
 
-After power-up and after ``fabric_rst_n`` the fabric must be configured: one
-write packet for each of the eight frames, then a start packet, 282 beats in
-all. The packet formats and status codes are given in *Aizpute-eFPGA
-Interface*, section 3. The configuration bits have no reset, so the host
-must not start the fabric on a frame that it has not written; the start
-packet refuses to run until every tile holds a frame whose CRC passed.
+After power-up and after every ``fabric_rst_n`` the fabric must be
+configured before it runs, since the configuration bits have no reset. The
+sequence is given below, with R = 33 rows a frame.
 
-5. Test
+======  =========================================  =====================
+Step    Packet                                     Beats
+======  =========================================  =====================
+1 to 8  Write of frame ``f`` = 0 to 7: header,     R + 2 = 35 each
+        R rows and a CRC beat
+9       Start: header and CRC beat                 2
+Total                                              8 (R + 2) + 2 = 282
+======  =========================================  =====================
+
+Every packet is answered by one status beat on ``m_axis`` with
+``m_axis_tuser`` = 1, and the host checks that its code is 0 before the next
+step. A start is refused (code 9) until all eight tiles hold a frame whose
+CRC passed. A data beat that reaches the head of the input FIFO while the
+fabric is not running is dropped and counted in the next status beat. The packet formats and codes are given
+in *Aizpute-eFPGA Interface*, section 3.
+
+6. Test
 =======
 
-Scan shift runs at 10 ns on both clocks with ``scan_en`` high, through 16
-chains from ``scan_in`` to ``scan_out``. Every flip-flop is a scan flop,
-configuration bits included. In function mode ``scan_en`` must be held low.
+6.1 Scan chains
+---------------
+
+Every flip-flop is a scan flip-flop, configuration bits included, and the
+fabric has 16 chains from ``scan_in`` to ``scan_out``. Each chain holds one
+clock domain. A tile chain holds 1,189 flip-flops, and chains 9 and 10 take
+the tile chains of column 2 that chain 8, the ``noc_clk`` chain, leaves. The
+chains are listed below. Their contents are traced in the fabric's final
+netlist, and their lengths and polarities are those of the scan check of run
+F, which shifts a pattern through every chain. An inverted chain gives the
+complement of the bits shifted in.
+
+=====  ============  ======  ============================  ======  ==========
+Chain  Clock         Length  Tile chains, in shift order   Spine   Output
+=====  ============  ======  ============================  ======  ==========
+0      fabric_clk    2,603   r1_c0 0, r0_c0 0              225     inverted
+1      fabric_clk    2,603   r1_c0 1, r0_c0 1              225     inverted
+2      fabric_clk    2,604   r1_c0 2, r0_c0 2              226     true
+3      fabric_clk    2,603   r1_c0 3, r0_c0 3              225     inverted
+4      fabric_clk    2,604   r1_c1 0, r0_c1 0              226     true
+5      fabric_clk    2,603   r1_c1 1, r0_c1 1              225     inverted
+6      fabric_clk    2,604   r1_c1 2, r0_c1 2              226     true
+7      fabric_clk    2,603   r1_c1 3, r0_c1 3              225     inverted
+8      noc_clk       1,525   none                          1,525   inverted
+9      fabric_clk    3,567   r1_c2 1, r1_c2 0, r0_c2 1     0       inverted
+10     fabric_clk    3,567   r1_c2 2, r0_c2 2, r0_c2 0     0       inverted
+11     fabric_clk    2,604   r1_c2 3, r0_c2 3              226     true
+12     fabric_clk    2,603   r1_c3 0, r0_c3 0              225     inverted
+13     fabric_clk    2,604   r1_c3 1, r0_c3 1              226     true
+14     fabric_clk    2,603   r1_c3 2, r0_c3 2              225     inverted
+15     fabric_clk    2,604   r1_c3 3, r0_c3 3              226     true
+=====  ============  ======  ============================  ======  ==========
+
+6.2 Shift
+---------
+
+The tester shifts both clocks at a period of 10 ns from one source, with
+``scan_en`` high and both resets high. The longest chain sets the load,
+3,567 cycles or 35.67 us. No chain passes between the clocks, so the hold
+of the function paths between them is not checked in shift mode.
+
+6.3 Settling of ``scan_en``
+---------------------------
+
+``scan_en`` is held constant in both timing modes, so the tester must leave
+it time to settle between the last shift edge and the capture edge, and
+again before the next shift. The flat clock check of run F lifts the case
+analysis on ``scan_en`` and times it from an edge at its port to every scan
+flip-flop and clock gate of each clock, at SS with setup, uncertainty and
+derates. ``scan_en`` must be stable at its port 526.0 ps before the capture
+edge reaches the ``fabric_clk`` port (the test enable of a tile's clock
+gate sets it), and 441.4 ps before the edge at the ``noc_clk`` port. At the
+tester's period of 10 ns, a change of ``scan_en`` made just after the last
+shift edge settles well before the next edge.
+
+7. Power
+========
+
+7.1 Bumps
+---------
+
+Supply enters only through 28 bumps at 50 um pitch over the block, 7 columns
+by 4 rows with 16 um pads, VDD and VSS in a checkerboard with VDD at the
+south-west corner. The M9 straps under them are the LEF's supply pins. The
+LEF obstructs M1 to M9 over the whole outline, so the accelerator's own
+signals may use no layer over the block. The bumps are listed below. The
+fabric's floorplan stage writes this table with ``scripts/bump_map.py``, as
+``bump_map.rst`` beside ``bump_map.csv`` in ``build/fabric/bumps/``, and it
+is pasted here.
+
+=======  ========  ========  ====  ========
+Bump     x (um)    y (um)    Net   Pad (um)
+=======  ========  ========  ====  ========
+B_0_0      34.260    32.230  VDD       16.0
+B_1_0      84.260    32.230  VSS       16.0
+B_2_0     134.260    32.230  VDD       16.0
+B_3_0     184.260    32.230  VSS       16.0
+B_4_0     234.260    32.230  VDD       16.0
+B_5_0     284.260    32.230  VSS       16.0
+B_6_0     334.260    32.230  VDD       16.0
+B_0_1      34.260    82.230  VSS       16.0
+B_1_1      84.260    82.230  VDD       16.0
+B_2_1     134.260    82.230  VSS       16.0
+B_3_1     184.260    82.230  VDD       16.0
+B_4_1     234.260    82.230  VSS       16.0
+B_5_1     284.260    82.230  VDD       16.0
+B_6_1     334.260    82.230  VSS       16.0
+B_0_2      34.260   132.230  VDD       16.0
+B_1_2      84.260   132.230  VSS       16.0
+B_2_2     134.260   132.230  VDD       16.0
+B_3_2     184.260   132.230  VSS       16.0
+B_4_2     234.260   132.230  VDD       16.0
+B_5_2     284.260   132.230  VSS       16.0
+B_6_2     334.260   132.230  VDD       16.0
+B_0_3      34.260   182.230  VSS       16.0
+B_1_3      84.260   182.230  VDD       16.0
+B_2_3     134.260   182.230  VSS       16.0
+B_3_3     184.260   182.230  VDD       16.0
+B_4_3     234.260   182.230  VSS       16.0
+B_5_3     284.260   182.230  VDD       16.0
+B_6_3     334.260   182.230  VSS       16.0
+=======  ========  ========  ====  ========
+
+7.2 Current per bump
+--------------------
+
+At the fabric's power in the peak workload (section 7.3, the tiles
+included) and 0.7 V each rail carries 99.6 mA, 7.1 mA a bump on average and
+8.9 mA at 1.25 times. The bumps do not share it evenly. The least and most
+current of one bump, summed from the currents that leave its feed points in
+the current files of run I, are given below in mA.
+
+====  =============  =============
+Rail  Least          Most
+====  =============  =============
+VDD   5.0 (B_3_3)    10.4 (B_2_0)
+VSS   4.4 (B_3_2)    8.3 (B_4_1)
+====  =============  =============
+
+7.3 IR drop
+-----------
+
+The static drop of each level at the peak workload's power, measured at TT,
+with its worst instance and that instance's place in the level's own
+coordinates, is given below. The grid and its feed points are described in
+*Aizpute-eFPGA Specification*, section 7.
+
+======  ====  ============  =======  ==========================================  ===
+Level   Rail  Drop          Power    Worst instance (um)                         Run
+======  ====  ============  =======  ==========================================  ===
+Tile    VDD   0.447%,       6.84 mW  ``output857`` (0.783, 16.470)               T
+              3.13 mV
+Tile    VSS   0.438%,       6.84 mW  ``output880`` (1.026, 16.200)               T
+              3.07 mV
+Fabric  VDD   1.046%,       69.7 mW  ``clkbuf_0_fabric_clk_root``                I
+              7.32 mV                (188.676, 122.850)
+Fabric  VSS   0.854%,       69.7 mW  ``u_tile_r0_c0`` (46.017, 75.905)           I
+              5.98 mV
+======  ====  ============  =======  ==========================================  ===
+
+The budgets are 1.0% in the tile and 1.4% in the fabric. Static drop scales
+with current, so the project's IR check adds the two levels' drops of each
+rail and scales the sum to 1.25 times the workload's power, against the
+target of 3%. It gives 1.867% on VDD and 1.615% on VSS (run I).
+
+8. Views
+========
+
+``make handoff`` copies the views of both levels into ``build/handoff/``,
+one folder a level (``fabric/`` and ``tile/``), and writes a ``MANIFEST``
+there with the commit and the checksum of every file. The target fails if
+the views are older than the level's GDS, or if the tile's abstract is not
+the one that the fabric was laid out with. The files of each level are
+listed below, ``<level>`` being ``fabric`` or ``tile``.
+
+=======  ==========================================  ===================================
+View     Files                                       Contents
+=======  ==========================================  ===================================
+GDS      ``<level>.gds``                             The fabric's with its tiles merged
+LEF      ``<level>.lef``                             The tile's opens the centre pin
+                                                     row on M6, and the fabric was laid
+                                                     out with it
+Liberty  ``<level>_slow.lib``, ``_typical.lib``,     SS (0.63 V, 100 C), TT (0.70 V,
+         ``_fast.lib``                               25 C) and FF (0.77 V, 0 C)
+Netlist  ``<level>.v``                               Final, the fabric's after its ECO
+SPEF     ``<level>_slow.spef``, ``_typical.spef``,   The flow's extraction, the same in
+         ``_fast.spef``                              all three, since the kit's
+                                                     extraction rules have one model
+SDC      ``<level>_func.sdc``, ``_shift.sdc``        The committed constraints of
+                                                     function and shift mode, which
+                                                     sign-off timed
+=======  ==========================================  ===================================
+
+9. Not checked
+==============
+
+The following were not checked, and the accelerator's integration should
+allow for them.
+
+- No gate-level simulation with delays was run. The netlist simulations
+  model the cells without delay, and timing rests on static analysis alone.
+- No test patterns were generated, so the chains' fault coverage is not
+  known. The scan check proves only that every chain shifts.
+- The flat timing and clock checks run in the router's timer and were not
+  compared with OpenSTA.
+- Current density in the grid and at the bumps was not judged, and no
+  dynamic drop was analysed. The activity leaves out glitch power.
+- The two levels' drops were analysed apart and added.
+- One set of extraction rules serves every corner, in the flow and in
+  sign-off.
+- The DRC deck ran on 163 of the fabric's 814 windows, and 169,438 markers
+  in 14 rules that stock blocks also break were not judged. ASAP7 has no LVS
+  deck, so the GDS's metal and vias were traced to the cells' pins with no
+  device extracted, and the tiles only to their pins.
+- The equivalence of the final netlist was proved with ``scan_en`` = 0 only.
+- The kit has no antenna rules.
+- The block was not simulated or timed together with the accelerator.

@@ -198,16 +198,16 @@ clock enable ``run`` and the synchronous reset ``rst`` (cycle 2).
 A site's configuration bits are numbered from 0 in the order below. Each
 field is stored least significant bit first.
 
-================================  ==========  =============================
-Field                             Width       First bit
-================================  ==========  =============================
+=================================  ==========  =============================
+Field                              Width       First bit
+=================================  ==========  =============================
 Switch-box output ``o = 16d + k``  4 select,   ``5o`` (select), ``5o + 4``
-                                  1 enable    (enable)
-Connection-box input ``i``        5           ``320 + 5i``
-Crossbar, LUT ``n`` input ``j``   X           ``320 + 5I + X(6n + j)``
-LUT ``n`` truth table             64          ``320 + 5I + 6NX + 65n``
-LUT ``n`` mode                    1           the bit after its table
-================================  ==========  =============================
+                                   1 enable    (enable)
+Connection-box input ``i``         5           ``320 + 5i``
+Crossbar, LUT ``n`` input ``j``    X           ``320 + 5I + X(6n + j)``
+LUT ``n`` truth table              64          ``320 + 5I + 6NX + 65n``
+LUT ``n`` mode                     1           the bit after its table
+=================================  ==========  =============================
 
 The bits sit in flip-flops beside the multiplexers that they set. Each site
 owns 32 chains of R flip-flops, chain ``32s + c`` of the tile for site ``s``.
@@ -262,31 +262,31 @@ The spine holds the top's own logic along the south edge. It is bit-sliced:
 stream bit ``i`` has its port, FIFO slice and edge register under site column
 ``i / 16`` of row 0.
 
-==================  ================  =====================================
-Unit                Clock             Function
-==================  ================  =====================================
-Input FIFO          ``noc_clk`` to    8 entries of 130 bits (data, last,
-                    ``fabric_clk``    user) in flip-flops, Gray pointers,
-                                      two-flop synchronizers, a write-side
-                                      fill limit
-Output FIFO         ``fabric_clk`` to 16 entries of 130 bits, as above
+==================  ==================  =====================================
+Unit                Clock               Function
+==================  ==================  =====================================
+Input FIFO          ``noc_clk`` to      8 entries of 130 bits (data, last,
+                    ``fabric_clk``      user) in flip-flops, Gray pointers,
+                                        two-flop synchronizers, a write-side
+                                        fill limit
+Output FIFO         ``fabric_clk`` to   16 entries of 130 bits, as above
                     ``noc_clk``
-Configuration       ``fabric_clk``    Header check, CRC-32, write, read and
-controller                            start, drain, status beats,
-                                      tile-valid flags, running state
-Run control         ``fabric_clk``    Computes ``run`` and ``rst`` and
-                                      delivers both to every fabric
-                                      register in the same cycle
-Edge registers      ``fabric_clk``    130 bits into row 0's south edge and
-                                      130 bits out of it
-Stream framing      ``noc_clk``       Input register at the port, input
-                                      discard to ``tlast``, two-entry
-                                      output buffer with hold and aborted
-                                      close
-Reset control       both              Synchronizers, requests held until
-                                      both domains acknowledge
-Boundary ties       none              Tie-low cells for unused edge inputs
-==================  ================  =====================================
+Configuration       ``fabric_clk``      Header check, CRC-32, write, read and
+controller                              start, drain, status beats,
+                                        tile-valid flags, running state
+Run control         ``fabric_clk``      Computes ``run`` and ``rst`` and
+                                        delivers both to every fabric
+                                        register in the same cycle
+Edge registers      ``fabric_clk``      130 bits into row 0's south edge and
+                                        130 bits out of it
+Stream framing      ``noc_clk``         Input register at the port, input
+                                        discard to ``tlast``, two-entry
+                                        output buffer with hold and aborted
+                                        close
+Reset control       both                Synchronizers, requests held until
+                                        both domains acknowledge
+Boundary ties       none                Tie-low cells for unused edge inputs
+==================  ==================  =====================================
 
 3.1 Edge connections
 --------------------
@@ -418,12 +418,147 @@ the tiles, where M7 runs north to south. M8 and M9 carry power only.
 
 Bumps sit in a regular array at 50 um pitch over the fabric, VDD and VSS
 alternating in a checkerboard. The bump map is generated from the outline and
-is the only supply of the fabric's IR analysis, which feeds each bump's
-rail at points one strap width apart along every strap of that rail under
-the 16 um pad. The static IR target is 3% of
+is the only supply of the fabric's IR analysis. The static IR target is 3% of
 each rail at 1.25 times the peak-workload power, which is 2.4% at the
 workload's own power since static drop scales with current. It is shared as
 1.0% inside the tile and 1.4% from the bumps to the tile pins.
 
 The peak workload is the testbench's sustained run, configured with every
 segment register enabled and every LUT an XOR that toggles every cycle.
+
+Both grids are built of strap pairs, each pair holding one strap of each
+rail. The tile's pairs start with VSS and the fabric's with VDD, and the
+second strap lies one width and one spacing beyond the first. Positions
+below are strap centres in each level's own coordinates.
+
+7.1 Tile grid
+-------------
+
+The tile's core runs from 0.54 um to 83.43 um on both axes. Its straps are
+listed below.
+
+======  ==========  ==========  ============  ==========  ===========  =======
+Layer   Direction   Width (um)  Pair (um)     Pitch (um)  First VSS    Pairs
+======  ==========  ==========  ============  ==========  ===========  =======
+M1, M2  horizontal  0.018       0.270         0.540       row edges    154
+M5      vertical    0.120       0.192         6.480       x 6.249      12
+M6      horizontal  0.416       0.512         12.960      y 9.329      6
+======  ==========  ==========  ============  ==========  ===========  =======
+
+"Pair" is the distance between the centres of a pair's two straps. The M1
+and M2 rails follow the row edges, 0.27 um apart. The M6 pitch is 24 rail
+pairs. The M5 pitch is half that (12 rail pairs) because with the tile fed
+only from the fabric's M7 straps the rails near the tile's edges took most of
+the drop (section 6.1). The M6 straps are the tile's supply pins.
+
+Both offsets put the tile's centre ``c`` = 41.985 um midway between two
+pairs. With the core margin ``m`` = 0.54 um, width ``w``, spacing ``s`` and
+pitch ``p``, the first strap's centre lies at
+
+.. math::
+
+   m + \left( c - m - \tfrac{w + s}{2} - \tfrac{p}{2} \right) \,\mathrm{mod}\, p
+
+which gives 0.54 + 5.709 = 6.249 um on M5 and 0.54 + 8.789 = 9.329 um on M6.
+The centre pin row and the clock pin therefore lie 6.224 um from the nearest
+M6 strap on either side, and no M6 strap runs through the row.
+
+7.2 Fabric grid
+---------------
+
+The fabric's core runs from 1.026 um to 367.470 um in x and from 1.080 um to
+213.300 um in y. Its straps are listed below.
+
+======  ==========  ==========  =========  ==========  ===========  ============
+Layer   Direction   Width (um)  Pair (um)  Pitch (um)  First VDD    Pairs
+======  ==========  ==========  =========  ==========  ===========  ============
+M1, M2  horizontal  0.018       0.270      0.540       row edges    in rows only
+M5      vertical    0.120       0.192      5.400       x 3.726      74
+M6      horizontal  0.416       0.512      5.400       y 3.372      8
+M7      vertical    0.544       1.120      zones       x 5.737      40
+M8      horizontal  1.600       3.120      6.250       y 5.670      34 VDD,
+                                                                    33 VSS
+M9      vertical    1.600       3.120      6.250       x 1.450      59
+======  ==========  ==========  =========  ==========  ===========  ============
+
+The layers are used as follows.
+
+- M5 runs at its pitch, from half a pitch in from the core's west edge, in
+  the spine and in the three windows where the channels between tile
+  columns cross the channel between the rows. One more pair stands in each
+  side ring (x = 1.933 um and 366.380 um) over the core's whole height. The
+  pitch of 10 rail pairs came from a trial analysis of the spine alone,
+  which dropped 1.8% with pairs every 10.8 um and 1.0% at 5.4 um.
+- M6 never crosses a tile. Six pairs lie in the spine (VDD at y = 3.372 um to
+  30.372 um), one in the channel between the rows (121.985 um) and one in
+  the north ring (212.047 um), each over the core's whole width.
+- M7 stands in 40 zones of one pair each, ten in each tile column, and runs
+  from the spine (y = 3.164 um) to the north ring (212.720 um). Its zones are
+  given in section 7.5.
+- M8 and M9 form the mesh under the bumps (section 7.3), M9 being the
+  block's supply pins. The bump map's grid description also lists a VSS
+  strap on M8 at y = 2.540 um, below the first VDD strap. The grid generator
+  starts every layer with a VDD strap and does not build it, and the drop
+  figures are those of the grid as built.
+
+7.3 Bump mesh and feed points
+-----------------------------
+
+The mesh period is the bump pitch over eight, 50 / 8 = 6.25 um, so every
+bump line meets the mesh at the same phase. Each rail's straps are centred
+a quarter period (1.5625 um, rounded to 1.56 um on the 10 nm grid) from the
+bump lines, VDD to the west and south and VSS to the east and north, which
+leaves 3.12 um between the centres of a pair and 3.13 um between pairs.
+
+A 16 um pad spans 8 um on either side of its centre. The M9 straps of a VDD
+bump's own rail lie at -7.81 um, -1.56 um and +4.69 um from its centre (a VSS
+bump's at the opposite offsets), so the pad touches three of them. A strap
+lies wholly under the pad only within 8 - 0.8 = 7.2 um of the centre, which
+holds for two of the three. The drop analysis feeds a square of one strap
+width around each feed point, so the feed points lie on those two straps
+only, one strap width apart along the pad's whole length:
+(16 - 1.6) / 1.6 + 1 = 10 points a strap, 20 a bump and 280 a rail. Every
+square lies inside its pad, and the squares at the ends meet its edges. The
+third strap would reach 0.61 um past the pad's edge and is not fed.
+
+7.4 Via stacks
+--------------
+
+Every crossing of two straps of one rail on adjacent levels of the grid is
+joined. The via stacks are listed below, with their counts in the routed
+layouts.
+
+=======  ======================================  ==========  ===========
+Layers   Cuts                                    Tile        Fabric
+=======  ======================================  ==========  ===========
+M1-M2    One row of cuts along each rail         308 rails   all rails
+M2-M5    3 (V2), 2 (V3) and 2 (V4) in one stack  3,696       10,088
+M5-M6    2 by 6                                  144         858
+M6-M7    5 by 7 at 0.078 um pitch                none        1,600
+M7-M8    21 by 7 at 0.078 um pitch               none        2,680
+M8-M9    14 by 14 at 0.114 um pitch              none        3,953
+=======  ======================================  ==========  ===========
+
+The wider cut pitches above M6 keep the cuts to the spacing of the design
+rules. Of the fabric's M6-M7 vias, 960 land on the tiles' M6 pins
+(section 7.5) and 640 on the fabric's own M6 straps.
+
+7.5 Fabric to tile
+------------------
+
+A tile placed at origin (``X``, ``Y``) has its VSS pins at
+``Y`` + 9.329 + 12.96k um and its VDD pins at ``Y`` + 9.841 + 12.96k um, for
+k = 0 to 5, with ``Y`` = 34.176 um in row 0 and 126.336 um in row 1. The
+fabric's M7 reaches them only where the centre pin row leaves room: one pair
+in each of the row's eight gaps and one beyond each end of the row. A pair
+needs 2 x 0.544 + 0.576 = 1.664 um. A gap of 2.72 um (2.62 um where the
+pins' own wires reach into it) leaves at least 1.72 um once M7 keeps 0.45 um
+from the row's pins on both sides. The VDD straps of the ten
+pairs lie 1.705, 11.328, 19.712, 28.480, 37.313, 45.746, 54.593, 63.394,
+72.306 and 81.544 um from the tile's west edge, the same in every column, and
+the VSS straps 1.12 um further east.
+
+Each M7 strap crosses the six tile pins of its rail, so a tile is fed
+through 60 vias of 35 cuts a rail. The widest space between two pairs is
+9.62 um, so a tile's current flows at most 4.8 um along its M6 straps to the
+nearest M7 strap.
