@@ -6,6 +6,9 @@ LEVEL   ?= tile
 THREADS ?= 8
 PYTHON  ?= python3
 
+# Python with the layout readers, for the scripts that read GDS
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 MAKEFLAGS   += --no-builtin-rules
@@ -68,8 +71,10 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The view script runs after the layout and reads none of its stages, so it
+# is left out here, and a change to it redoes the views alone.
 FLOW_FILES := $(CONFIG) tools/tools.mk tools/layout.tcl \
-              $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+              $(filter-out flow/$(LEVEL)/views.tcl,$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 
 # The layout stages write their figures to REPORTS as STAGE_summary.rpt and
 # one line of them to runs.txt, with RUN_NOTE if given.
@@ -201,11 +206,20 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 # Views
 # ==========================================================================
 
-# The abstract, a timing view of each corner, the GDS, the final netlist and
-# the constraints that the views were made from
+# The abstract, a timing view and the parasitics of each corner, the GDS,
+# the final netlist and the constraints that the views were made from
 VIEWS := $(BUILD)/views
 
-$(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl constraints/$(LEVEL)_func.sdc
+# The tile's abstract as written blocks M6 over the whole outline, and with
+# it the room that a via from M7 needs beside each centre pin, so the router
+# found no way into any of them. The abstract of the views opens the pin row
+# and blocks only the tile's own metal in it, as its GDS draws it. The
+# fabric is laid out with this abstract unchanged.
+ifeq ($(LEVEL),tile)
+  PIN_ACCESS := flow/tile_access.py
+endif
+
+$(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl constraints/$(LEVEL)_func.sdc $(PIN_ACCESS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(call write_flow_variables,$(BUILD)/corners.env,$(CORNER_VARIABLES))
 	$(call run_views,slow,$(VIEWS))
@@ -213,6 +227,10 @@ $(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl constraints/$(LEV
 	$(call run_views,typical,$(VIEWS))
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+ifneq ($(PIN_ACCESS),)
+	$(LAYOUT_PYTHON) $(PIN_ACCESS) --lef $(VIEWS)/$(DESIGN_NAME)_bloated.lef --gds $(VIEWS)/$(DESIGN_NAME).gds \
+	  --out $(VIEWS)/$(DESIGN_NAME).lef
+endif
 	ls -l $(VIEWS)
 	touch $@
 
@@ -298,8 +316,9 @@ include signoff/checks.mk
 
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # (the tile first, since the fabric's check of the levels reads its run),
-# then the project's own checks. Every step runs even when one before it
-# fails, so one run gives every failure; the target fails if any did.
+# then the project's own checks and the hand-off views. Every step runs even
+# when one before it fails, so one run gives every failure; the target fails
+# if any did.
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -308,4 +327,37 @@ signoff:
 	$(MAKE) fabric-layout || status=1; \
 	signoff run signoff/fabric.toml -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Every view of both levels in one folder, as the layout steps wrote them,
+# with a manifest of checksums and the commit. The SDC files are the
+# committed constraints of each mode, which sign-off timed. The SDC of the
+# views stage does not stand in for function mode, since it lacks the input
+# driving cells and holds the view sessions' clock settings.
+HANDOFF_FROM  ?= $(abspath $(BUILD)/..)
+HANDOFF       ?= $(HANDOFF_FROM)/handoff
+HANDOFF_VIEWS := .gds .lef .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)
+
+# $(call hand_off,level,views stamp,GDS stamp)
+define hand_off
+	test $(HANDOFF_FROM)/$(1)/$(2) -nt $(HANDOFF_FROM)/$(1)/$(3) || \
+	  { echo "handoff: the views of the $(1) are missing or older than its GDS"; exit 1; }
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(addprefix $(HANDOFF_FROM)/$(1)/views/$(1),$(HANDOFF_VIEWS)) $(HANDOFF)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+endef
+
+# The tile's abstract must be the one that the fabric was laid out with.
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	$(call hand_off,tile,views.done,gds.done)
+	$(call hand_off,fabric,fabric_views.done,fabric_gds.done)
+	cmp -s $(HANDOFF)/tile/tile.lef $(HANDOFF_FROM)/fabric/tile_views/tile.lef || \
+	  { echo "handoff: the fabric was laid out with another tile abstract"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)

@@ -36,13 +36,27 @@ sdc  = ["constraints/fabric_shift.sdc"]
 # ==========================================================================
 
 # The tile is simulated and proved as its RTL, which design.json lists.
-# The layout was made with the flow's copy of its abstract, which opens
-# the centre pin row on M6 (flow/tile_access.py).
+# Its abstract in the hand-off views has the centre pin row open on M6,
+# and the fabric was laid out with that same file.
 [[macro]]
 name = "tile"
-lef  = "build/fabric/tile_views/tile.lef"
+lef  = "$tile_views/tile.lef"
 gds  = "$tile_views/tile.gds"
 lib  = { slow = "$tile_views/tile_slow.lib", typical = "$tile_views/tile_typical.lib", fast = "$tile_views/tile_fast.lib" }
+
+# ==========================================================================
+# Committed views
+# ==========================================================================
+
+# The fabric's abstract and timing views, as make fabric-views writes them.
+# After a change of the layout, copy them from build/fabric/views.
+[[rebuilt]]
+committed = "views/fabric/fabric.lef"
+built     = "build/fabric/views/fabric.lef"
+
+[[rebuilt]]
+committed = "views/fabric/fabric_*.lib"
+built     = "build/fabric/views/fabric_*.lib"
 
 # ==========================================================================
 # Crossings

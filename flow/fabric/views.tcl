@@ -1,5 +1,5 @@
 # ==========================================================================
-# views.tcl: timing view of one corner, and the abstract
+# views.tcl: timing view and parasitics of one corner, and the abstract
 # ==========================================================================
 
 set corner  $::env(VIEW_CORNER)
@@ -34,6 +34,12 @@ file delete $copy
 read_spef $results/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# The kit's extraction rules have one model, so every corner carries the
+# flow's one extraction. write_spef writes only a fresh extraction, which
+# differs from the flow's in the last digit on some nets, so the view is
+# the file that this corner was timed with.
+file copy -force $results/6_final.spef $views/$::env(DESIGN_NAME)_$corner.spef
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 
