@@ -318,14 +318,17 @@ include signoff/checks.mk
 # (the tile first, since the fabric's check of the levels reads its run),
 # then the project's own checks and the hand-off views. Every step runs even
 # when one before it fails, so one run gives every failure; the target fails
-# if any did.
+# if any did. SIGNOFF_FLAGS passes options to both sign-off runs, such as
+# --release for the release bars or --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) LEVEL=tile layout || status=1; \
-	signoff run signoff/tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) fabric-layout || status=1; \
-	signoff run signoff/fabric.toml -j $(THREADS) || status=1; \
+	signoff run signoff/fabric.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
