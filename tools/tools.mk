@@ -116,6 +116,16 @@ define run_views
 	! grep -E '$(LAYOUT_FATAL)' $(2)/$(1).log || { echo "$(2)/$(1).log: a constraint names nothing"; exit 1; }
 endef
 
+# $(call run_mode_sdc,mode,folder)
+#   One mode's constraints, resolved on the routed block, for the hand-off
+define run_mode_sdc
+	set -a && . $(BUILD)/corners.env && set +a && $(WITH_FLOW) \
+	  MODE_SDC=$(abspath constraints/$(LEVEL)_$(1).sdc) MODE_SDC_OUT=$(2)/$(DESIGN_NAME)_$(1).sdc \
+	  $(LAYOUT_EXE) -exit flow/mode_sdc.tcl > $(2)/sdc_$(1).log 2>&1 \
+	  || { tail -20 $(2)/sdc_$(1).log; exit 1; }
+	! grep -E '$(LAYOUT_FATAL)' $(2)/sdc_$(1).log || { echo "$(2)/sdc_$(1).log: a constraint names nothing"; exit 1; }
+endef
+
 # ==========================================================================
 # Equivalence
 # ==========================================================================
