@@ -219,12 +219,15 @@ ifeq ($(LEVEL),tile)
   PIN_ACCESS := flow/tile_access.py
 endif
 
-$(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl constraints/$(LEVEL)_func.sdc $(PIN_ACCESS)
+$(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl flow/mode_sdc.tcl \
+                     constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PIN_ACCESS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(call write_flow_variables,$(BUILD)/corners.env,$(CORNER_VARIABLES))
 	$(call run_views,slow,$(VIEWS))
 	$(call run_views,fast,$(VIEWS))
 	$(call run_views,typical,$(VIEWS))
+	$(call run_mode_sdc,func,$(VIEWS))
+	$(call run_mode_sdc,shift,$(VIEWS))
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
 ifneq ($(PIN_ACCESS),)
@@ -339,12 +342,12 @@ signoff:
 
 # Every view of both levels in one folder, as the layout steps wrote them,
 # with a manifest of checksums and the commit. The SDC files are the
-# committed constraints of each mode, which sign-off timed. The SDC of the
-# views stage does not stand in for function mode, since it lacks the input
-# driving cells and holds the view sessions' clock settings.
+# committed constraints of function and shift mode, which sign-off timed,
+# written out resolved on the routed block.
 HANDOFF_FROM  ?= $(abspath $(BUILD)/..)
 HANDOFF       ?= $(HANDOFF_FROM)/handoff
-HANDOFF_VIEWS := .gds .lef .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)
+HANDOFF_VIEWS := .gds .lef .v _func.sdc _shift.sdc \
+                 $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)
 
 # $(call hand_off,level,views stamp,GDS stamp)
 define hand_off
@@ -352,7 +355,6 @@ define hand_off
 	  { echo "handoff: the views of the $(1) are missing or older than its GDS"; exit 1; }
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(addprefix $(HANDOFF_FROM)/$(1)/views/$(1),$(HANDOFF_VIEWS)) $(HANDOFF)/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 endef
 
 # The tile's abstract must be the one that the fabric was laid out with.

@@ -371,9 +371,10 @@ Netlist  ``<level>.v``                               Final, the fabric's after i
 SPEF     ``<level>_slow.spef``, ``_typical.spef``,   The flow's extraction, the same in
          ``_fast.spef``                              all three, since the kit's
                                                      extraction rules have one model
-SDC      ``<level>_func.sdc``, ``_shift.sdc``        The committed constraints of
-                                                     function and shift mode, which
-                                                     sign-off timed
+SDC      ``<level>_func.sdc``, ``_shift.sdc``        The constraints of function and
+                                                     shift mode that sign-off timed,
+                                                     written out resolved on the
+                                                     routed block
 =======  ==========================================  ===================================
 
 9. Not checked

@@ -14,7 +14,8 @@ LEVELS = ("tile", "fabric")
 NOTES = (
     "The kit's extraction rules have one model, so the SPEF files of the three corners",
     "hold the same extraction, the one that the flow wrote after routing.",
-    "The SDC files are the committed constraints of function and shift mode.",
+    "The SDC files are the committed constraints of function and shift mode, written out",
+    "resolved on the routed block.",
 )
 
 
