@@ -27,3 +27,13 @@ CHECK_SIMULATOR := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_
 
 SCAN_SIMULATOR    := $(CHECK_SIMULATOR) --top scan_bench
 RESET_X_SIMULATOR := $(CHECK_SIMULATOR) --top fabric_tb --top reset_x_monitor
+
+# The bench on the final netlists of both levels. The netlists and cell
+# models carry no time unit, so they get the bench's. {seed} seeds the
+# random start of every register of the fabric. One run with --threads 1
+# still kept one and a half cores busy, so half as many runs as
+# CHECK_THREADS go at once.
+FINAL_NETLIST_SIMULATOR    := poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps \
+                              --top fabric_tb --top final_netlist_monitor
+FINAL_NETLIST_RANDOM_START := --two-state-module fabric --two-state=random:{seed}
+FINAL_NETLIST_JOBS         := $(shell expr $(CHECK_THREADS) / 2 \| 1)
