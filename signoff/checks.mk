@@ -133,21 +133,44 @@ check-latency:
 	$(PYTHON) scripts/check_latency.py --log $(CHECK_LATENCY_LOGS) --limit 8 --out $(CHECKS_OUT)/latency.txt
 
 # ==========================================================================
+# Final netlists of both levels
+# ==========================================================================
+
+# The bench on the top's final netlist with the tile's in its eight places.
+# Both netlists must come from one build.
+FINAL_TILE_NETLIST      ?= $(CHECK_TILE_NETLIST)
+FINAL_FABRIC_NETLIST    ?= $(CHECK_FABRIC_NETLIST)
+FINAL_NETLIST_FRAMES    ?= tests/cases/identity/frames.hex
+FINAL_NETLIST_LEAVE_OUT ?=
+
+.PHONY: check-final-netlist
+check-final-netlist:
+	$(PYTHON) scripts/check_final_netlist.py --design design.json \
+	  --netlist $(FINAL_FABRIC_NETLIST) --tile-netlist $(FINAL_TILE_NETLIST) --tiles 8 \
+	  --monitor tb/final_netlist_monitor.sv --frames $(FINAL_NETLIST_FRAMES) --liberty $(SLOW_LIBERTY) \
+	  --simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
+	  --jobs $(FINAL_NETLIST_JOBS) --seeds 1 --repeat config_readback=2,3 --repeat workload=2,3 \
+	  $(foreach test,$(FINAL_NETLIST_LEAVE_OUT),--leave-out $(test)) \
+	  --work $(CHECKS_OUT)/final_netlist --out $(CHECKS_OUT)/final-netlist.txt
+
+# ==========================================================================
 # All checks
 # ==========================================================================
 
-OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency
+OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency final-netlist
 
 # The figures that each check's summary line quotes
-HEADLINE_hold-area   := tile_hold_area_pct fabric_hold_area_pct
-HEADLINE_slvt        := tile_slvt_pct fabric_slvt_pct
-HEADLINE_utilization := tile_utilization_pct channel_across_max_um channel_up_max_um
-HEADLINE_ir          := VDD_peak_pct VSS_peak_pct
-HEADLINE_clock       := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps scan_en_settle_ps
-HEADLINE_flat-timing := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_slack_ps fast_hold_hop_slack_ps
-HEADLINE_scan        := tile_status tile_chain_flops fabric_status fabric_chain_flops
-HEADLINE_reset-x     := rtl_edges_unknown netlist_edges_unknown
-HEADLINE_latency     := stream_latency_cycles
+HEADLINE_hold-area     := tile_hold_area_pct fabric_hold_area_pct
+HEADLINE_slvt          := tile_slvt_pct fabric_slvt_pct
+HEADLINE_utilization   := tile_utilization_pct channel_across_max_um channel_up_max_um
+HEADLINE_ir            := VDD_peak_pct VSS_peak_pct
+HEADLINE_clock         := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps scan_en_settle_ps
+HEADLINE_flat-timing   := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_slack_ps fast_hold_hop_slack_ps
+HEADLINE_scan          := tile_status tile_chain_flops fabric_status fabric_chain_flops
+HEADLINE_reset-x       := rtl_edges_unknown netlist_edges_unknown
+HEADLINE_latency       := stream_latency_cycles
+HEADLINE_final-netlist := runs runs_failed tests_left_out config_beats frames_read readback_rows_differing \
+                          workload_stream_in_permille
 
 # $(call own_check,name): runs check-NAME into its log and prints its line
 define own_check
@@ -156,7 +179,7 @@ define own_check
 	else verdict=FAIL; touch $(CHECKS_OUT)/own-checks.failed; fi; \
 	figures=$$(awk '$(foreach key,$(HEADLINE_$(1)),$$1 == "$(key)" ||) $$1 ~ /reason$$/' \
 	  $(CHECKS_OUT)/$(1).txt 2>/dev/null | tr '\n' ' ' || true); \
-	printf '%-4s %-12s %s\n' $$verdict $(1) "$${figures:-no figures, see $(CHECKS_OUT)/$(1).log}"
+	printf '%-4s %-14s %s\n' $$verdict $(1) "$${figures:-no figures, see $(CHECKS_OUT)/$(1).log}"
 endef
 
 own-checks:
