@@ -61,7 +61,8 @@
       "+test=workload",
       "+test=aborted_packet",
       "+test=reset_pulses",
-      "+test=random_configs"
+      "+test=random_configs",
+      "+test=track_sweep"
     ],
     "timescale": "1ns/1ps"
   },

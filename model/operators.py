@@ -10,8 +10,8 @@ from dataclasses import dataclass, field
 from bitmap import (CB_CHOICES, CB_SELECT_WIDTH, CLUSTER_INPUTS, CLUSTER_OUTPUTS, FRAMES,
                     LUT_INPUTS, LUTS, SB_OUTPUTS, SB_SELECT_WIDTH, SITES_PER_TILE, TRACKS,
                     XBAR_WIDTH, SiteConfig, tile_site_position)
-from fabric_model import (LAST_BIT, OUTPUT_EDGE, SITE_COLUMNS, SITES, STREAM_BITS, VALID_BIT,
-                          cb_source, node_fields, node_number, sb_source, site_number)
+from fabric_model import (LAST_BIT, NORTH, OUTPUT_EDGE, SITE_COLUMNS, SITES, STREAM_BITS,
+                          VALID_BIT, cb_source, node_fields, node_number, sb_source, site_number)
 
 SB_SELECTS = 1 << SB_SELECT_WIDTH
 CB_SELECTS = 1 << CB_SELECT_WIDTH
@@ -48,6 +48,35 @@ def _routing_graph():
 
 
 SB_READERS, PREDECESSORS, CB_READERS = _routing_graph()
+
+
+def _read_nodes():
+    """Outputs whose track some multiplexer reads, or the results."""
+    nodes = set(OUTPUT_EDGE)
+    for source in SB_READERS:
+        if source[0] == "sb":
+            nodes.add(source[1])
+    for readers in CB_READERS:
+        for source in readers:
+            if source[0] == "sb":
+                nodes.add(source[1])
+    return nodes
+
+
+# The rest leave the array at its north, east or west edge.
+READ_NODES = _read_nodes()
+
+
+def site_frames(sites):
+    """Each frame's four site configurations, from a list by site number."""
+    frames = []
+    for frame in range(FRAMES):
+        tile = []
+        for s in range(SITES_PER_TILE):
+            x, y = tile_site_position(frame, s)
+            tile.append(sites[site_number(x, y)])
+        frames.append(tile)
+    return frames
 
 
 def plane(node):
@@ -676,11 +705,66 @@ def build_workload(seed=4):
     return Operator("workload", OPERATOR_DEPTH, layout.frames(), terms)
 
 
+# Entry
+
+# Each stream bit enters row 0 through the north-heading output whose
+# straight-on wire it is, and the flags through outputs 8 and 9 heading
+# north at site (0, 1). One operator bypasses all of these outputs and one
+# registers them, so that beats pass each of them in both modes. From site
+# (0, 1) valid and last need six more registers to come back down, so these
+# operators are eight cycles deep.
+ENTRY_FLAGS = {VALID_BIT: 8, LAST_BIT: 9}
+ENTRY_DEPTH = 8
+
+
+def entry_node(bit):
+    """The output that takes bit `bit` of the input edge register straight on."""
+    if bit in ENTRY_FLAGS:
+        return node_number(0, 1, NORTH, ENTRY_FLAGS[bit])
+    column, t = divmod(bit, 16)
+    return node_number(column, 0, NORTH, t)
+
+
+def build_entry(name, bypassed, seed, depth):
+    """Every bit to a result bit of its plane, through its entry output."""
+
+    def plan(layout):
+        for bit in range(STREAM_BITS + 2):
+            node = entry_node(bit)
+            layout.claim([(node, 0)], "entry")
+            x, y, heading, k = node_fields(node)
+            layout.sites[(x, y)].sb_enable[TRACKS * heading + k] = int(not bypassed)
+        hops = depth - 1 - int(not bypassed)
+        finder = PathFinder(layout)
+        nets = []
+        for bit in range(STREAM_BITS + 2):
+            sinks = _plane_sinks(bit) if bit < STREAM_BITS else [OUTPUT_EDGE[bit]]
+            options = finder.sink_options([("sb", entry_node(bit))], sinks, hops)
+            nets.append((bit, Net(f"bit {bit}", options)))
+        route(layout, [net for _, net in nets], DATA_SINKS)
+        fill_unused(layout, cluster_fill=False)
+        return {OUTPUT_EDGE.index(net.chosen.sink): ([bit], _copy)
+                for bit, net in nets if bit < STREAM_BITS}
+
+    layout, terms = _build(name, seed, plan)
+    return Operator(name, depth, layout.frames(), terms)
+
+
+def build_entry_bypassed(seed=5):
+    return build_entry("entry_bypassed", True, seed, ENTRY_DEPTH)
+
+
+def build_entry_registered(seed=6):
+    return build_entry("entry_registered", False, seed, ENTRY_DEPTH)
+
+
 BUILDERS = {
-    "identity": build_identity,
-    "second":   build_second,
-    "merge":    build_merge,
-    "workload": build_workload,
+    "identity":         build_identity,
+    "second":           build_second,
+    "merge":            build_merge,
+    "workload":         build_workload,
+    "entry_bypassed":   build_entry_bypassed,
+    "entry_registered": build_entry_registered,
 }
 
 # --------------------------------------------------------------------------
@@ -739,14 +823,7 @@ class RandomConfiguration:
         self.pending = []
 
     def frames(self):
-        frames = []
-        for frame in range(FRAMES):
-            tile = []
-            for s in range(SITES_PER_TILE):
-                x, y = tile_site_position(frame, s)
-                tile.append(self.sites[site_number(x, y)])
-            frames.append(tile)
-        return frames
+        return site_frames(self.sites)
 
     def choose(self, key, scores):
         """Select of the best (select, score) pair, untried selects first."""

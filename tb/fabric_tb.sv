@@ -106,6 +106,7 @@ module fabric_tb;
       "aborted_packet":      begin phase_ps = 627; watchdog_us = 100; seed = 19; end
       "reset_pulses":        begin phase_ps =  51; watchdog_us = 200; seed = 20; end
       "random_configs":      begin phase_ps = 283; watchdog_us = 200; seed = 21; end
+      "track_sweep":         begin phase_ps = 457; watchdog_us =  50; seed = 22; end
       default:               fail($sformatf("unknown test '%s'", test_name));
     endcase
     void'($value$plusargs("noc_phase_ps=%d", phase_ps));
@@ -354,15 +355,16 @@ module fabric_tb;
   task automatic wait_free_results(int configuration);
     int waited;
     waited = 0;
-    while (scoreboard.free_config != configuration || scoreboard.free_index < scoreboard.random_minimum) begin
+    while (scoreboard.free_config != configuration || scoreboard.free_index < scoreboard.free_minimum) begin
       @(negedge noc_clk);
       waited++;
       if (scoreboard.free_config == configuration && waited > FREE_LIMIT)
-        fail($sformatf("random configuration %0d: %0d results in %0d noc_clk cycles, expected %0d",
-                       configuration, scoreboard.free_index, FREE_LIMIT, scoreboard.random_minimum));
+        fail($sformatf("%s configuration %0d: %0d results in %0d noc_clk cycles, expected %0d",
+                       scoreboard.free_name, configuration, scoreboard.free_index, FREE_LIMIT,
+                       scoreboard.free_minimum));
       if (waited > QUIET_LIMIT)
-        fail($sformatf("time-out waiting for random configuration %0d: %s", configuration,
-                       scoreboard.pending_text()));
+        fail($sformatf("time-out waiting for %s configuration %0d: %s", scoreboard.free_name,
+                       configuration, scoreboard.pending_text()));
     end
   endtask
 
@@ -1047,24 +1049,48 @@ module fabric_tb;
     wait_quiet();
   endtask
 
+  // Each configuration of the case folder runs from its start until the
+  // write of the next stops it, and a last write stops the last.
+  task automatic run_free_configs();
+    for (int c = 0; c < scoreboard.free_configs; c++) begin
+      for (int f = 0; f < TILE_COUNT; f++)
+        scoreboard.send_write(f, scoreboard.free_source(c));
+      scoreboard.send_free_start(c);
+      wait_free_results(c);
+    end
+    scoreboard.send_write(0, scoreboard.free_source(scoreboard.free_configs - 1));
+  endtask
+
   // Each random configuration runs without input from its start until the
   // write of the next stops it. The last write is followed by more dropped
   // beats than the low nine bits of the status count can hold.
   task automatic test_random_configs();
-    int last;
     ready_mode = READY_HIGH;
-    for (int c = 0; c < scoreboard.random_configs; c++) begin
-      for (int f = 0; f < TILE_COUNT; f++)
-        scoreboard.send_write(f, scoreboard.random_source(c));
-      scoreboard.send_free_start(c);
-      wait_free_results(c);
-    end
-    last = scoreboard.random_configs - 1;
-    scoreboard.send_write(0, scoreboard.random_source(last));
+    run_free_configs();
     scoreboard.send_data_packets(DROPPED_PACKETS);
     scoreboard.send_read(0);
     wait_quiet();
-    $display("%0d random configurations, %0d results", scoreboard.random_configs,
+    $display("%0d random configurations, %0d results", scoreboard.free_configs,
+             scoreboard.free_received);
+  endtask
+
+  // The entry operators pass their streams through row 0's north-heading
+  // outputs, bypassed and then registered. Each sweep configuration then
+  // runs without input, with its results checked cycle for cycle, until
+  // the write of the next stops it.
+  task automatic test_track_sweep();
+    ready_mode = READY_HIGH;
+    for (int id = OPERATOR_ENTRY_BYPASSED; id <= OPERATOR_ENTRY_REGISTERED; id++) begin
+      scoreboard.configure(id);
+      scoreboard.send_data_packets(scoreboard.input_beats[id] / 8);
+      wait_quiet();
+      if (scoreboard.stream_position != scoreboard.input_beats[id])
+        fail($sformatf("%0d beats of the %s stream sent, not %0d", scoreboard.stream_position,
+                       operator_name(id), scoreboard.input_beats[id]));
+    end
+    run_free_configs();
+    wait_quiet();
+    $display("%0d sweep configurations, %0d results", scoreboard.free_configs,
              scoreboard.free_received);
   endtask
 
@@ -1076,7 +1102,7 @@ module fabric_tb;
     read_settings();
     fill_crc_table();
     scoreboard.read_cases();
-    scoreboard.read_random();
+    scoreboard.read_free_runs((test_name == "track_sweep") ? "sweep" : "random");
     scoreboard.check_crc_vectors();
     settings_ready = 1'b1;
     initial_reset();
@@ -1092,6 +1118,7 @@ module fabric_tb;
       "workload":            test_workload();
       "aborted_packet":      test_aborted_packet();
       "random_configs":      test_random_configs();
+      "track_sweep":         test_track_sweep();
       default:               test_reset_pulses();
     endcase
 

@@ -31,16 +31,18 @@ package fabric_tb_pkg;
 
   localparam logic [7:0] ALL_VALID = 8'hFF;
 
-  localparam int OPERATORS         = 4;
-  localparam int OPERATOR_IDENTITY = 0;
-  localparam int OPERATOR_SECOND   = 1;
-  localparam int OPERATOR_MERGE    = 2;
-  localparam int OPERATOR_WORKLOAD = 3;
-  localparam int MAX_BEATS         = 8192;
-  localparam int DRAIN_MARGIN      = 8;
-  localparam int RESPONSE_SLOTS    = 256;
-  localparam int MAX_CONFIGS       = 48;
-  localparam int MAX_FREE_RESULTS  = 256;
+  localparam int OPERATORS                 = 6;
+  localparam int OPERATOR_IDENTITY         = 0;
+  localparam int OPERATOR_SECOND           = 1;
+  localparam int OPERATOR_MERGE            = 2;
+  localparam int OPERATOR_WORKLOAD         = 3;
+  localparam int OPERATOR_ENTRY_BYPASSED   = 4;
+  localparam int OPERATOR_ENTRY_REGISTERED = 5;
+  localparam int MAX_BEATS                 = 8192;
+  localparam int DRAIN_MARGIN              = 8;
+  localparam int RESPONSE_SLOTS            = 256;
+  localparam int MAX_CONFIGS               = 48;
+  localparam int MAX_FREE_RESULTS          = 256;
 
   // ==========================================================================
   // Types
@@ -160,10 +162,12 @@ package fabric_tb_pkg;
 
   function automatic string operator_name(int operator_id);
     case (operator_id)
-      OPERATOR_IDENTITY: return "identity";
-      OPERATOR_SECOND:   return "second";
-      OPERATOR_MERGE:    return "merge";
-      default:           return "workload";
+      OPERATOR_IDENTITY:         return "identity";
+      OPERATOR_SECOND:           return "second";
+      OPERATOR_MERGE:            return "merge";
+      OPERATOR_WORKLOAD:         return "workload";
+      OPERATOR_ENTRY_BYPASSED:   return "entry_bypassed";
+      default:                   return "entry_registered";
     endcase
   endfunction
 
@@ -231,12 +235,14 @@ package fabric_tb_pkg;
     int           output_beats  [OPERATORS];
     int           depth         [OPERATORS];
 
-    // Random configurations, each with the results it gives without input
-    logic [127:0] random_frame_memory  [0:MAX_CONFIGS*TILE_COUNT*ROWS-1];
-    logic [131:0] random_result_memory [0:MAX_CONFIGS*MAX_FREE_RESULTS-1];
-    int           random_configs       = 0;
-    int           random_results       = 0;
-    int           random_minimum       = 0;
+    // Configurations of one case folder, random or the sweep, each with the
+    // results it gives without input
+    string        free_name          = "";
+    logic [127:0] free_frame_memory  [0:MAX_CONFIGS*TILE_COUNT*ROWS-1];
+    logic [131:0] free_result_memory [0:MAX_CONFIGS*MAX_FREE_RESULTS-1];
+    int           free_configs       = 0;
+    int           free_results       = 0;
+    int           free_minimum       = 0;
 
     // Input side
     input_item_t input_queue [$];
@@ -319,8 +325,8 @@ package fabric_tb_pkg;
     // Case files
     // ========================================================================
 
-    // Memory 0 holds frames, 1 input beats, 2 expected results, 3 random
-    // frames and 4 the results of random frames
+    // Memory 0 holds frames, 1 input beats, 2 expected results, 3 frames run
+    // without input and 4 their results
     function int read_hex(string path, int memory, int base, int digits, int limit);
       int           file;
       int           count;
@@ -350,8 +356,8 @@ package fabric_tb_pkg;
           0:       frame_memory[base + count] = value[127:0];
           1:       input_memory[base + count] = value;
           2:       output_memory[base + count] = value;
-          3:       random_frame_memory[base + count] = value[127:0];
-          default: random_result_memory[base + count] = value;
+          3:       free_frame_memory[base + count] = value[127:0];
+          default: free_result_memory[base + count] = value;
         endcase
         count++;
       end
@@ -420,7 +426,7 @@ package fabric_tb_pkg;
       end
     endfunction
 
-    function void read_random_info(string path);
+    function void read_free_info(string path);
       int    file;
       int    line_number;
       int    value;
@@ -444,9 +450,9 @@ package fabric_tb_pkg;
         case (key)
           "rows":        if (value != ROWS) fail($sformatf("%s: rows %0d, not %0d", path, value, ROWS));
           "frame_words": if (value != FRAME_WORDS) fail($sformatf("%s: frame_words %0d", path, value));
-          "configs":     random_configs = value;
-          "results":     random_results = value;
-          "minimum":     random_minimum = value;
+          "configs":     free_configs = value;
+          "results":     free_results = value;
+          "minimum":     free_minimum = value;
           default:       fail($sformatf("%s line %0d: unknown key '%s'", path, line_number, key));
         endcase
       end
@@ -454,27 +460,28 @@ package fabric_tb_pkg;
       if (!seen.exists("rows") || !seen.exists("frame_words") || !seen.exists("configs") ||
           !seen.exists("results") || !seen.exists("minimum"))
         fail($sformatf("%s: a key is missing", path));
-      if (random_configs < 1 || random_configs > MAX_CONFIGS)
-        fail($sformatf("%s: %0d configurations, not 1 to %0d", path, random_configs, MAX_CONFIGS));
-      if (random_results < 1 || random_results > MAX_FREE_RESULTS)
-        fail($sformatf("%s: %0d results, not 1 to %0d", path, random_results, MAX_FREE_RESULTS));
-      if (random_minimum < 1 || random_minimum > random_results)
-        fail($sformatf("%s: minimum %0d outside 1 to %0d", path, random_minimum, random_results));
+      if (free_configs < 1 || free_configs > MAX_CONFIGS)
+        fail($sformatf("%s: %0d configurations, not 1 to %0d", path, free_configs, MAX_CONFIGS));
+      if (free_results < 1 || free_results > MAX_FREE_RESULTS)
+        fail($sformatf("%s: %0d results, not 1 to %0d", path, free_results, MAX_FREE_RESULTS));
+      if (free_minimum < 1 || free_minimum > free_results)
+        fail($sformatf("%s: minimum %0d outside 1 to %0d", path, free_minimum, free_results));
     endfunction
 
-    function void read_random();
+    function void read_free_runs(string name);
       string directory;
       int    count;
-      directory = {case_root, "/random"};
-      read_random_info({directory, "/info.txt"});
+      free_name = name;
+      directory = {case_root, "/", name};
+      read_free_info({directory, "/info.txt"});
       count = read_hex({directory, "/frames.hex"}, 3, 0, 32, MAX_CONFIGS * TILE_COUNT * ROWS);
-      if (count != random_configs * TILE_COUNT * ROWS)
+      if (count != free_configs * TILE_COUNT * ROWS)
         fail($sformatf("%s/frames.hex: %0d rows, not %0d", directory, count,
-                       random_configs * TILE_COUNT * ROWS));
+                       free_configs * TILE_COUNT * ROWS));
       count = read_hex({directory, "/expected_out.hex"}, 4, 0, 33, MAX_CONFIGS * MAX_FREE_RESULTS);
-      if (count != random_configs * random_results)
+      if (count != free_configs * free_results)
         fail($sformatf("%s/expected_out.hex: %0d results, not %0d", directory, count,
-                       random_configs * random_results));
+                       free_configs * free_results));
     endfunction
 
     // Each line holds 64-bit words in hex and then their CRC
@@ -536,17 +543,17 @@ package fabric_tb_pkg;
         fail("crc_vectors.txt holds no vector");
     endfunction
 
-    // Sources 0 to OPERATORS - 1 are the operators, and random configuration
-    // c is source OPERATORS + c
+    // Sources 0 to OPERATORS - 1 are the operators, and configuration c run
+    // without input is source OPERATORS + c
     function logic [127:0] case_row(int source, int frame, int row);
       if (source >= OPERATORS)
-        return random_frame_memory[((source - OPERATORS) * TILE_COUNT + frame) * ROWS + row];
+        return free_frame_memory[((source - OPERATORS) * TILE_COUNT + frame) * ROWS + row];
       return frame_memory[(source * TILE_COUNT + frame) * ROWS + row];
     endfunction
 
-    function int random_source(int configuration);
-      if (configuration < 0 || configuration >= random_configs)
-        fail($sformatf("bench: random configuration %0d of %0d", configuration, random_configs));
+    function int free_source(int configuration);
+      if (configuration < 0 || configuration >= free_configs)
+        fail($sformatf("bench: %s configuration %0d of %0d", free_name, configuration, free_configs));
       return OPERATORS + configuration;
     endfunction
 
@@ -666,13 +673,13 @@ package fabric_tb_pkg;
       logic [131:0] expected;
       if (result_queue.size() > 0)
         fail("bench: data beats sent into a run without input");
-      if (free_index >= random_results)
-        fail($sformatf("random configuration %0d gave more than %0d results", free_config,
-                       random_results));
-      expected = random_result_memory[free_config * random_results + free_index];
+      if (free_index >= free_results)
+        fail($sformatf("%s configuration %0d gave more than %0d results", free_name, free_config,
+                       free_results));
+      expected = free_result_memory[free_config * free_results + free_index];
       if ({beat.last, beat.data} !== expected[128:0])
-        fail($sformatf("random configuration %0d result %0d: last %0d data %h, expected last %0d data %h",
-                       free_config, free_index, beat.last, beat.data, expected[128],
+        fail($sformatf("%s configuration %0d result %0d: last %0d data %h, expected last %0d data %h",
+                       free_name, free_config, free_index, beat.last, beat.data, expected[128],
                        expected[127:0]));
       free_index++;
       free_received++;
@@ -869,9 +876,9 @@ package fabric_tb_pkg;
           fail($sformatf("CRC field %h in a status without readback", data[95:64]));
       end
       if (expected.free_end) begin
-        if (free_config >= 0 && free_index < random_minimum)
-          fail($sformatf("random configuration %0d: %0d results before the write that stops it, expected %0d or more",
-                         free_config, free_index, random_minimum));
+        if (free_config >= 0 && free_index < free_minimum)
+          fail($sformatf("%s configuration %0d: %0d results before the write that stops it, expected %0d or more",
+                         free_name, free_config, free_index, free_minimum));
         free_config = -1;
       end
       if (expected.free_config >= 0) begin
@@ -1167,10 +1174,10 @@ package fabric_tb_pkg;
       send_packet(intended);
     endfunction
 
-    // A start of a random configuration, whose results follow the start's
-    // status beat until the next write
+    // A start of a configuration run without input, whose results follow
+    // the start's status beat until the next write
     function void send_free_start(int configuration);
-      void'(random_source(configuration));
+      void'(free_source(configuration));
       if (model_valid != ALL_VALID)
         fail("bench: a run without input on a fabric that is not configured");
       send_start();

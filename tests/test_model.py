@@ -16,6 +16,7 @@ import fabric_model
 import gen_cases
 import operators
 import packets
+import sweep
 from bitmap import (CHAINS, CLUSTER_INPUTS, LUTS, ROWS, SITE_BITS, XBAR_WIDTH,
                     SiteConfig)
 from fabric_model import (EAST, NORTH, OUTPUT_EDGE, SOUTH, WEST, FabricModel,
@@ -345,6 +346,74 @@ class RandomConfigurationTest(unittest.TestCase):
         repeated = sum(1 for key, selects in tried.items()
                        if key in chosen and len(selects) == len(chosen[key]))
         self.assertLess(repeated, len(chosen) // 4)
+
+
+# --------------------------------------------------------------------------
+# Sweep of every track
+# --------------------------------------------------------------------------
+
+
+class SweepTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.assignment = sweep.initial_assignment()
+        cls.starts = sweep.SweepConfiguration("starts", 1, cls.assignment)
+        cls.missing, cls.held = cls.starts.build()
+        cls.builder = sweep.SweepConfiguration("alternate", 1, cls.assignment)
+        cls.builder.build()
+        cls.frames = cls.builder.frames()
+
+    def test_plans_give_both_modes(self):
+        """Every output is registered in one plan and bypassed in another, and
+        the second output of a line finds the first registered in both."""
+        modes = [sweep.plan_modes(plan, self.assignment)[0] for plan in sweep.PLANS]
+        for node in sweep.READ_NODES - {sweep.VALID_NODE}:
+            self.assertEqual({enable[node] for enable in modes}, {0, 1}, node)
+            if sweep.POSITION[node] == 1:
+                first = sweep.STRAIGHT[node][1]
+                seen = {enable[node] for enable in modes if enable[first]}
+                self.assertEqual(seen, {0, 1}, node)
+
+    def test_every_target_reaches_the_results(self):
+        self.assertEqual(self.missing, [])
+        self.assertEqual(self.held, [])
+        self.assertTrue(self.starts.connected())
+
+    def test_results_every_cycle(self):
+        model = FabricModel(self.frames)
+        valid = [model.step()[0] for _ in range(60)]
+        self.assertEqual(valid[4:], [1] * 56)
+        expected = gen_cases.free_results(self.frames, 48, 200)
+        _, results = gen_cases.FaultGrader(self.frames, []).run(48, 200)
+        self.assertEqual(results, expected)
+
+    def test_enable_faults(self):
+        """A bypassed output on a tied wire shows its register's enable stuck
+        at 1 but never its inverted enable, whose wire holds 0."""
+        enable = self.builder.enable
+        reached = [node for node in sorted(self.builder.targets)
+                   if self.builder.unit_of[node].observed and not enable[node]]
+        tied = next(node for node in reached if not sweep.live_straight(node))
+        bypassed = next(node for node in reached if sweep.live_straight(node))
+        faults = [("sb_registered", tied, "1"), ("sb_bypass", tied, "0"),
+                  ("sb_registered", bypassed, "1"), ("sb_bypass", bypassed, "0")]
+        detected, _ = gen_cases.FaultGrader(self.frames, faults).run(64, 300)
+        self.assertEqual(detected, 0b11010)
+
+    def test_entry_outputs_take_the_stream(self):
+        for bit in range(fabric_model.EDGE_BITS):
+            x, y, heading, k = fabric_model.node_fields(operators.entry_node(bit))
+            self.assertEqual(fabric_model.sb_source(x, y, heading, k, 0), ("in", bit))
+
+    def test_grader_takes_beats(self):
+        operator = operators.build_identity()
+        rng = random.Random(9)
+        beats = [(int(b % 4 == 3), rng.getrandbits(128)) for b in range(24)]
+        expected = run_stream(FabricModel(operator.frames), beats, flush=2 * operator.depth)
+        inputs = [(1, last, data) for last, data in beats]
+        _, results = gen_cases.FaultGrader(operator.frames, []).run(len(beats), 60, inputs)
+        self.assertEqual(results, expected)
 
 
 if __name__ == "__main__":
