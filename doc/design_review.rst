@@ -165,6 +165,10 @@ The findings are listed below in the order in which they were raised.
 
 The changes below were made after the first review, C2 after the RTL
 freeze on the failing check that it names, and were reviewed the same way.
+L1 to L10 are the findings of a review of the signed-off layouts, their
+checks and hand-off, each with the change and the run that covers it. L2,
+L4 and L9 changed no design or check (one clean build, the size estimates
+and the README) and are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +209,69 @@ freeze on the failing check that it names, and were reviewed the same way.
        still comes within 24 ``fabric_clk`` cycles (Interface, 6).
      - The project's four-state reset check on the RTL and both synthesized
        netlists (0 of 1,916 edges unknown); bench run ``reset_pulses``
+   * - L1
+     - No run put a configuration through the spine's final netlist into
+       the tiles' final netlists and read it back: the top's gate runs
+       simulate the tile as RTL, and the tile's runs the spine as RTL.
+     - Moderate
+     - An own check simulates the top's final netlist with the tile's in
+       all eight places, both from one build, from unknown and random
+       register contents, against an RTL run of each test.
+     - ``make check-final-netlist`` (``runs/final_netlist.rst``), run by
+       ``make signoff``
+   * - L3
+     - Three mutants survived with no test aimed at them: the bypass enable
+       of two switch-box drivers in each level's draw, and the port term of
+       the reset handshake's acknowledge.
+     - Minor
+     - A bench run routes a toggling signal through every switch-box output
+       that can reach the results, registered and then bypassed, and checks
+       the results cycle for cycle. The acknowledge term and two fabric
+       bypass faults were shown to be invisible at the ports or within the
+       interface's rules (``runs/mutants.rst``).
+     - Bench run ``track_sweep`` (tile draw 30 of 30); sign-off ``mutants``
+       check of both levels
+   * - L5
+     - On the outer strap of each pad's rail the drop analysis fed a square
+       that reached 0.61 um past the 16 um pad, 126 of 378 a rail, so the
+       drop read slightly low.
+     - Minor
+     - Only the two straps of a rail that lie wholly under a pad are fed,
+       ten points a strap (Specification, 7.3).
+     - Sign-off ``ir`` check with the new feed points (1.05% VDD, 0.85%
+       VSS against 1.00% and 0.79% before)
+   * - L6
+     - The fabric was built with a copy of the tile's abstract that its own
+       flow edited, so the abstract handed off was not the one the fabric
+       used.
+     - Minor
+     - The tile's view stage opens the centre pin row on M6 itself, and the
+       fabric and sign-off read that abstract unchanged.
+     - Sign-off ``macros`` check of the fabric (no difference from the LEF
+       of the layout); ``make handoff`` compares the two
+   * - L7
+     - The flat check reported the length-four setup hop but no hold path
+       across a tile boundary, and the clocks at SS only.
+     - Minor
+     - The flat timing check reports the worst length-one hold hop between
+       neighbouring tiles at both corners, and the flat clock check runs
+       at FF as well, both on the sign-off runs' parasitics.
+     - ``make check-flat-timing``, ``make check-clock``
+   * - L8
+     - No make target wrote the hand-off views together, SPEF was not built,
+       and the committed constraints depended on the sign-off command's
+       helper.
+     - Minor
+     - ``make handoff`` writes every view of both levels with a manifest;
+       the view stages write SPEF of each corner and resolved SDC of each
+       mode; the fabric's LEF and Liberty are committed and compared.
+     - Sign-off ``rebuilt`` check of the fabric; ``make handoff`` in
+       ``make signoff``
+   * - L10
+     - No sign-off mode times ``scan_en``, so the time it must settle before
+       a capture edge was not known.
+     - Minor
+     - The flat clock check lifts the case analysis on ``scan_en`` and times
+       it to every scan flip-flop and clock gate at SS (Integration Notes,
+       6.3).
+     - ``make check-clock`` (``scan_en_settle_ps``)
