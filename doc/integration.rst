@@ -28,15 +28,16 @@ entered here.
 ====  =====================================================================
 Run   Source
 ====  =====================================================================
-S     Whole sign-off run of the fabric on the layout of commit ``0114343``
-      (SIGNOFF PASS), ``build/signoff/fabric/report.json``
-T     Whole sign-off run of the tile on its layout of commit ``f806727``
-      (SIGNOFF PASS), ``build/signoff/tile/report.json``
-F     The project's own checks (``make own-checks``) on runs S and T, which
-      read both levels flat, ``build/checks/``
-I     The sign-off command's ``ir`` check alone on the fabric layout of run
-      S, with the feed points wholly under the pads, and the project's IR
-      sum of it with run T
+S     Whole sign-off run of the fabric in the release run of commit
+      ``06a6cdf`` (SIGNOFF PASS under the release bars),
+      ``build/signoff/fabric/report.json``
+T     Whole sign-off run of the tile in the same release run (SIGNOFF
+      PASS), ``build/signoff/tile/report.json``
+F     The project's own checks (``make own-checks``) of the same release
+      run, on runs S and T, which read both levels flat, ``build/checks/``
+I     The sign-off command's ``ir`` check alone on the same fabric layout
+      and feed points, before the release run, whose current files gave the
+      current of each bump
 ====  =====================================================================
 
 2. Placement and pins
@@ -337,16 +338,16 @@ Tile    VDD   0.447%,       6.84 mW  ``output857`` (0.783, 16.470)              
               3.13 mV
 Tile    VSS   0.438%,       6.84 mW  ``output880`` (1.026, 16.200)               T
               3.07 mV
-Fabric  VDD   1.046%,       69.7 mW  ``clkbuf_0_fabric_clk_root``                I
+Fabric  VDD   1.046%,       69.7 mW  ``clkbuf_0_fabric_clk_root``                S
               7.32 mV                (188.676, 122.850)
-Fabric  VSS   0.854%,       69.7 mW  ``u_tile_r0_c0`` (46.017, 75.905)           I
+Fabric  VSS   0.854%,       69.7 mW  ``u_tile_r0_c0`` (46.017, 75.905)           S
               5.98 mV
 ======  ====  ============  =======  ==========================================  ===
 
 The budgets are 1.0% in the tile and 1.4% in the fabric. Static drop scales
 with current, so the project's IR check adds the two levels' drops of each
 rail and scales the sum to 1.25 times the workload's power, against the
-target of 3%. It gives 1.867% on VDD and 1.615% on VSS (run I).
+target of 3%. It gives 1.867% on VDD and 1.615% on VSS (run F).
 
 8. Views
 ========

@@ -452,3 +452,152 @@ caught 28 of 30 (one more proved equivalent) and 19 of 20 control mutants.
 
 The flat clock and timing checks count 306 outputs that drive nothing
 (adders' unused carries) apart; no driver with a load lacks parasitics.
+
+4. Closure and release 1.0
+==========================
+
+4.1 Clean rebuild
+-----------------
+
+A fresh clone of commit ``1910d62`` with ``build/`` linked to an empty
+folder was taken through both layouts (``make LEVEL=tile layout`` and ``make
+fabric-layout``, 8 threads) in 5 min 31 s. Its final DEF and netlist of each
+level have the same checksums as those of layouts T9 and F15, and the
+fabric's views equal the committed ``views/fabric`` files. The row-0 centre
+pin row routed with 0 violations and no hand tuning.
+
+.. code-block:: text
+
+   a2a2723c111c57d7aecfde42e091cd0f  tile/results/asap7/tile/base/6_final.def
+   70a088010c0068800c2a26f5b9b1d490  fabric/results/asap7/fabric/base/6_final.def
+   final  cells=24952 area_um2=3733.8 util_pct=77.5 ... setup_wns_slow_ps=41.7 hold_wns_fast_ps=5.5
+
+4.2 Feed points under the pads
+------------------------------
+
+The drop analysis fed a strap-wide square around each feed point, and on
+the outer strap of each pad's rail that square reached 0.61 um past the
+16 um pad, 126 of the 378 squares of a rail. With only the straps that lie
+wholly under a pad, ten points a strap, the same layout gave the figures
+below (``ir`` check alone, then the release run).
+
+==========  ======================  ======================
+Rail        378 points (F15)        280 points
+==========  ======================  ======================
+VDD         1.00%, 7.03 mV          1.046%, 7.32 mV
+VSS         0.79%, 5.54 mV          0.854%, 5.98 mV
+Sum, 1.25x  1.81% VDD, 1.54% VSS    1.867% VDD, 1.615% VSS
+==========  ======================  ======================
+
+The worst VDD point stays at the root clock buffer in the channel between
+the rows, and the worst VSS point moves to ``u_tile_r0_c0``.
+
+4.3 Flat timing on the sign-off parasitics
+------------------------------------------
+
+The flat checks read both levels' final netlists and each corner's SPEF
+from the sign-off runs, a tile's onto each of its eight instances. The
+timing check now also reports the worst length-one hold hop between
+neighbouring tiles, and the clock check a fast-corner session and the
+settling time of ``scan_en``. On the layouts of F15 and T9:
+
+.. code-block:: text
+
+   slow_hop_slack_ps 338.0        (length four, u_tile_r0_c1 to u_tile_r0_c3)
+   fast_hold_hop_slack_ps 82.8    (length one, u_tile_r0_c2 to u_tile_r0_c1)
+   fast_func_hold_wns_ps 4.9      (inside a tile)
+   fabric_clk_insertion_ps 370.2  fast_fabric_clk_insertion_ps 264.2
+   scan_en_settle_ps 526.0        (the test enable of a tile's clock gate)
+
+4.4 Whole run in the work tree
+------------------------------
+
+``make signoff`` in the work tree at commit ``416bcfe``, with the
+``track_sweep`` run still being written, took 58 min. Both levels gave
+SIGNOFF PASS, the fabric with ``rebuilt`` (4 of 4) and ``record`` (21 of 21)
+compared for the first time, and every own check passed except the new
+final-netlist check, which failed on the unfinished ``track_sweep`` run in
+the RTL and both netlist runs alike:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fabric: 32 passed; not applicable: frozen, antenna
+   FAIL final-netlist  runs 40 runs_failed 3 tests_left_out none config_beats 282 frames_read 8 ...
+     netlist_random1_track_sweep fail  netlist_unknown_track_sweep fail  rtl_random1_track_sweep fail
+
+The bench change was then completed (commit ``e338e24``), and the bench
+passed at both levels.
+
+4.5 Release run
+---------------
+
+The release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+fresh clone with ``build/`` linked to an empty folder, in the background.
+In its first attempt the sign-off command found no locked files to compare
+from the clone's place, so ``lock`` was not applicable. That attempt was
+stopped after the tile's run and started again from a clone placed where
+the lock check reads them.
+
+The second attempt, from commit ``665af2a``, took 63 min. Both levels gave
+SIGNOFF PASS under the release bars, and every own check passed but the
+final-netlist check, which did not understand the summary line of the new
+``track_sweep`` run and failed its three runs of it, RTL included:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fabric: 32 passed; not applicable: frozen, antenna
+   FAIL final-netlist  runs 40 runs_failed 3 tests_left_out none config_beats 282 frames_read 8 ...
+   final-netlist: FAIL: rtl_random1_track_sweep: 1 log lines not understood, the first:
+     3 sweep configurations, 276 results
+
+Commit ``06a6cdf`` lets the check read that line like the random
+configurations' one, and the release run was made again from it.
+
+The release run from commit ``06a6cdf`` started at 22:26 UTC on 2026-12-20
+and took 57 min 57 s. Both layouts have the same DEF checksums as in 4.1.
+It ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 109 s
+   PASS  drc          3 of 3 items passed, 584 s
+   PASS  mutants      2 of 2 items passed, 615 s
+   PASS  ir           2 of 2 items passed, 623 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 150 s
+   PASS  lvs          7 of 7 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 644 s
+   PASS  mutants      2 of 2 items passed, 1774 s
+   PASS  drc          3 of 3 items passed, 1968 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 113 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fabric: 32 passed; not applicable: frozen, antenna
+   PASS hold-area      tile_hold_area_pct 1.89 fabric_hold_area_pct 1.64
+   PASS slvt           tile_slvt_pct 7.43 fabric_slvt_pct 11.95
+   PASS utilization    tile_utilization_pct 52.17 channel_across_max_um 8.190 channel_up_max_um 8.190
+   PASS ir             VDD_peak_pct 1.867 VSS_peak_pct 1.615
+   PASS clock          fabric_clk_insertion_ps 370.2 fabric_clk_skew_ps 30.2 noc_clk_insertion_ps 132.2
+                       scan_en_settle_ps 526.0
+   PASS flat-timing    slow_func_setup_wns_ps 30.4 fast_func_hold_wns_ps 4.9 slow_hop_slack_ps 338.0
+                       fast_hold_hop_slack_ps 82.8
+   PASS scan           tile_status pass tile_chain_flops 4756 fabric_status pass fabric_chain_flops 42504
+   PASS reset-x        rtl_edges_unknown 0 netlist_edges_unknown 0
+   PASS latency        stream_latency_cycles 7
+   PASS final-netlist  runs 40 runs_failed 0 tests_left_out none config_beats 282 frames_read 8
+                       readback_rows_differing 0 workload_stream_in_permille 1000
+   handoff_manifest: 22 files, commit 06a6cdf1f86f
+
+The tile's figures are setup +28.4 ps at SS, hold +4.9 ps at FF, a drop of
+0.447% on VDD and 0.438% on VSS at 6.84 mW, and 30 of 30 and 20 of 20
+mutants. The fabric's are setup +42.3 ps, hold +5.6 ps, a drop of 1.046% on
+VDD and 0.854% on VSS at 69.7 mW, and 28 of 30 and 19 of 20 mutants. No
+figure moved against ``runs/signoff.csv``, so it was not recorded again.
+Commit ``06a6cdf`` is release 1.0 (tag ``v1.0``).
