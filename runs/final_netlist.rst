@@ -27,9 +27,9 @@ the same check and is the reference for every netlist run of its test.
 ===========================  =====================  ========================
 Run                          Register start         Tests
 ===========================  =====================  ========================
-RTL                          random, seed 1         all eleven
-Netlist, four-state          unknown                all eleven
-Netlist, random              random, seed 1         all eleven
+RTL                          random, seed 1         all twelve
+Netlist, four-state          unknown                all twelve
+Netlist, random              random, seed 1         all twelve
 Netlist, random              random, seeds 2 and 3  config_readback, workload
 ===========================  =====================  ========================
 
@@ -83,7 +83,12 @@ stream_latency_cycles              7           7
 =================================  ==========  ==========
 
 The beat logs of all 26 netlist runs were identical to those of the RTL,
-from unknown and from random register contents alike.
+from unknown and from random register contents alike. These runs had eleven
+tests. With the twelfth, ``track_sweep``, the check has 40 runs; in the
+release run of commit ``06a6cdf`` all 40 passed with the same figures, the
+whole check taking 5 min 15 s. Its first release attempt, from commit
+``665af2a``, failed the three ``track_sweep`` runs only because the check
+did not read that run's summary line (``runs/runs.rst``, section 4.5).
 
 3. Seen failing
 ===============
