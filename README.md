@@ -125,7 +125,7 @@ checks (lock, design, bench, mutants) at both levels, takes the tile through
 synthesis and global placement with its equivalence proof and floorplan
 check, synthesizes the fabric, runs the early constraint checks of both
 levels, and runs the four-state reset check on the RTL and both synthesized
-netlists. On a clean checkout of commit `665af2a` it took 16 minutes. Other targets:
+netlists. On a clean checkout of commit `76d464e` it took 15 minutes. Other targets:
 
 | Target | Result |
 |---|---|
