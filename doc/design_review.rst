@@ -259,8 +259,8 @@ and the README) and are not listed.
      - ``make check-flat-timing``, ``make check-clock``
    * - L8
      - No make target wrote the hand-off views together, SPEF was not built,
-       and the committed constraints depended on the sign-off command's
-       helper.
+       and the committed constraints called procedures of the sign-off
+       command.
      - Minor
      - ``make handoff`` writes every view of both levels with a manifest;
        the view stages write SPEF of each corner and resolved SDC of each

@@ -2,8 +2,8 @@
 # mode_sdc.tcl: one mode's constraints written out resolved
 # ==========================================================================
 
-# The committed constraints source the sign-off command's helper for their
-# port budgets. The hand-off copy is written from the routed block with
+# The committed constraints source the sign-off command's SDC procedures for
+# their port budgets. The hand-off copy is written from the routed block with
 # every command resolved, so that it stands alone.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
