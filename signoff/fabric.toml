@@ -2,7 +2,7 @@
 # fabric.toml: sign-off of the top level
 # ==========================================================================
 
-include  = ["signoff/fabric.limits.toml", "signoff/fabric_sources.toml"]
+include  = ["signoff/fabric.limits.toml", "signoff/fabric_sources.toml", "signoff/fabric_setup.toml"]
 design   = "design.json"
 patience = 4
 
@@ -18,18 +18,6 @@ tile_views = "build/tile/views"
 synth = "build/fabric/synth/fabric.v"
 def   = "build/fabric/results/asap7/fabric/base/6_final.def"
 gds   = "build/fabric/results/asap7/fabric/base/6_final.gds"
-
-# ==========================================================================
-# Modes
-# ==========================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/fabric_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fabric_shift.sdc"]
 
 # ==========================================================================
 # Tiles
@@ -57,49 +45,6 @@ built     = "build/fabric/views/fabric.lef"
 [[rebuilt]]
 committed = "views/fabric/fabric_*.lib"
 built     = "build/fabric/views/fabric_*.lib"
-
-# ==========================================================================
-# Crossings
-# ==========================================================================
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_input_fifo.u_write_pointer.gray", "u_input_fifo.u_read_pointer.gray",
-          "u_output_fifo.u_write_pointer.gray", "u_output_fifo.u_read_pointer.gray"]
-reason = "Gray pointers of the two FIFOs, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_control.noc_request", "u_reset_control.noc_acknowledge",
-          "u_reset_control.fabric_hold", "u_reset_control.fabric_clear"]
-reason = "the reset handshake, each flag from a flop of its own through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_input_fifo.entries", "u_output_fifo.entries"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["fabric_rst_n", "noc_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset ports, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "static"
-from   = ["fabric_rst_n", "noc_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets inactive while it shifts"
-
-# ==========================================================================
-# Scan
-# ==========================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched by location after global placement; the RTL ties scan_out and the tiles' scan inputs low"
 
 # ==========================================================================
 # Faults
