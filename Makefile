@@ -15,10 +15,14 @@ MAKEFLAGS   += --no-builtin-rules
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
+# A variant (eco) is a change on a level's released layout, with a build
+# folder and settings of its own.
+VARIANT ?=
+
 # The build folder may be a link. Some tools refuse paths through links, so
 # BUILD is the real path.
-BUILD     := $(abspath $(shell readlink -f build))/$(LEVEL)
-CONFIG    := $(abspath flow/$(LEVEL)/config.mk)
+BUILD     := $(abspath $(shell readlink -f build))/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
+CONFIG    := $(abspath $(if $(VARIANT),flow/$(VARIANT)/$(LEVEL).mk,flow/$(LEVEL)/config.mk))
 WORK_HOME := $(BUILD)
 
 ifeq ($(wildcard $(CONFIG)),)
@@ -164,6 +168,9 @@ check-floorplan: $(BUILD)/place.done
 # Clock tree, routing and finishing
 # ==========================================================================
 
+# A variant makes its routed database in stages of its own.
+ifeq ($(VARIANT),)
+
 # Each stage starts from the saved database of the one before.
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
 	$(call hash_inputs,$(BUILD)/place.inputs $(FLOW_FILES) constraints/$(LEVEL)_func.sdc)
@@ -195,6 +202,8 @@ $(BUILD)/final.done: $(BUILD)/final.inputs
 
 $(BUILD)/$(DESIGN_NAME)_routed.png: $(BUILD)/final.done flow/$(LEVEL)/picture.tcl
 	$(call run_picture,$(RESULTS)/6_final.def,$@)
+
+endif
 
 $(BUILD)/gds.done: $(BUILD)/final.done
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
@@ -262,6 +271,9 @@ check-final: $(BUILD)/final.done
 # LEVEL-TARGET runs TARGET at that level.
 -include flow/fabric/fabric.mk
 
+# Release 1.1, the switch-pattern ECO on the released layouts
+include flow/eco/eco.mk
+
 tile-%:
 	$(MAKE) LEVEL=tile $*
 
@@ -317,52 +329,82 @@ ci:
 # The project's own checks of what the sign-off command does not measure
 include signoff/checks.mk
 
-# Both levels from a clean checkout to GDS, the sign-off command on each
-# (the tile first, since the fabric's check of the levels reads its run),
-# then the project's own checks and the hand-off views. Every step runs even
-# when one before it fails, so one run gives every failure; the target fails
-# if any did. SIGNOFF_FLAGS passes options to both sign-off runs, such as
-# --release for the release bars or --record to renew runs/signoff.csv.
-SIGNOFF_FLAGS ?=
+# Both levels of release 1.0 from a clean checkout to GDS and the sign-off
+# command on each, the tile first, since the fabric's check of the levels
+# reads its run. From the released layouts, two branches then go side by
+# side: the released fabric's sign-off and own checks, and the ECO of
+# release 1.1 with its sign-off, reach check and own checks. The hand-off
+# views of both releases come last. Every step runs even when one before it
+# fails, so one run gives every failure; the target fails if any did.
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --release for
+# the release bars or --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
 
-.PHONY: signoff
+.PHONY: signoff signoff-released signoff-eco
 signoff:
-	status=0; \
-	$(MAKE) LEVEL=tile layout || status=1; \
-	signoff run signoff/tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) fabric-layout || status=1; \
-	signoff run signoff/fabric.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) LEVEL=tile layout || touch $(SIGNOFF_FAILED)
+	signoff run signoff/tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) fabric-layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=recurse signoff-released signoff-eco || touch $(SIGNOFF_FAILED)
+	$(MAKE) handoff || touch $(SIGNOFF_FAILED)
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+
+signoff-released:
+	signoff run signoff/fabric.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-released || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
+
+signoff-eco:
+	$(MAKE) eco-layout || touch $(SIGNOFF_FAILED)
+	signoff run signoff/tile_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/fabric_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco-reach || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
+
+# The released layouts that the ECO starts from must be those of release
+# 1.0, byte for byte.
+.PHONY: check-released
+check-released:
+	cd build && md5sum -c $(CURDIR)/eco/released.md5
 
 # ==========================================================================
 # Hand-off views
 # ==========================================================================
 
-# Every view of both levels in one folder, as the layout steps wrote them,
-# with a manifest of checksums and the commit. The SDC files are the
+# Every view of both levels of a release in one folder, as the layout steps
+# wrote them, with a manifest of checksums and the commit: release 1.0 in
+# build/handoff and release 1.1 in build/handoff_eco. The SDC files are the
 # committed constraints of function and shift mode, which sign-off timed,
 # written out resolved on the routed block.
 HANDOFF_FROM  ?= $(abspath $(BUILD)/..)
 HANDOFF       ?= $(HANDOFF_FROM)/handoff
+HANDOFF_ECO   ?= $(HANDOFF_FROM)/handoff_eco
 HANDOFF_VIEWS := .gds .lef .v _func.sdc _shift.sdc \
                  $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)
 
-# $(call hand_off,level,views stamp,GDS stamp)
+# $(call hand_off,level,build folder,views stamp,GDS stamp,hand-off folder)
 define hand_off
-	test $(HANDOFF_FROM)/$(1)/$(2) -nt $(HANDOFF_FROM)/$(1)/$(3) || \
-	  { echo "handoff: the views of the $(1) are missing or older than its GDS"; exit 1; }
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(addprefix $(HANDOFF_FROM)/$(1)/views/$(1),$(HANDOFF_VIEWS)) $(HANDOFF)/$(1)/
+	test $(HANDOFF_FROM)/$(2)/$(3) -nt $(HANDOFF_FROM)/$(2)/$(4) || \
+	  { echo "handoff: the views of $(2) are missing or older than its GDS"; exit 1; }
+	mkdir -p $(5)/$(1)
+	cp $(addprefix $(HANDOFF_FROM)/$(2)/views/$(1),$(HANDOFF_VIEWS)) $(5)/$(1)/
 endef
 
 # The tile's abstract must be the one that the fabric was laid out with.
 .PHONY: handoff
 handoff:
-	rm -rf $(HANDOFF)
-	$(call hand_off,tile,views.done,gds.done)
-	$(call hand_off,fabric,fabric_views.done,fabric_gds.done)
+	rm -rf $(HANDOFF) $(HANDOFF_ECO)
+	$(call hand_off,tile,tile,views.done,gds.done,$(HANDOFF))
+	$(call hand_off,fabric,fabric,fabric_views.done,fabric_gds.done,$(HANDOFF))
 	cmp -s $(HANDOFF)/tile/tile.lef $(HANDOFF_FROM)/fabric/tile_views/tile.lef || \
 	  { echo "handoff: the fabric was laid out with another tile abstract"; exit 1; }
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+	$(call hand_off,tile,tile_eco,views.done,gds.done,$(HANDOFF_ECO))
+	$(call hand_off,fabric,fabric_eco,fabric_views.done,fabric_gds.done,$(HANDOFF_ECO))
+	cmp -s $(HANDOFF_ECO)/tile/tile.lef $(HANDOFF)/tile/tile.lef || \
+	  { echo "handoff: the ECO tile's abstract differs from the released one"; exit 1; }
+	cmp -s $(HANDOFF_ECO)/tile/tile.lef $(HANDOFF_FROM)/fabric_eco/tile_views/tile.lef || \
+	  { echo "handoff: the ECO fabric has another tile abstract"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO)

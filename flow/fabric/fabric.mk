@@ -75,6 +75,9 @@ tile-own-views:
 # Floorplan
 # ==========================================================================
 
+# A variant starts from the released routed database (flow/eco/eco.mk).
+ifeq ($(VARIANT),)
+
 # The plan comes from the netlist and the tile's abstract, the bump map and
 # its mesh from the plan's outline.
 $(BUILD)/fabric_floorplan.inputs: $(BUILD)/synth.done $(BUILD)/tile_views.done FORCE
@@ -143,6 +146,8 @@ $(BUILD)/fabric_final.done: $(BUILD)/fabric_final.inputs
 
 $(BUILD)/fabric_routing.png: $(BUILD)/fabric_final.done flow/fabric/picture.tcl
 	$(call run_picture,$(RESULTS)/6_final.def,$@)
+
+endif
 
 # The tile's GDS is merged in, from the copy in TILE_VIEWS.
 $(BUILD)/fabric_gds.done: $(BUILD)/fabric_final.done
