@@ -307,21 +307,82 @@ B_5_3     284.260   182.230  VDD       16.0
 B_6_3     334.260   182.230  VSS       16.0
 =======  ========  ========  ====  ========
 
+The bumps stand on a mesh of M9 and M8 straps, given below as built, with
+positions at strap centres. ``make check-bump-grid`` writes this table from
+the strap shapes in the fabric's routed DEF, as ``bump-grid.rst`` in
+``build/checks/``. The same target compares the grid description that the
+bump map writes for the grid generator (``bump_grid.tcl``) with these
+shapes strap by strap, and fails if any strap differs or if the table here
+is not the one written. Every layer starts with a VDD strap, so M8 holds one
+VSS strap fewer than VDD.
+
+=====  ====  ==========  ==========  ==========  ============  ============  ======  ======================
+Layer  Net   Direction   Width (um)  Pitch (um)  First (um)    Last (um)     Straps  Extent (um)
+=====  ====  ==========  ==========  ==========  ============  ============  ======  ======================
+M9     VDD   vertical    1.600       6.250       x 1.450       x 363.950     59      y 1.071 to 213.309
+M9     VSS   vertical    1.600       6.250       x 4.570       x 367.070     59      y 1.071 to 213.309
+M8     VDD   horizontal  1.600       6.250       y 5.670       y 211.920     34      x 0.650 to 364.750
+M8     VSS   horizontal  1.600       6.250       y 8.790       y 208.790     33      x 3.770 to 367.870
+=====  ====  ==========  ==========  ==========  ============  ============  ======  ======================
+
 7.2 Current per bump
 --------------------
 
-At the fabric's power in the peak workload (section 7.3, the tiles
-included) and 0.7 V each rail carries 99.6 mA, 7.1 mA a bump on average and
-8.9 mA at 1.25 times. The bumps do not share it evenly. The least and most
-current of one bump, summed from the currents that leave its feed points in
-the current files of run I, are given below in mA.
+The bumps do not share the current evenly. The current of a bump is the sum
+of the currents that leave its feed points, the sign-off feed points under
+its pad, in the current files of the drop analysis of run S, at the fabric's
+power in the peak workload (section 7.3, the tiles included) and 0.7 V.
+``make check-bump-current`` writes the tables below from those files, as
+``bump-current.rst`` in ``build/checks/``. It fails if the feed points'
+total differs by more than 1% from the analysed power over the supply, if a
+feed point holds no node of the files, or if the tables here are not the
+ones written.
 
-====  =============  =============
-Rail  Least          Most
-====  =============  =============
-VDD   5.0 (B_3_3)    10.4 (B_2_0)
-VSS   4.4 (B_3_2)    8.3 (B_4_1)
-====  =============  =============
+The current of each bump is given below.
+
+=======  ====  ============
+Bump     Net   Current (mA)
+=======  ====  ============
+B_0_0    VDD           7.59
+B_1_0    VSS           8.31
+B_2_0    VDD          10.38
+B_3_0    VSS           8.16
+B_4_0    VDD           9.76
+B_5_0    VSS           7.59
+B_6_0    VDD           6.78
+B_0_1    VSS           7.37
+B_1_1    VDD           5.21
+B_2_1    VSS           8.15
+B_3_1    VDD           5.16
+B_4_1    VSS           8.32
+B_5_1    VDD           5.31
+B_6_1    VSS           7.96
+B_0_2    VDD           8.55
+B_1_2    VSS           5.09
+B_2_2    VDD           8.44
+B_3_2    VSS           4.37
+B_4_2    VDD           8.20
+B_5_2    VSS           4.68
+B_6_2    VDD           7.98
+B_0_3    VSS           6.73
+B_1_3    VDD           5.54
+B_2_3    VSS           7.73
+B_3_3    VDD           4.99
+B_4_3    VSS           7.87
+B_5_3    VDD           5.71
+B_6_3    VSS           7.24
+=======  ====  ============
+
+The least, most and mean current of a bump on each rail are given below.
+The currents scale with power, so at 1.25 times the workload's power the
+busiest bump carries 13.0 mA.
+
+====  =============  =============  =========  ===========
+Net   Least (mA)     Most (mA)      Mean (mA)  Total (mA)
+====  =============  =============  =========  ===========
+VDD    4.99 (B_3_3)  10.38 (B_2_0)       7.11         99.6
+VSS    4.37 (B_3_2)   8.32 (B_4_1)       7.11         99.6
+====  =============  =============  =========  ===========
 
 7.3 IR drop
 -----------

@@ -82,6 +82,12 @@ def main():
     m9 = {net: strap_centres(lx, ux, columns[0], shift) for net, shift in shifts.items()}
     m8 = {net: strap_centres(ly, uy, rows[0], shift) for net, shift in shifts.items()}
 
+    # The grid generator lays every layer out in pairs that start with a VDD
+    # strap. A VSS strap ahead of the first VDD strap fits the outline but is
+    # never built, so it is left out here.
+    for straps in (m9, m8):
+        straps["VSS"] = [centre for centre in straps["VSS"] if centre > straps["VDD"][0]]
+
     # Feed points on the source layer's straps under each pad. The pad joins
     # each strap along the whole length that it covers, so the points follow
     # the strap at one strap width apart, from one end of the pad to the

@@ -47,6 +47,13 @@ class Report:
         if not condition:
             self.failures.append(reason)
 
+    def require_in_notes(self, notes, tables, figure, table_path):
+        """The tables must stand in the notes as written."""
+        text = need_file(notes, "notes").read_text()
+        same = all(table.strip() in text for table in tables)
+        self.figure(figure, "same" if same else "differ")
+        self.require(same, f"the tables in {notes} are not this run's, see {table_path}")
+
     def write(self, status):
         lines = [f"{self.prefix}status {status}"]
         lines += [f"{self.prefix}{key} {value}" for key, value in self.figures.items()]
