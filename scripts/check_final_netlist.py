@@ -287,6 +287,7 @@ def main():
     parser.add_argument("--random-start", required=True,
                         help="options added for random register contents, with {seed}")
     parser.add_argument("--frames", required=True, help="frames that the configuration tests write")
+    parser.add_argument("--cases", help="the bench's case folder, else the design's first data folder")
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--seeds", default="1", help="random starts of every test, as 1,2")
     parser.add_argument("--repeat", action="append", default=[], metavar="TEST=SEEDS",
@@ -320,7 +321,7 @@ def main():
         for name in ["config_readback", "workload"]:
             if name in arguments.leave_out:
                 raise check_report.CannotRun(f"test {name} may not be left out")
-        cases = pathlib.Path(bench.get("data", ["tests/cases"])[0]).resolve()
+        cases = pathlib.Path(arguments.cases or (bench.get("data") or ["tests/cases"])[0]).resolve()
         if not cases.is_dir():
             raise check_report.CannotRun(f"no case folder {cases}")
         frames = read_frames(arguments.frames, arguments.tiles)
@@ -333,6 +334,7 @@ def main():
         modules = netlist_files.read_netlists(netlists)
         if "fabric" not in modules or "tile" not in modules or modules["fabric"].instances["tile"] != arguments.tiles:
             raise check_report.CannotRun(f"the top netlist does not hold {arguments.tiles} tiles of the tile netlist")
+        report.figure("cases", str(cases))
         report.figure("netlist", str(netlists[0]))
         report.figure("tile_netlist", str(netlists[1]))
         report.figure("netlist_cells", sum(netlist_files.flat_cells(modules, "fabric").values()))

@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import pathlib
 import re
 
 import check_report
@@ -12,14 +13,21 @@ DROP_ITEM = re.compile(r"^drop/(\S+)$")
 DROP_TEXT = re.compile(r"^\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%")
 
 
-def level_drops(path):
+def level_drops(path, layout=None):
     """{net: drop in percent of the supply, at the workload's power} from the
-    items drop/NET of the ir check of one sign-off report."""
+    items drop/NET of the ir check of one sign-off report, which must have
+    read the layout given."""
     path = check_report.need_file(path, "sign-off report")
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise check_report.CannotRun(f"{path} is no JSON: {error}")
+
+    if layout:
+        signed = [pathlib.Path(name).resolve() for name in report.get("inputs", {}) if name.endswith(".def")]
+        if pathlib.Path(layout).resolve() not in signed:
+            raise check_report.CannotRun(f"{path} was run on {' '.join(map(str, signed)) or 'no DEF'}, "
+                                         f"not on {layout}")
 
     check = report.get("checks", {}).get("ir")
     if not check:
@@ -45,6 +53,8 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of each rail through both levels at peak power.")
     parser.add_argument("--tile-report", required=True, help="report.json of the tile's sign-off run")
     parser.add_argument("--fabric-report", required=True, help="report.json of the fabric's sign-off run")
+    parser.add_argument("--tile-def", help="the tile's layout, which its report must have read")
+    parser.add_argument("--fabric-def", help="the fabric's layout, which its report must have read")
     parser.add_argument("--scale", type=float, default=1.25, help="peak power over the workload's")
     parser.add_argument("--limit", type=float, default=3.0, help="largest drop at peak power, in percent")
     parser.add_argument("--tile-budget", type=float, default=1.0, help="the tile's share at workload power")
@@ -53,12 +63,14 @@ def main():
     arguments = parser.parse_args()
 
     def body(report):
-        tile = level_drops(arguments.tile_report)
-        fabric = level_drops(arguments.fabric_report)
+        tile = level_drops(arguments.tile_report, arguments.tile_def)
+        fabric = level_drops(arguments.fabric_report, arguments.fabric_def)
         if tile.keys() != fabric.keys():
             raise check_report.CannotRun(f"the levels analyse different nets: tile {sorted(tile)}, "
                                          f"fabric {sorted(fabric)}")
 
+        report.figure("tile_report", pathlib.Path(arguments.tile_report).resolve())
+        report.figure("fabric_report", pathlib.Path(arguments.fabric_report).resolve())
         report.figure("scale", arguments.scale)
         report.figure("limit_pct", arguments.limit)
         # Static drop is linear in current, so the levels' drops add and scale.

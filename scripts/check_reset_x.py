@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--monitor", required=True, help="reset_x_monitor.sv")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the kit cells used")
     parser.add_argument("--plusargs", default="+test=config_readback", help="the bench run")
+    parser.add_argument("--cases", help="the bench's case folder, else the design's first data folder")
     parser.add_argument("--simulator", required=True,
                         help="four-state simulator command that takes a file list and two tops")
     parser.add_argument("--min-checked", type=int, default=1000, help="fewest edges to check")
@@ -39,6 +40,10 @@ def main():
         if not design.get("files") or not bench.get("files") or bench.get("top") != "fabric_tb":
             raise check_report.CannotRun(f"{design_path} has no files, or no bench with top fabric_tb")
 
+        cases = pathlib.Path(arguments.cases or (bench.get("data") or ["tests/cases"])[0]).resolve()
+        if not cases.is_dir():
+            raise check_report.CannotRun(f"no case folder {cases}")
+
         # The package stays ahead of the netlist, which the bench imports from.
         sources = design["files"]
         if arguments.netlist:
@@ -53,7 +58,7 @@ def main():
         files.insert(0, netlist_files.cell_models(arguments.liberty, masters, set(), folder))
         (folder / "files.f").write_text("".join(f"{path.resolve()}\n" for path in files))
         command = [*shlex.split(arguments.simulator), "-f", str(folder / "files.f"),
-                   *shlex.split(arguments.plusargs)]
+                   *shlex.split(arguments.plusargs), f"+cases={cases}"]
         log = folder / "simulation.log"
         with open(log, "w") as handle:
             done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
@@ -66,6 +71,7 @@ def main():
         passed = re.search(r"^BENCH PASS\s*$", text, re.M) is not None and "BENCH FAIL" not in text
 
         report.figure("run", arguments.plusargs.replace(" ", ","))
+        report.figure("cases", cases)
         report.figure("edges_checked", checked)
         report.figure("edges_unknown", unknown)
         report.figure("reset_releases", releases)

@@ -7,7 +7,7 @@
 
 .PHONY: bump-checks check-bump-current check-bump-grid
 
-BUMP_NOTES := doc/integration.rst
+BUMP_NOTES ?= doc/integration.rst
 
 # $(call bump_map,DEF,folder): the committed bump map of a layout's outline,
 # whose feed points must be the ones that sign-off reads
@@ -27,7 +27,7 @@ check-bump-current:
 	rm -f $(CHECKS_OUT)/bump-current.txt $(CHECKS_OUT)/bump-current.rst
 	$(call bump_map,$(FABRIC_SIGNOFF_DIR)/layout/final.def,$(CHECKS_OUT)/bump_current)
 	$(PYTHON) scripts/bump_current.py --run $(FABRIC_SIGNOFF_DIR) --sources signoff/fabric_sources.toml \
-	  --bump-map $(CHECKS_OUT)/bump_current/bump_map.csv --nets VDD VSS --notes $(BUMP_NOTES) \
+	  --bump-map $(CHECKS_OUT)/bump_current/bump_map.csv --nets VDD VSS $(if $(BUMP_NOTES),--notes $(BUMP_NOTES)) \
 	  --table $(CHECKS_OUT)/bump-current.rst --out $(CHECKS_OUT)/bump-current.txt
 
 # ==========================================================================
@@ -43,7 +43,7 @@ check-bump-grid:
 	rm -f $(CHECKS_OUT)/bump-grid.txt $(CHECKS_OUT)/bump-grid.rst
 	$(call bump_map,$(CHECK_FABRIC_DEF),$(CHECKS_OUT)/bump_grid)
 	$(PYTHON) scripts/check_grid_description.py --def $(CHECK_FABRIC_DEF) \
-	  --description $(BUMP_GRID_DESCRIPTION) --notes $(BUMP_NOTES) \
+	  --description $(BUMP_GRID_DESCRIPTION) $(if $(BUMP_NOTES),--notes $(BUMP_NOTES)) \
 	  --table $(CHECKS_OUT)/bump-grid.rst --out $(CHECKS_OUT)/bump-grid.txt
 
 # ==========================================================================

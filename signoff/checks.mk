@@ -9,7 +9,7 @@ include tools/checks.mk
 CHECKS_ROOT := $(abspath $(shell readlink -f build))
 CHECKS_OUT  := $(CHECKS_ROOT)/checks
 
-.PHONY: own-checks check-hold-area check-slvt check-utilization check-ir check-clock \
+.PHONY: own-checks own-checks-eco check-hold-area check-slvt check-utilization check-ir check-clock \
         check-flat-timing check-scan check-reset-x check-latency
 
 # ==========================================================================
@@ -37,10 +37,17 @@ CHECK_FABRIC_NETLIST ?= $(FABRIC_RESULTS_DIR)/6_final.v
 CHECK_TILE_SYNTH_NETLIST   ?= $(CHECKS_ROOT)/tile/synth/tile.v
 CHECK_FABRIC_SYNTH_NETLIST ?= $(CHECKS_ROOT)/fabric/synth/fabric.v
 
-# The workload run's log, from the sign-off run, one of its variants, or CI
+# The workload run's log, from the sign-off run, one of its variants, or CI.
+# The ECO's sign-off run is left out, since it is no run of the released
+# fabric.
 CHECK_LATENCY_LOGS ?= $(FABRIC_SIGNOFF_DIR)/bench/run.test=workload.log \
-                      $(wildcard $(CHECKS_ROOT)/signoff/fabric*/bench/run.test=workload.log) \
+                      $(filter-out %_eco/bench/run.test=workload.log, \
+                        $(wildcard $(CHECKS_ROOT)/signoff/fabric*/bench/run.test=workload.log)) \
                       $(CHECKS_ROOT)/ci/fabric/bench/run.test=workload.log
+
+# The design, with its RTL and bench, and the bench's case folder
+CHECK_DESIGN ?= design.json
+CHECK_CASES  ?= tests/cases
 
 # Kit views, set when used, since FLOW_HOME may come from a later include
 KIT_DIR       = $(FLOW_HOME)/platforms/asap7
@@ -71,7 +78,8 @@ check-utilization:
 
 check-ir:
 	$(PYTHON) scripts/check_ir.py --tile-report $(TILE_SIGNOFF_DIR)/report.json \
-	  --fabric-report $(FABRIC_SIGNOFF_DIR)/report.json --scale 1.25 --limit 3 \
+	  --fabric-report $(FABRIC_SIGNOFF_DIR)/report.json \
+	  --tile-def $(CHECK_TILE_DEF) --fabric-def $(CHECK_FABRIC_DEF) --scale 1.25 --limit 3 \
 	  --tile-budget 1.0 --fabric-budget 1.4 --out $(CHECKS_OUT)/ir.txt
 
 # ==========================================================================
@@ -117,8 +125,9 @@ check-scan:
 	exit $$status
 
 # The RTL, and the synthesized netlists of both levels in its place
-RESET_X_RUN = $(PYTHON) scripts/check_reset_x.py --design design.json --monitor scripts/reset_x_monitor.sv \
-                --liberty $(SLOW_LIBERTY) --plusargs "+test=config_readback" --simulator "$(RESET_X_SIMULATOR)" \
+RESET_X_RUN = $(PYTHON) scripts/check_reset_x.py --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
+                --monitor scripts/reset_x_monitor.sv --liberty $(SLOW_LIBERTY) \
+                --plusargs "+test=config_readback" --simulator "$(RESET_X_SIMULATOR)" \
                 --out $(CHECKS_OUT)/reset-x.txt
 
 check-reset-x:
@@ -140,12 +149,12 @@ check-latency:
 # Both netlists must come from one build.
 FINAL_TILE_NETLIST      ?= $(CHECK_TILE_NETLIST)
 FINAL_FABRIC_NETLIST    ?= $(CHECK_FABRIC_NETLIST)
-FINAL_NETLIST_FRAMES    ?= tests/cases/identity/frames.hex
+FINAL_NETLIST_FRAMES    ?= $(CHECK_CASES)/identity/frames.hex
 FINAL_NETLIST_LEAVE_OUT ?=
 
 .PHONY: check-final-netlist
 check-final-netlist:
-	$(PYTHON) scripts/check_final_netlist.py --design design.json \
+	$(PYTHON) scripts/check_final_netlist.py --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
 	  --netlist $(FINAL_FABRIC_NETLIST) --tile-netlist $(FINAL_TILE_NETLIST) --tiles 8 \
 	  --monitor tb/final_netlist_monitor.sv --frames $(FINAL_NETLIST_FRAMES) --liberty $(SLOW_LIBERTY) \
 	  --simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
@@ -157,7 +166,8 @@ check-final-netlist:
 # All checks
 # ==========================================================================
 
-OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency final-netlist
+OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency final-netlist \
+              bump-current bump-grid
 
 # The figures that each check's summary line quotes
 HEADLINE_hold-area     := tile_hold_area_pct fabric_hold_area_pct
@@ -171,6 +181,8 @@ HEADLINE_reset-x       := rtl_edges_unknown netlist_edges_unknown
 HEADLINE_latency       := stream_latency_cycles
 HEADLINE_final-netlist := runs runs_failed tests_left_out config_beats frames_read readback_rows_differing \
                           workload_stream_in_permille
+HEADLINE_bump-current  := VDD_least_mA VDD_most_mA VSS_least_mA VSS_most_mA notes_tables
+HEADLINE_bump-grid     := straps_differing notes_table
 
 # $(call own_check,name): runs check-NAME into its log and prints its line
 define own_check
@@ -187,3 +199,48 @@ own-checks:
 	@rm -f $(CHECKS_OUT)/own-checks.failed
 	@$(foreach check,$(OWN_CHECKS),$(call own_check,$(check));)
 	@! test -e $(CHECKS_OUT)/own-checks.failed
+
+# ==========================================================================
+# Release 1.1 ECO
+# ==========================================================================
+
+# The checks again, on the ECO's layouts, sign-off runs, tile synthesis
+# and patched sources. The fabric's synthesis is the released one, and its
+# ECO results folder holds copies of the released layout files. Any ECO_
+# variable may name a released file instead, to try a check before the ECO
+# is built. The integration notes give the released fabric's bump currents,
+# so the ECO's are written but not compared with them.
+ECO_CHECKS_OUT           ?= $(CHECKS_ROOT)/checks_eco
+ECO_TILE_RESULTS_DIR     ?= $(CHECKS_ROOT)/tile_eco/results/asap7/tile/base
+ECO_FABRIC_RESULTS_DIR   ?= $(CHECKS_ROOT)/fabric_eco/results/asap7/fabric/base
+ECO_TILE_LEF             ?= $(CHECKS_ROOT)/fabric_eco/tile_views/tile.lef
+ECO_TILE_SIGNOFF_DIR     ?= $(CHECKS_ROOT)/signoff/tile_eco
+ECO_FABRIC_SIGNOFF_DIR   ?= $(CHECKS_ROOT)/signoff/fabric_eco
+ECO_TILE_SYNTH_NETLIST   ?= $(CHECKS_ROOT)/tile_eco/synth/tile.v
+ECO_FABRIC_SYNTH_NETLIST ?= $(CHECK_FABRIC_SYNTH_NETLIST)
+ECO_LATENCY_LOGS         ?= $(ECO_FABRIC_SIGNOFF_DIR)/bench/run.test=workload.log
+ECO_DESIGN               ?= designs/fabric_eco.json
+ECO_CASES                ?= $(CHECKS_ROOT)/eco/tests/cases
+ECO_FRAMES               ?= $(ECO_CASES)/identity/frames.hex
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks \
+	  CHECKS_OUT=$(ECO_CHECKS_OUT) \
+	  TILE_RESULTS_DIR=$(ECO_TILE_RESULTS_DIR) \
+	  FABRIC_RESULTS_DIR=$(ECO_FABRIC_RESULTS_DIR) \
+	  CHECK_TILE_LEF=$(ECO_TILE_LEF) \
+	  TILE_SIGNOFF_DIR=$(ECO_TILE_SIGNOFF_DIR) \
+	  FABRIC_SIGNOFF_DIR=$(ECO_FABRIC_SIGNOFF_DIR) \
+	  CHECK_TILE_SYNTH_NETLIST=$(ECO_TILE_SYNTH_NETLIST) \
+	  CHECK_FABRIC_SYNTH_NETLIST=$(ECO_FABRIC_SYNTH_NETLIST) \
+	  CHECK_LATENCY_LOGS="$(ECO_LATENCY_LOGS)" \
+	  CHECK_DESIGN=$(ECO_DESIGN) \
+	  CHECK_CASES=$(ECO_CASES) \
+	  FINAL_NETLIST_FRAMES=$(ECO_FRAMES) \
+	  BUMP_NOTES=
+
+# ==========================================================================
+# Hand-off checks of the bump map
+# ==========================================================================
+
+-include signoff/bumps.mk
