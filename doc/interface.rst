@@ -386,3 +386,85 @@ Output packet left open         Closed by an aborted beat   Not closed (the rece
 The configuration bits have no reset. After ``fabric_rst_n`` the fabric must
 be configured again. After ``noc_rst_n`` alone it runs on with its
 configuration from the reset state of its registers.
+
+7. Releases
+===========
+
+7.1 Configuration images
+------------------------
+
+Release 1.1 changes the source of one switch-box select, the right turn
+(*Aizpute-eFPGA Specification*, section 2.2). The ports, the packets, their
+checks, the status beats and the configuration bit map are the same in both
+releases, and no field tells the releases apart. A configuration image is
+therefore valid on the release that it was built for only.
+
+A release 1.0 image written into a release 1.1 fabric passes every check of
+section 3.2. Each write and the start are answered with code 0, all eight
+tile-valid flags are set and the fabric runs. Every route of the image that
+takes a right turn then reads another wire, so the results are wrong and no
+status shows it. The same holds for a release 1.1 image in a release 1.0
+fabric. Software must identify the release with the release probe below
+before it loads an image.
+
+7.2 Release probe
+-----------------
+
+The release probe is one image, the same for both releases, that routes
+stream bit 24 through a right turn whose source differs between them. Bit 24
+enters site (1, 0) heading north, runs up column 1, west along row 3, down
+column 0 and east along row 0, and enters site (1, 0) again on length-one end
+0 heading east. There, output 12 heading south reads that end through select
+2 in release 1.0, and output 15 heading south does in release 1.1. The other
+of the two reads an end that no route drives, which holds 0. The valid and
+last flags take their single routes, which both releases share.
+
+The switch-box outputs that the image sets are listed below, each with enable
+1. Site ``(x, y)`` is site column ``x`` and row ``y`` of the array, written in
+frame ``4(y / 2) + x / 2`` as site ``2(y % 2) + x % 2``.
+
+============  =======  ======  ======  =====================================
+Site          Heading  Output  Select  Route
+============  =======  ======  ======  =====================================
+(1, 0)        north    8       0       Stream bit 24
+(1, 3)        west     0       4       Stream bit 24
+(0, 3)        south    8       1       Stream bit 24
+(0, 0)        east     0       4       Stream bit 24
+(1, 0)        south    12      2       Result bit 28 (release 1.0)
+(1, 0)        south    15      2       Result bit 31 (release 1.1)
+(0, 0)        east     8       5       Valid
+(2, 0)        north    8       3       Valid
+(2, 1)        west     0       3       Valid
+(1, 1)        west     0       0       Valid
+(0, 1)        south    8       1       Valid
+(0, 0)        east     9       5       Last
+(2, 0)        north    9       3       Last
+(2, 1)        west     1       3       Last
+(1, 1)        west     1       0       Last
+(0, 1)        south    9       1       Last
+============  =======  ======  ======  =====================================
+
+Every other switch-box output has select 15 (a constant 0) and enable 1.
+Every cluster input has select 31, every crossbar select is 63, and every LUT
+table and mode bit is 0, so every register off these routes holds 0.
+
+The probe is run as follows, and its result is given in the table after the
+steps.
+
+#. Write the eight frames and send a start. Each packet is answered with
+   code 0.
+#. Send one data beat with all 128 bits of ``tdata`` set and
+   ``s_axis_tlast`` = 1.
+#. Take the result beat, which leaves the output edge register 6 fabric
+   cycles after the beat entered the input edge register.
+
+=====================  =====================  =====================
+Item                   Release 1.0            Release 1.1
+=====================  =====================  =====================
+Result ``tdata``       bit 28 alone           bit 31 alone
+                       (``0x1000_0000``)      (``0x8000_0000``)
+Result ``tlast``       1                      1
+=====================  =====================  =====================
+
+Any other result means that the image was not loaded as written, or that the
+fabric is of neither release.

@@ -125,13 +125,13 @@ arbitrary values in silicon and cannot be evaluated by a cycle-based
 simulator. A straight bypassed chain always ends at the array's edge, so the
 routing has no combinational loop in any state. Turns are always registered.
 
-The inputs of output ``k`` (0 to 15) heading ``d`` are listed below, with
-``L = (d + 3) % 4`` (the heading of wires that turn right into ``d``) and
-``R = (d + 1) % 4`` (wires that turn left into ``d``). Selects that the table
-does not list give 0.
+The inputs of output ``k`` (0 to 15) heading ``d`` in release 1.0 are listed
+below, with ``L = (d + 3) % 4`` (the heading of wires that turn right into
+``d``) and ``R = (d + 1) % 4`` (wires that turn left into ``d``). Selects that
+the table does not list give 0.
 
 ======  ==================================================================
-Select  Source
+Select  Source in release 1.0
 ======  ==================================================================
 0       End ``k`` heading ``d`` (straight on)
 1       End ``(k + 8) % 16`` heading ``R`` (left turn)
@@ -143,19 +143,68 @@ Select  Source
 6 + j   Cluster output ``2j + (k % 2)``, for ``j`` = 0 to N - 1
 ======  ==================================================================
 
+Release 1.1 is a functional ECO on the release 1.0 layout. It changes the
+source of select 2 alone, as the table below gives. Every other select keeps
+its release 1.0 source.
+
+======  ==========================  =========================================
+Select  Source in release 1.0       Source in release 1.1
+======  ==========================  =========================================
+2       End ``(k + 4) % 16``        End ``4((k / 4 + 1) % 4) + (k + 1) % 4``
+        heading ``L`` (right turn)  heading ``L`` (right turn)
+======  ==========================  =========================================
+
+In both releases the right turn of an output reads the group of four ends
+after its own (outputs 0 to 3 read ends 4 to 7, outputs 4 to 7 read ends 8
+to 11, outputs 8 to 11 read ends 12 to 15 and outputs 12 to 15 read ends 0
+to 3), so the length class of the source is the same. Release 1.1 reads the
+next index of that group.
+
 Every end therefore feeds three outputs (straight, left and right) and every
 pass feeds two (left and right), as the directional single-driver pattern of
 *Defect-Tolerant FPGA Switch Block and Connection Block with Fine-Grain
 Redundancy for Yield Enhancement* (section 3) sets out. At N = 6 each
 multiplexer has 12 live inputs.
 
-Every turn keeps the track index modulo 4, so the routing falls into four
-planes of 16 tracks a heading. A signal changes plane only through a
-cluster, whose outputs reach both parities of ``k``. This limits routing
-flexibility, and the operators of the testbench were routed within it. A
-pattern that moves turning wires to the next plane was tried in the
-reference model and left the stream's valid and last flags of the test
-operators without a route at their fixed depth, so it is not used yet.
+In release 1.0 every turn keeps the track index modulo 4, so the routing
+falls into four planes of 16 tracks a heading. A signal changes plane only
+through a cluster, whose outputs reach both parities of ``k``. In release
+1.1 selects 0, 1 and 3 to 5 still keep the plane, but a right turn moves a
+signal from plane ``p`` to plane ``(p + 3) % 4``, so switch boxes alone join
+the four planes.
+
+Of the 2,048 switch-box outputs of the array, 1,664 are read by some switch
+box. The other 384 are the 256 that leave the array at its north, east and
+west edges and the 128 that head south from row 0, which feed only the
+output edge register. The reach of the 1,664 read outputs, counted in the
+reference model over every select of every switch box, is given below. The
+bound is the largest, over the read outputs, of the fewest switch boxes that
+a signal passes to reach every plane.
+
+=================================  ===========  ===========================
+Item                               Release 1.0  Release 1.1
+=================================  ===========  ===========================
+Read outputs that reach all four   0            1,664
+planes
+Bound (switch boxes)               none         6
+Read outputs by switch boxes       none         3: 192, 4: 840, 5: 496,
+needed                                          6: 136
+=================================  ===========  ===========================
+
+The plane above a signal's own takes three right turns, so no output needs
+fewer than 3 switch boxes. Two effects raise the bound to 6. A chain of right
+turns steps through the groups of ends in turn, so at least one of any three
+turns is onto a length-four track. And a length-four track heading north or
+south never ends inside the four site rows, so it can only turn as a pass,
+which keeps its plane. Outputs that head towards an edge of the array, or
+whose signal must first leave such a vertical length-four track, spend up to
+three switch boxes more before their third right turn.
+
+The stream's valid and last flags have one route each at the test
+operators' depth, through straight-on wires and selects 1, 3 and 5, which
+both releases share. The test operators are routed again on the release 1.1
+pattern at their release 1.0 depths (6 cycles, and 8 for the two entry
+operators).
 
 2.3 Connection box
 ------------------

@@ -29,6 +29,7 @@ FIGURE_LINE  = re.compile(r"^FIGURE (\w+) (-?\d+)$")
 SUMMARY_LINE = re.compile(r"^\d+ packets, \d+ status beats, \d+ readback rows, \d+ aborted beats, "
                           r"\d+ data beats, \d+ results$")
 CONFIGS_LINE = re.compile(r"^\d+ (random|sweep) configurations, \d+ results$")
+PROBE_LINE   = re.compile(r"^release probe: input bit \d+ on result bit \d+, release \d+\.\d+$")
 PASS_LINE    = re.compile(r"^BENCH PASS$")
 FAIL_LINE    = re.compile(r"^BENCH FAIL (.*)$")
 ARMED_LINE   = re.compile(r"^NETLIST armed [\d.]+$")
@@ -126,7 +127,7 @@ def read_log(run, folder):
                 run.problems.append(f"FIGURE {match.group(1)} printed twice")
             run.figures[match.group(1)] = int(match.group(2))
             continue
-        if SUMMARY_LINE.match(line) or CONFIGS_LINE.match(line):
+        if SUMMARY_LINE.match(line) or CONFIGS_LINE.match(line) or PROBE_LINE.match(line):
             run.lines.append(line)
             continue
         if PASS_LINE.match(line):

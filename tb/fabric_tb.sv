@@ -107,6 +107,7 @@ module fabric_tb;
       "reset_pulses":        begin phase_ps =  51; watchdog_us = 200; seed = 20; end
       "random_configs":      begin phase_ps = 283; watchdog_us = 200; seed = 21; end
       "track_sweep":         begin phase_ps = 457; watchdog_us =  50; seed = 22; end
+      "release_probe":       begin phase_ps = 319; watchdog_us =  20; seed = 23; end
       default:               fail($sformatf("unknown test '%s'", test_name));
     endcase
     void'($value$plusargs("noc_phase_ps=%d", phase_ps));
@@ -1074,11 +1075,34 @@ module fabric_tb;
              scoreboard.free_received);
   endtask
 
-  // The entry operators pass their streams through row 0's north-heading
-  // outputs, bypassed and then registered. Each sweep configuration then
-  // runs without input, with its results checked cycle for cycle, until
-  // the write of the next stops it.
+  // The release probe routes one stream bit through a right turn, the
+  // only switch-box input that differs between releases 1.0 and 1.1, so
+  // the result bit that it lands on names the release. Its results are
+  // checked beat for beat against the case folder's.
+  task automatic test_release_probe();
+    int release_index;
+    ready_mode = READY_HIGH;
+    scoreboard.configure(OPERATOR_PROBE);
+    scoreboard.results_seen = '0;
+    scoreboard.send_data_packets(scoreboard.input_beats[OPERATOR_PROBE] / 8);
+    wait_quiet();
+    release_index = -1;
+    for (int r = 0; r < RELEASES; r++)
+      if (scoreboard.results_seen === (128'd1 << scoreboard.probe_result[r]))
+        release_index = r;
+    if (release_index < 0)
+      fail($sformatf("release probe: result bits %h are neither bit %0d (1.0) nor bit %0d (1.1)",
+                     scoreboard.results_seen, scoreboard.probe_result[0], scoreboard.probe_result[1]));
+    $display("release probe: input bit %0d on result bit %0d, release 1.%0d", scoreboard.probe_input,
+             scoreboard.probe_result[release_index], release_index);
+  endtask
+
+  // The release probe runs first. The entry operators then pass their
+  // streams through row 0's north-heading outputs, bypassed and then
+  // registered. Each sweep configuration then runs without input, with its
+  // results checked cycle for cycle, until the write of the next stops it.
   task automatic test_track_sweep();
+    test_release_probe();
     ready_mode = READY_HIGH;
     for (int id = OPERATOR_ENTRY_BYPASSED; id <= OPERATOR_ENTRY_REGISTERED; id++) begin
       scoreboard.configure(id);
@@ -1119,6 +1143,7 @@ module fabric_tb;
       "aborted_packet":      test_aborted_packet();
       "random_configs":      test_random_configs();
       "track_sweep":         test_track_sweep();
+      "release_probe":       test_release_probe();
       default:               test_reset_pulses();
     endcase
 

@@ -31,13 +31,15 @@ package fabric_tb_pkg;
 
   localparam logic [7:0] ALL_VALID = 8'hFF;
 
-  localparam int OPERATORS                 = 6;
+  localparam int OPERATORS                 = 7;
   localparam int OPERATOR_IDENTITY         = 0;
   localparam int OPERATOR_SECOND           = 1;
   localparam int OPERATOR_MERGE            = 2;
   localparam int OPERATOR_WORKLOAD         = 3;
   localparam int OPERATOR_ENTRY_BYPASSED   = 4;
   localparam int OPERATOR_ENTRY_REGISTERED = 5;
+  localparam int OPERATOR_PROBE            = 6;
+  localparam int RELEASES                  = 2;
   localparam int MAX_BEATS                 = 8192;
   localparam int DRAIN_MARGIN              = 8;
   localparam int RESPONSE_SLOTS            = 256;
@@ -167,7 +169,8 @@ package fabric_tb_pkg;
       OPERATOR_MERGE:            return "merge";
       OPERATOR_WORKLOAD:         return "workload";
       OPERATOR_ENTRY_BYPASSED:   return "entry_bypassed";
-      default:                   return "entry_registered";
+      OPERATOR_ENTRY_REGISTERED: return "entry_registered";
+      default:                   return "probe";
     endcase
   endfunction
 
@@ -234,6 +237,12 @@ package fabric_tb_pkg;
     int           input_beats   [OPERATORS];
     int           output_beats  [OPERATORS];
     int           depth         [OPERATORS];
+
+    // Release probe: its stream bit, the result bit of releases 1.0 and
+    // 1.1, and every result bit seen high since the probe started
+    int           probe_input        = -1;
+    int           probe_result       [RELEASES];
+    logic [127:0] results_seen       = '0;
 
     // Configurations of one case folder, random or the sweep, each with the
     // results it gives without input
@@ -319,6 +328,8 @@ package fabric_tb_pkg;
         output_beats[i] = 0;
         depth[i] = 0;
       end
+      for (int r = 0; r < RELEASES; r++)
+        probe_result[r] = -1;
     endfunction
 
     // ========================================================================
@@ -387,12 +398,15 @@ package fabric_tb_pkg;
           fail($sformatf("%s line %0d: unparsed '%s'", path, line_number, line));
         seen[key] = 1'b1;
         case (key)
-          "rows":        if (value != ROWS) fail($sformatf("%s: rows %0d, not %0d", path, value, ROWS));
-          "frame_words": if (value != FRAME_WORDS) fail($sformatf("%s: frame_words %0d", path, value));
-          "depth":       depth[operator_id] = value;
-          "in_beats":    input_beats[operator_id] = value;
-          "out_beats":   output_beats[operator_id] = value;
-          default:       ;
+          "rows":           if (value != ROWS) fail($sformatf("%s: rows %0d, not %0d", path, value, ROWS));
+          "frame_words":    if (value != FRAME_WORDS) fail($sformatf("%s: frame_words %0d", path, value));
+          "depth":          depth[operator_id] = value;
+          "in_beats":       input_beats[operator_id] = value;
+          "out_beats":      output_beats[operator_id] = value;
+          "input_bit":      probe_input = value;
+          "result_bit_1_0": probe_result[0] = value;
+          "result_bit_1_1": probe_result[1] = value;
+          default:          ;
         endcase
       end
       $fclose(file);
@@ -424,6 +438,10 @@ package fabric_tb_pkg;
         if (depth[i] + DRAIN_MARGIN > drain_cycles)
           drain_cycles = depth[i] + DRAIN_MARGIN;
       end
+      if (probe_input < 0 || probe_input > 127 || probe_result[0] < 0 || probe_result[0] > 127 ||
+          probe_result[1] < 0 || probe_result[1] > 127 || probe_result[0] == probe_result[1])
+        fail($sformatf("%s/probe/info.txt: input bit %0d, result bits %0d and %0d", case_root,
+                       probe_input, probe_result[0], probe_result[1]));
     endfunction
 
     function void read_free_info(string path);
@@ -660,6 +678,7 @@ package fabric_tb_pkg;
                        item.seq, beat.last, beat.data, item.expected[128], item.expected[127:0]));
       data_open = !beat.last;
       results_received++;
+      results_seen |= beat.data;
       if (measuring) begin
         output_times.push_back(at);
         measure_latency(item.accepted_at, at);

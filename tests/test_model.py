@@ -16,6 +16,7 @@ import fabric_model
 import gen_cases
 import operators
 import packets
+import probe
 import sweep
 from bitmap import (CHAINS, CLUSTER_INPUTS, LUTS, ROWS, SITE_BITS, XBAR_WIDTH,
                     SiteConfig)
@@ -414,6 +415,29 @@ class SweepTest(unittest.TestCase):
         inputs = [(1, last, data) for last, data in beats]
         _, results = gen_cases.FaultGrader(operator.frames, []).run(len(beats), 60, inputs)
         self.assertEqual(results, expected)
+
+
+# --------------------------------------------------------------------------
+# Release probe
+# --------------------------------------------------------------------------
+
+
+class ProbeTest(unittest.TestCase):
+
+    def test_one_result_bit_a_release(self):
+        """A beat of all ones gives the probe's result bit of this model's release alone."""
+        found = probe.build_probe()
+        self.assertEqual(found.release, "1.0")
+        self.assertNotEqual(found.result_bits["1.0"], found.result_bits["1.1"])
+        results = run_stream(FabricModel(found.operator.frames), [(1, (1 << 128) - 1)],
+                             flush=2 * found.operator.depth)
+        self.assertEqual(results, [(1, 1 << found.result_bits["1.0"])])
+
+    def test_readers_share_the_wire(self):
+        """Each release's reader takes the same end through its own select-2 rule."""
+        for end in range(16):
+            self.assertEqual(probe.right_turn_1_0(probe.reader_1_0(end)), end)
+            self.assertEqual(probe.right_turn_1_1(probe.reader_1_1(end)), end)
 
 
 if __name__ == "__main__":
