@@ -303,9 +303,11 @@ doc-image-%:
 
 # The README's test command: the model's own tests, the generated cases,
 # the function checks of both levels, the tile through global placement
-# with its equivalence proof, each level's constraints before routing, and
-# the four-state reset check of the RTL and both synthesized netlists.
-# Each sign-off run writes to a folder of its own.
+# with its equivalence proof, each level's constraints before routing, the
+# four-state reset check of the RTL and both synthesized netlists, and for
+# release 1.1 the reach check, the patched model's tests and the function
+# checks of the patched sources. Each sign-off run writes to a folder of
+# its own.
 CI_OUT := build/ci
 
 .PHONY: ci
@@ -321,6 +323,10 @@ ci:
 	$(MAKE) fabric-synth
 	signoff run signoff/fabric.toml --early build/fabric/synth/fabric.v -j $(THREADS) --out $(CI_OUT)/fabric_early
 	$(MAKE) check-reset-x
+	$(MAKE) eco-reach
+	cd build/eco && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	signoff run signoff/fabric_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco
+	signoff run signoff/tile_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile_eco
 
 # ==========================================================================
 # Sign-off
@@ -360,7 +366,7 @@ signoff-eco:
 	$(MAKE) eco-layout || touch $(SIGNOFF_FAILED)
 	signoff run signoff/tile_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	signoff run signoff/fabric_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco-reach || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco-model || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
 
 # The released layouts that the ECO starts from must be those of release

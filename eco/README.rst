@@ -21,9 +21,20 @@ The patches are listed below.
 ==================  ==========================================================
 Patch               Change
 ==================  ==========================================================
+``model.patch``     The same select 2 in the reference model, a router that
+                    negotiates congestion for the joined planes, and sweep
+                    configurations that read every unused crossbar choice
 ``rtl.patch``       Select 2 of output ``k`` reads end
                     ``4 ((k / 4 + 1) % 4) + (k + 1) % 4`` heading ``L``
+``tb.patch``        The testbench reads the patched cases by default
+``tests.patch``     The cases that the patched model writes, and its tests
 ==================  ==========================================================
+
+``make eco-reach`` checks that every plane is reachable through switch boxes
+alone from each of the 1,664 outputs that a switch box reads, on the patched
+model, and that the released model fails that check. ``make eco-model``
+adds the patched model's tests and compares the cases that it writes with
+the patched ones.
 
 2. Layout
 =========

@@ -18,7 +18,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # Right turns of 4 sites, 4 headings and 16 outputs a heading
 ECO_CHANGED_INPUTS := 256
 
-.PHONY: eco-sources eco-synth eco-tile eco-fabric eco-layout
+.PHONY: eco-sources eco-synth eco-tile eco-fabric eco-layout eco-reach eco-model
 
 # ==========================================================================
 # Patched sources
@@ -38,6 +38,27 @@ $(ECO_SOURCES).done: $(ECO_SOURCES).inputs
 	    { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+
+# ==========================================================================
+# Model
+# ==========================================================================
+
+# Every plane must be reachable from every output that a switch box reads,
+# through switch boxes alone. The released pattern must fail the same check.
+ECO_MODEL_OUT := $(ECO_BUILD)/checks_eco
+
+eco-reach: eco-sources
+	mkdir -p $(ECO_MODEL_OUT)
+	! $(PYTHON) model/reach.py > $(ECO_MODEL_OUT)/reach_released.txt
+	grep '^FAIL: 1664 read outputs' $(ECO_MODEL_OUT)/reach_released.txt
+	cd $(ECO_SOURCES) && $(PYTHON) model/reach.py | tee $(ECO_MODEL_OUT)/reach.txt
+
+# The patched model's tests, and its cases against the patched ones
+eco-model: eco-reach
+	cd $(ECO_SOURCES) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	rm -rf $(ECO_MODEL_OUT)/cases
+	cd $(ECO_SOURCES) && $(PYTHON) model/gen_cases.py --out $(ECO_MODEL_OUT)/cases > $(ECO_MODEL_OUT)/cases.log
+	diff -r $(ECO_MODEL_OUT)/cases $(ECO_SOURCES)/tests/cases
 
 # ==========================================================================
 # Levels
