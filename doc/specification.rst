@@ -545,10 +545,9 @@ The layers are used as follows.
   from the spine (y = 3.164 um) to the north ring (212.720 um). Its zones are
   given in section 7.5.
 - M8 and M9 form the mesh under the bumps (section 7.3), M9 being the
-  block's supply pins. The bump map's grid description also lists a VSS
-  strap on M8 at y = 2.540 um, below the first VDD strap. The grid generator
-  starts every layer with a VDD strap and does not build it, and the drop
-  figures are those of the grid as built.
+  block's supply pins. The grid generator starts every layer with a VDD
+  strap, so M8 holds one VSS strap fewer than VDD (34 and 33), as the
+  integration notes' mesh table gives them from the routed layout.
 
 7.3 Bump mesh and feed points
 -----------------------------
