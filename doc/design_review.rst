@@ -168,7 +168,9 @@ freeze on the failing check that it names, and were reviewed the same way.
 L1 to L10 are the findings of a review of the signed-off layouts, their
 checks and hand-off, each with the change and the run that covers it. L2,
 L4 and L9 changed no design or check (one clean build, the size estimates
-and the README) and are not listed.
+and the README) and are not listed. L11 and L12 come from a reading of
+release 1.0's hand-off documents, and E1 to E4 from a review of the plan
+for release 1.1, the switch-pattern ECO.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +277,53 @@ and the README) and are not listed.
        it to every scan flip-flop and clock gate at SS (Integration Notes,
        6.3).
      - ``make check-clock`` (``scan_en_settle_ps``)
+   * - L11
+     - The current of each bump in the integration notes came from a drop
+       analysis made before the release run and from a script outside the
+       repository.
+     - Minor
+     - A committed script sums each bump's feed-point currents from the
+       current files of the fabric's sign-off run, checks them against the
+       analysed power and writes the notes' tables (Integration Notes, 7.2).
+     - ``make check-bump-current`` in ``make signoff``
+   * - L12
+     - The bump map's grid description listed an M8 VSS strap at
+       y = 2.540 um that the grid generator does not build.
+     - Minor
+     - The bump map leaves that strap out, and the notes' mesh table is
+       written from the routed DEF (Integration Notes, 7.1).
+     - ``make check-bump-grid``, seen failing on the description that
+       release 1.0 was built from
+   * - E1
+     - The stream's valid and last flags have one route each, through
+       selects 1, 3 and 5. Moving those selects, or select 4, leaves the
+       depth-6 or depth-8 test operators without a flag route.
+     - Serious
+     - Release 1.1 moves select 2 alone (Specification, 2.2). The test
+       operators are routed again on the new pattern at their stated depths.
+     - ``make eco-model`` (every operator routed at depth 6 or 8); every
+       bench run on the patched RTL in the ECO sign-off
+   * - E2
+     - 384 of the 2,048 switch-box outputs are read by no switch box, so a
+       reach property over every output cannot hold.
+     - Serious
+     - The property and its bound are stated over the 1,664 outputs that a
+       switch box reads: every plane within 6 switch boxes.
+     - ``make eco-reach``, which also requires the released pattern to fail
+   * - E3
+     - A release 1.0 image loaded into release 1.1 is accepted with a good
+       status and runs wrong, and the frozen hardware cannot refuse it.
+     - Serious
+     - A release probe image puts input bit 24 on result bit 28 in release
+       1.0 and on bit 31 in release 1.1 (Interface, 7).
+     - Bench runs ``track_sweep`` and ``release_probe`` of both releases,
+       and the final-netlist runs of both
+   * - E4
+     - An incremental reroute on the routed tile moves neighbouring nets and
+       clock trunks, which can take the +4.9 ps hold margin below zero, and
+       a metal-only change cannot repair hold.
+     - Serious
+     - Only the changed nets are routed, with every other net held as
+       special wiring, and the ECO stage times hold at FF before sign-off.
+     - ECO stage hold report (``build/tile_eco/eco/hold.txt``); sign-off of
+       the ECO tile (``frozen``, ``slack``)
