@@ -406,11 +406,11 @@ handoff:
 	$(call hand_off,fabric,fabric,fabric_views.done,fabric_gds.done,$(HANDOFF))
 	cmp -s $(HANDOFF)/tile/tile.lef $(HANDOFF_FROM)/fabric/tile_views/tile.lef || \
 	  { echo "handoff: the fabric was laid out with another tile abstract"; exit 1; }
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --release 1.0
 	$(call hand_off,tile,tile_eco,views.done,gds.done,$(HANDOFF_ECO))
 	$(call hand_off,fabric,fabric_eco,fabric_views.done,fabric_gds.done,$(HANDOFF_ECO))
 	cmp -s $(HANDOFF_ECO)/tile/tile.lef $(HANDOFF)/tile/tile.lef || \
 	  { echo "handoff: the ECO tile's abstract differs from the released one"; exit 1; }
 	cmp -s $(HANDOFF_ECO)/tile/tile.lef $(HANDOFF_FROM)/fabric_eco/tile_views/tile.lef || \
 	  { echo "handoff: the ECO fabric has another tile abstract"; exit 1; }
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO) --release 1.1

@@ -48,7 +48,9 @@ count other than the 256 that the pattern predicts. The router then moves
 those pins, removes the wires of the changed nets and routes only them,
 with every other net held as special wiring. No cell is added, removed,
 resized or moved. The flow's final report and GDS steps follow, and the
-ECO stage times hold at FF on the rewired registers.
+ECO stage times hold at FF on the rewired registers, and
+``scripts/check_eco_wiring.py`` requires the wiring of every other net in
+the final DEF, the clock nets' among them, to be the released one.
 
 The fabric's ECO (``make eco-fabric``) keeps the released fabric's netlist,
 placement and wiring. Its GDS has the ECO tile merged in, and its timing

@@ -42,6 +42,22 @@ def via_section(lines):
     return (start, end), names
 
 
+def supply_pins_last(lines):
+    """The PINS section with the supply pins moved to its end."""
+    start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END PINS"))
+    signal, supply, current = [], [], []
+    for line in lines[start + 1:end]:
+        current.append(line)
+        if line.rstrip().endswith(";"):
+            kind = supply if " + USE POWER" in current[0] or " + USE GROUND" in current[0] else signal
+            kind += current
+            current = []
+    if current:
+        raise ValueError(f"unterminated pin {current[0].strip()}")
+    return lines[:start + 1] + signal + supply + lines[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="DEF with every net but the changed ones routed")
@@ -75,6 +91,16 @@ def main():
                 raise ValueError(f"net {name} is still routed in {arguments.base}")
             base[name] = routed[name]
     except (OSError, StopIteration, ValueError, IndexError) as error:
+        print(f"eco_splice: FAIL: {error}")
+        return 1
+
+    # The design read from this DEF creates its terminals in the order of
+    # the PINS section, where the supplies come first, and the abstract
+    # lists its pins in that order. The released design made them last, so
+    # they go last here and the abstract stays the released one.
+    try:
+        head = supply_pins_last(head)
+    except (StopIteration, ValueError) as error:
         print(f"eco_splice: FAIL: {error}")
         return 1
 

@@ -41,6 +41,7 @@ def checksum(path):
 def main():
     parser = argparse.ArgumentParser(description="Write the MANIFEST of a hand-off folder.")
     parser.add_argument("folder", help="hand-off folder, with one folder for each level")
+    parser.add_argument("--release", required=True, help="release of the views, such as 1.1")
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.folder)
 
@@ -62,7 +63,7 @@ def main():
 
     time = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%MZ")
     lines = [
-        "# Hand-off views of Aizpute-eFPGA",
+        f"# Hand-off views of Aizpute-eFPGA release {arguments.release}",
         f"# commit  {commit}{state}",
         f"# written {time}",
         "#",

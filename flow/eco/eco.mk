@@ -103,7 +103,7 @@ $(BUILD)/patch.done: $(BUILD)/patch.inputs
 # report and GDS on the result
 $(BUILD)/final.inputs: $(BUILD)/patch.done FORCE
 	$(call hash_inputs,$(ECO_WORK)/changes.tsv $(RELEASED_RESULTS)/6_final.odb \
-	  $(wildcard flow/eco/*.tcl) scripts/eco_splice.py $(BUILD)/flow.env)
+	  $(wildcard flow/eco/*.tcl) scripts/eco_splice.py scripts/check_eco_wiring.py $(BUILD)/flow.env)
 
 $(BUILD)/final.done: $(BUILD)/final.inputs
 	rm -rf $(RESULTS) $(REPORTS) && mkdir -p $(RESULTS) $(REPORTS) $(BUILD)/floorplan
@@ -119,6 +119,8 @@ $(BUILD)/final.done: $(BUILD)/final.inputs
 	$(call record_run,final)
 	$(call run_eco_step,hold,$(ECO_WORK))
 	cat $(ECO_WORK)/hold.txt
+	$(PYTHON) scripts/check_eco_wiring.py --released $(RELEASED_RESULTS)/6_final.def \
+	  --eco $(RESULTS)/6_final.def --nets $(ECO_WORK)/changed_nets.txt --out $(ECO_WORK)/wiring.txt
 	touch $@
 
 endif
