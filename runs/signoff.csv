@@ -18,6 +18,25 @@ fabric,setup_slack_ns,0.042342
 fabric,synth_cells,15894
 fabric,timed_endpoints,22954
 fabric,wire_length_um,659726
+fabric_eco,bench_config_beats,282
+fabric_eco,bench_cycles,4579
+fabric_eco,bench_stream_in_permille,1000
+fabric_eco,bench_stream_latency_cycles,7
+fabric_eco,bench_stream_out_permille,1000
+fabric_eco,bench_stream_total_latency_cycles,16
+fabric_eco,cell_area_um2,3733.79
+fabric_eco,core_area_um2,77766.7
+fabric_eco,die_area_um2,79033
+fabric_eco,excepted_endpoints,1240
+fabric_eco,exceptions,13
+fabric_eco,hold_slack_ns,0.005582
+fabric_eco,max_delays_ns,0.8
+fabric_eco,period_ns,1
+fabric_eco,power_mw,70.7345
+fabric_eco,setup_slack_ns,0.040479
+fabric_eco,synth_cells,15894
+fabric_eco,timed_endpoints,22954
+fabric_eco,wire_length_um,659726
 tile,bench_config_beats,282
 tile,bench_cycles,4579
 tile,bench_stream_in_permille,1000
@@ -36,3 +55,21 @@ tile,setup_slack_ns,0.028396
 tile,synth_cells,20482
 tile,timed_endpoints,19936
 tile,wire_length_um,135811
+tile_eco,bench_config_beats,282
+tile_eco,bench_cycles,4579
+tile_eco,bench_stream_in_permille,1000
+tile_eco,bench_stream_latency_cycles,7
+tile_eco,bench_stream_out_permille,1000
+tile_eco,bench_stream_total_latency_cycles,16
+tile_eco,cell_area_um2,3552.91
+tile_eco,core_area_um2,6870.75
+tile_eco,die_area_um2,7050.96
+tile_eco,excepted_endpoints,0
+tile_eco,exceptions,4
+tile_eco,hold_slack_ns,0.004905
+tile_eco,period_ns,1
+tile_eco,power_mw,6.9688
+tile_eco,setup_slack_ns,0.028595
+tile_eco,synth_cells,20484
+tile_eco,timed_endpoints,19936
+tile_eco,wire_length_um,138172
