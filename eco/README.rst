@@ -23,7 +23,10 @@ Patch               Change
 ==================  ==========================================================
 ``model.patch``     The same select 2 in the reference model, a router that
                     negotiates congestion for the joined planes, and sweep
-                    configurations that read every unused crossbar choice
+                    configurations that read every unused crossbar choice,
+                    and six more that read crossbar choice 1 of LUT 1 at site
+                    (4, 1) and connection-box choices 8 and 9 of input 13
+                    at sites (4, 0) and (5, 0)
 ``rtl.patch``       Select 2 of output ``k`` reads end
                     ``4 ((k / 4 + 1) % 4) + (k + 1) % 4`` heading ``L``
 ``tb.patch``        The testbench reads the patched cases by default

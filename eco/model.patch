@@ -1,4 +1,4 @@
-Release 1.1: right turns read the next plane, the router for the joined planes, and cases for every dead crossbar choice
+Release 1.1: right turns read the next plane, the router for the joined planes, cases for every dead crossbar choice and for two unread choices
 
 --- a/model/fabric_model.py
 +++ b/model/fabric_model.py
@@ -186,15 +186,16 @@ Release 1.1: right turns read the next plane, the router for the joined planes, 
          route(layout, [net for _, net in nets], DATA_SINKS)
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -11,6 +11,7 @@
+@@ -11,6 +11,8 @@
  from bitmap import (CB_CHOICES, CLUSTER_INPUTS, CLUSTER_OUTPUTS, FRAME_WORDS, LUT_INPUTS, LUTS,
                      ROWS, SB_OUTPUTS, TRACKS, XBAR_WIDTH, site_to_bits, tile_from_rows,
                      tile_to_rows)
 +from crossbar import CONFIGS as CROSSBAR_CONFIGS, DEAD, build_crossbar
++import targets
  from fabric_model import (CLUSTER_BASE, OUT_BASE, OUTPUT_EDGE, SB_BASE, SITE_COLUMNS, SITES,
                            STEP_X, STEP_Y, STREAM_BITS, FabricModel, array_sites, cb_source,
                            node_fields, run_stream, sb_source)
-@@ -694,6 +695,18 @@
+@@ -694,6 +696,41 @@
      print(f"sweep: all {len(required)} bypass-cell faults that a run without input can show "
            f"are shown within {SWEEP_MINIMUM} results of each configuration")
  
@@ -209,6 +210,29 @@ Release 1.1: right turns read the next plane, the router for the joined planes, 
 +        chosen.append((rows, results))
 +    print(f"crossbar: {CROSSBAR_CONFIGS} configurations read each of the {DEAD} dead choices "
 +          f"at every LUT input")
++
++    # Then the configurations aimed at single choices, each the first seed
++    # whose grader run shows all of its faults
++    aimed = []
++    for lut_input, cb_choice in targets.plans():
++        faults = targets.targets(lut_input, cb_choice)
++        for seed in range(targets.TARGET_SEED, targets.TARGET_SEED + targets.TARGET_TRIES):
++            rows = frames_from_rows(targets.build_target(seed, lut_input, cb_choice))
++            frames = [tile_from_rows(frame_rows) for frame_rows in rows]
++            results = free_results(frames, SWEEP_RESULTS, 4 * SWEEP_RESULTS)
++            if results is None:
++                continue
++            detected, lane_results = FaultGrader(frames, faults).run(SWEEP_MINIMUM, 4 * SWEEP_RESULTS)
++            if lane_results != results[:SWEEP_MINIMUM]:
++                raise CaseError(f"target seed {seed}: the fault grader differs from the model")
++            if detected == (1 << len(faults) + 1) - 2:
++                break
++        else:
++            raise CaseError(f"targets {faults}: no seed shows them all")
++        chosen.append((rows, results))
++        aimed += faults
++    print(f"targets: {len(targets.plans())} configurations show all {len(set(aimed))} aimed "
++          f"choice faults within {SWEEP_MINIMUM} results, for example {aimed[0]}")
 +
      write_free_case(root / "sweep", chosen, SWEEP_RESULTS, SWEEP_MINIMUM)
  
@@ -298,3 +322,51 @@ Release 1.1: right turns read the next plane, the router for the joined planes, 
 +
 +def build_crossbar():
 +    return [build_configuration(configuration) for configuration in range(CONFIGS)]
+--- a/model/targets.py
++++ b/model/targets.py
+@@ -0,0 +1,45 @@
++# ==========================================================================
++# targets.py: random configurations aimed at chosen multiplexer inputs
++# ==========================================================================
++
++import random
++
++from fabric_model import SITE_COLUMNS
++from operators import RandomConfiguration
++
++# Crossbar choice 1 of LUT 1 at site (4, 1), and connection-box choices 8
++# and 9 of cluster input 13 at sites (4, 0) and (5, 0). The random and
++# sweep cases leave some of these stuck-at-0 faults unshown.
++XBAR_SITE    = SITE_COLUMNS * 1 + 4
++XBAR_LUT     = 1
++XBAR_CHOICE  = 1
++CB_SITES     = (SITE_COLUMNS * 0 + 4, SITE_COLUMNS * 0 + 5)
++CB_INPUT     = 13
++CB_CHOICES   = (8, 9)
++TARGET_SEED  = 1000
++TARGET_TRIES = 64
++
++
++def targets(lut_input, cb_choice):
++    return ([("xbar_choice", XBAR_SITE, XBAR_LUT, lut_input, XBAR_CHOICE)]
++            + [("cb_choice", site, CB_INPUT, cb_choice) for site in CB_SITES])
++
++
++def plans():
++    """LUT input and connection-box choice of each configuration."""
++    return [(j, CB_CHOICES[j % len(CB_CHOICES)]) for j in range(6)]
++
++
++def build_target(seed, lut_input, cb_choice):
++    """A random configuration with the chosen selects put in afterwards.
++
++    Random LUTs are mostly parities, so a crossbar input moved to another
++    source still reaches the results. Only one input of the LUT reads the
++    choice, because two would cancel in a parity.
++    """
++    builder = RandomConfiguration(random.Random(seed), {})
++    builder.build()
++    builder.sites[XBAR_SITE].xbar[XBAR_LUT][lut_input] = XBAR_CHOICE
++    for site in CB_SITES:
++        builder.sites[site].cb_select[CB_INPUT] = cb_choice
++    return builder.frames()
