@@ -310,7 +310,7 @@ def check_tile(arguments, settings, results):
     # net, in a gap of the centre row or beyond its ends, and in each of
     # these on every strap
     if arguments.signoff:
-        sources = tomllib.loads(pathlib.Path(arguments.signoff).read_text()).get("power", {}).get("sources", {})
+        sources = supply_sources(pathlib.Path(arguments.signoff))
         zones = ([(die[0], segments[0][0])] if segments else []) \
             + [(low[1], high[0]) for low, high in zip(segments, segments[1:])] \
             + ([(segments[-1][1], die[2])] if segments else [])
@@ -376,6 +376,19 @@ def check_tile(arguments, settings, results):
                   f"{len(covered_pins)} pins on grid shapes {covered_pins[:2]}, {len(crossing)} M6 straps within "
                   f"{band} um of the centre row, {len(over_straps)} centre pins over M5 straps {over_straps[:2]}, "
                   f"{len(corner)} segment pins in the corners {corner[:2]}")
+
+
+def supply_sources(path):
+    """The feed points of a sign-off configuration and of the files that it includes."""
+    settings = tomllib.loads(path.read_text())
+    sources = {}
+    includes = settings.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        for net, points in supply_sources(pathlib.Path(include)).items():
+            sources.setdefault(net, []).extend(points)
+    for net, points in settings.get("power", {}).get("sources", {}).items():
+        sources.setdefault(net, []).extend(points)
+    return sources
 
 
 def main():
