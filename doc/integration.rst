@@ -28,16 +28,19 @@ entered here.
 ====  =====================================================================
 Run   Source
 ====  =====================================================================
-S     Whole sign-off run of the fabric in the release run of commit
-      ``06a6cdf`` (SIGNOFF PASS under the release bars),
+S     Whole sign-off run of the release 1.0 fabric in the release run of
+      commit ``5e9851f`` (SIGNOFF PASS under the release bars),
       ``build/signoff/fabric/report.json``
 T     Whole sign-off run of the tile in the same release run (SIGNOFF
       PASS), ``build/signoff/tile/report.json``
 F     The project's own checks (``make own-checks``) of the same release
       run, on runs S and T, which read both levels flat, ``build/checks/``
-I     The sign-off command's ``ir`` check alone on the same fabric layout
-      and feed points, before the release run, whose current files gave the
-      current of each bump
+TE    Whole sign-off run of the release 1.1 tile in the same release run,
+      ``build/signoff/tile_eco/report.json``
+SE    Whole sign-off run of the release 1.1 fabric in the same release run,
+      ``build/signoff/fabric_eco/report.json``
+FE    The project's own checks of release 1.1 (``make own-checks-eco``) on
+      runs TE and SE, ``build/checks_eco/``
 ====  =====================================================================
 
 2. Placement and pins
@@ -413,9 +416,10 @@ target of 3%. It gives 1.867% on VDD and 1.615% on VSS (run F).
 8. Views
 ========
 
-``make handoff`` copies the views of both levels into ``build/handoff/``,
-one folder a level (``fabric/`` and ``tile/``), and writes a ``MANIFEST``
-there with the commit and the checksum of every file. The target fails if
+``make handoff`` copies the views of both levels of release 1.0 into
+``build/handoff/`` and those of release 1.1 into ``build/handoff_eco/``, one
+folder a level (``fabric/`` and ``tile/``), and writes a ``MANIFEST`` in each
+with the release, the commit and the checksum of every file. The target fails if
 the views are older than the level's GDS, or if the tile's abstract is not
 the one that the fabric was laid out with. The files of each level are
 listed below, ``<level>`` being ``fabric`` or ``tile``.
@@ -463,3 +467,55 @@ allow for them.
 - The equivalence of the final netlist was proved with ``scan_en`` = 0 only.
 - The kit has no antenna rules.
 - The block was not simulated or timed together with the accelerator.
+
+10. Release 1.1
+===============
+
+Release 1.1 changes the source of the switch-box right turn (select 2) and
+nothing that the host or the accelerator's top level sees. The block's
+outline, pins, LEF, netlist, placement and wiring are those of release 1.0.
+The tile's multiplexer inputs were rewired on its released layout with no
+cell added, removed, resized or moved, so the tile's GDS, Liberty and SPEF
+views and the fabric's merged GDS and Liberty views are new. Both releases'
+views are handed off (section 8).
+
+10.1 Configuration images
+-------------------------
+
+The packets, their checks, the status beats and the configuration bit map
+are the same in both releases, so a configuration image carries no mark of
+the release that it was built for. A release 1.0 image written into a
+release 1.1 fabric is accepted, every write and the start are answered with
+code 0 and the fabric runs, but every route that takes a right turn reads
+another wire and the results are wrong. The same holds the other way round.
+The host must therefore identify the release with the release probe
+(*Aizpute-eFPGA Interface*, section 7.2) before it loads an image. The
+probe image is the same for both releases. Once it is written and started,
+one data beat with all 128 bits set gives a result beat with bit 28 alone
+set on release 1.0 and bit 31 alone on release 1.1. Any other result means
+that the image was not loaded as written. Both releases' testbenches run
+the probe and check its results beat for beat.
+
+10.2 Views and figures
+----------------------
+
+The fabric's LEF, pins, netlist and constraints are the same in both
+releases, so the accelerator's floorplan and connections need no change.
+The views that differ, and the figures of release 1.1 that differ from
+those given above for release 1.0, are listed below.
+
+========================  ====================  ====================  ===
+View or figure            Release 1.0           Release 1.1           Run
+========================  ====================  ====================  ===
+Tile GDS, Liberty, SPEF   released tile         rewired tile          TE
+Fabric GDS                1.0 tiles merged      1.1 tiles merged      SE
+Fabric Liberty            ``views/fabric``      ``views/fabric_eco``  SE
+Fabric setup, hold        +42.3 ps, +5.6 ps     +40.5 ps, +5.6 ps     SE
+Fabric power, workload    69.7 mW               70.7 mW               SE
+Fabric drop, VDD and VSS  1.046%, 0.854%        1.049%, 0.869%        SE
+``fabric_clk`` insertion  370.2 ps at SS, flat  373.0 ps at SS, flat  FE
+========================  ====================  ====================  ===
+
+The bump currents of release 1.1, written by ``make check-bump-current``
+from run SE into ``build/checks_eco/bump-current.rst``, differ from those of
+section 7.2 by 0.15 mA at most.

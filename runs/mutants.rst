@@ -281,3 +281,35 @@ first tile, whose straight-on wire carries last, and fails in
 ``entry_bypassed`` with a last flag on the wrong beat (result of beat 290). The three fabric
 survivors remain, survivors 1 and 27 because their faults change nothing
 and survivor 103 because it changes only the release timing.
+
+3. Release 1.1
+==============
+
+The tile's draw on the patched RTL first left one survivor, an unused
+crossbar choice of LUT 2 at site 1 (``rtl/cluster.sv:32``) that release
+1.0's random configurations had caught by chance. The patched model adds 34
+sweep configurations that read every unused crossbar choice, and the tile's
+draw then killed 30 of 30 and 20 of 20.
+
+The fabric's draw on the patched RTL killed 26 of 30 and 19 of 20 in the
+first whole sign-off of the ECO. Survivors 1, 27 and 103 are those of
+release 1.0. Two were new, both caught in release 1.0 only by
+``random_configs``, whose configurations the patched model draws anew:
+
+.. code-block:: text
+
+   11,all,survived,,rtl/cluster.sv:32: u_tile_r0_c2.u_site2.u_cluster.crossbar_choices[1] stuck at 0
+     in the logic of u_tile_r0_c2.u_site2.u_cluster.gen_lut[1].lut_inputs
+   25,all,survived,,rtl/connection_box.sv:36: u_tile_r0_c2.u_site0.u_connection_box.gen_input[13].choices[8]
+     stuck at 0 in the logic of u_tile_r0_c2.u_site1.u_connection_box.selected
+
+Tile r0_c2 is frame 2, so the faults lie at sites (4, 1) and (4, 0) or
+(5, 0) of the array. The model's fault grading of the 1.1 cases showed
+three of the four candidate connection-box faults and three of the six
+crossbar inputs in the random configurations, and one and none in the
+sweep. Six sweep configurations aimed at these selects now show all ten
+(``targets: 6 configurations show all 10 aimed choice faults within 64
+results``). A general sweep of every connection-box and crossbar choice
+was not written. In the release run the fabric's ECO draw killed 28 of 30
+and 19 of 20, with survivors 1, 27 and 103 alone left, as in release 1.0
+(``runs/runs.rst``, 5.5).

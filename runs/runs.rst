@@ -307,6 +307,29 @@ fill. A dash means that the stage did not report the figure.
      - Commit ``0114343``: the final stage also swaps the cells of every
        path under 25 ps of setup slack at SS to their fastest flavour (6
        cells, then 6 slew drivers). SIGNOFF PASS, recorded
+   * - E1
+     - tile
+     - sign-off
+     - +28.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,553
+     - Release 1.1 ECO on the routed tile of T9: 256 multiplexer inputs
+       rewired, 311 nets routed again with every other net held, no cell
+       changed. SIGNOFF PASS, recorded (section 5)
+   * - E2
+     - fabric
+     - sign-off
+     - +40.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,734
+     - The layout of F15 with the tiles of E1. SIGNOFF PASS, recorded
+       (section 5)
 
 2. Sign-off runs
 ================
@@ -601,3 +624,200 @@ mutants. The fabric's are setup +42.3 ps, hold +5.6 ps, a drop of 1.046% on
 VDD and 0.854% on VSS at 69.7 mW, and 28 of 30 and 19 of 20 mutants. No
 figure moved against ``runs/signoff.csv``, so it was not recorded again.
 Commit ``06a6cdf`` is release 1.0 (tag ``v1.0``).
+
+5. Release 1.1, the switch-pattern ECO
+======================================
+
+5.1 Pattern and model
+---------------------
+
+Select 2 of output ``k`` reads end ``4 ((k / 4 + 1) % 4) + (k + 1) % 4``
+heading ``L`` in release 1.1, in place of end ``(k + 4) % 16``. The new
+source lies in the same group of four ends, so the length-one and
+length-four mix is kept, and every end still feeds one right turn. The
+other selects keep their sources, and with them the single routes of the
+stream's valid and last flags.
+
+``make eco-reach`` on the released model:
+
+.. code-block:: text
+
+   outputs that reach all 4 planes: 0 of 1664
+   FAIL: 1664 read outputs reach fewer than 4 planes, the first:
+     site (0, 0) north output 0: plane 0 only
+
+and on the patched model:
+
+.. code-block:: text
+
+   outputs that reach all 4 planes: 1664 of 1664
+   switch boxes passed to reach the last plane, fewest routes, outputs by count: 3: 192, 4: 840, 5: 496, 6: 136
+   bound: 6 switch boxes ... (first at site (1, 0) west output 12)
+
+With the planes joined, the model's exact route search no longer found the
+identity, second and merge operators at depth 6, since their 130 nets no
+longer split into four independent groups. The patched model falls back to
+a search that negotiates congestion, which routed all three at depth 6. The
+workload (depth 6) and both entry operators (depth 8) routed by the exact
+search. A first mutant run of the patched tile left one survivor, an unused
+crossbar choice of site 1's LUT 2 that release 1.0's random configurations
+had caught by chance. The patched model adds 34 sweep configurations that
+read every unused crossbar choice, and the next run killed 30 of 30 and 20
+of 20.
+
+5.2 ECO stage of the tile
+-------------------------
+
+``scripts/eco_patch.py`` found 256 changed multiplexer inputs, as the
+pattern predicts (4 sites, 4 headings, 16 outputs): 192 whose old source is
+a tile input and 64 whose old source is another site's track. No input had
+repeaters of its own. The router moved the 256 pins, removed the wires of
+the 311 nets that lost or gained a pin and routed them with every other net
+held as special wiring. Global routing found no overflow, and detailed
+routing ended with no violation in 4 s. In the final DEF the wiring of all
+23,646 other nets, the 170 clock nets among them, is the released one.
+
+The figures of the flow's final report before and after the ECO are given
+below, with the ECO stage's own hold report.
+
+===========================  ========  ========
+Figure                       1.0       1.1 ECO
+===========================  ========  ========
+Cells                        23,499    23,499
+Setup at SS (ps)             +13.3     +12.6
+Hold at FF (ps)              +4.9      +4.9
+Hold at FF, rewired (ps)     \-        +27.5
+Clock insertion at SS (ps)   157.9     160.3
+===========================  ========  ========
+
+The clock's wiring is unchanged. Its insertion delay moved with the
+coupling of the new wires beside it in extraction.
+
+5.3 Sign-off of the ECO
+-----------------------
+
+The first whole runs of both ECO configurations were made with
+``--record`` on the layouts above and wrote the rows ``tile_eco`` and
+``fabric_eco`` of ``runs/signoff.csv``. A partial run before them, on the
+1.0 test cases, had failed ``power`` and ``ir`` because the workload ran
+wrong on the 1.1 RTL, as a 1.0 image must. A run of the fabric's ECO whose
+DEF was a plain copy of the released one could not run ``frozen``:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 7 s
+           error run: frozen.start is the final layout itself
+
+The fabric's layout does not change in the ECO, so its DEF now carries a
+first comment line that names release 1.1, and ``frozen`` compares every
+kept item (23 of 23). A second run of the tile's ECO was needed after the
+ECO stage was run again, since its GDS is not written byte for byte the
+same and the fabric's ``levels`` check found that no tile run had judged
+the new one.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  frozen       23 of 23 items passed, 242 s
+   PASS  mutants      2 of 2 items passed, 1792 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS fabric_eco: 31 passed; not applicable: antenna, faults, record
+
+The tile's ECO keeps setup at +28.6 ps (1.0: +28.4) and hold at +4.9 ps,
+with 0 cells added, removed, resized or moved and 311 nets rerouted. Its
+mutants were 30 of 30 and 20 of 20. The fabric's ECO has setup +40.5 ps
+(1.0: +42.3) and hold +5.6 ps, a drop of 1.05% on VDD and 0.87% on VSS at
+70.7 mW, and 26 of 30 and 19 of 20 mutants. Two survivors were new against
+release 1.0's 28 of 30: a crossbar choice of site 2 of tile (0, 2) and a
+connection-box choice of site 0 of the same tile, both stuck at 0, which
+release 1.0 had caught only in its random configurations. Every own check
+passed on these runs (``make own-checks-eco``, 6 min).
+
+5.4 Mutants that the first ECO draw left
+----------------------------------------
+
+The fabric's draw in 5.3 left two survivors that release 1.0 had caught
+only in its random configurations, which the patched model draws anew
+(``runs/mutants.rst``, section 3). Six sweep configurations aimed at their
+selects were added to the patched cases, and the model's fault grading shows
+all ten candidate faults with them. In the release run the fabric's ECO
+draw killed 28 of 30 and 19 of 20, the same as release 1.0, with the same
+three survivors.
+
+5.5 Release run
+---------------
+
+The release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from
+a fresh clone of commit ``5e9851f`` with ``build/`` linked to an empty
+folder, in the background. It builds release 1.0 at both levels and signs
+it off, then runs the released fabric's sign-off and own checks beside the
+ECO (layouts, sign-off of both levels, model checks and own checks), and
+writes the hand-off views of both releases. A first attempt from commit
+``8c10c6f`` was stopped after eight minutes: the tile's floorplan check in
+CI had failed on that commit, since it read the feed points from
+``signoff/tile.toml`` alone after they moved to an included file. Commit
+``5e9851f`` lets it follow the includes, and the run was started again.
+
+The release run started at 03:33 UTC on 2026-12-21 and took 67 min 53 s.
+Both released layouts have the DEF checksums of release 1.0, and the ECO
+stage gave the same figures as in 5.2. Its lines are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fabric: 32 passed; not applicable: frozen, antenna
+   tile/results/asap7/tile/base/6_final.def: OK
+   fabric/results/asap7/fabric/base/6_final.def: OK
+   PASS ir             VDD_peak_pct 1.867 VSS_peak_pct 1.615
+   PASS final-netlist  runs 40 runs_failed 0 ... workload_stream_in_permille 1000
+   PASS bump-current   VDD_least_mA 4.99 VDD_most_mA 10.38 VSS_least_mA 4.37 VSS_most_mA 8.32 notes_tables same
+   PASS bump-grid      straps_differing 0 notes_table same
+   eco_patch: 256 inputs reconnected (0 with their own repeaters), 311 nets to route, as the pattern predicts
+   hold_wns_fast_ps          4.9
+   rewired_hold_wns_fast_ps  27.5
+   nets_held 23646
+   nets_held_moved 0
+   eco_wiring: PASS
+   PASS  frozen       6 of 6 items passed, 96 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  frozen       23 of 23 items passed, 168 s
+   PASS  mutants      2 of 2 items passed, 1666 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fabric_eco: 32 passed; not applicable: antenna, faults
+   outputs that reach all 4 planes: 1664 of 1664
+   PASS ir             VDD_peak_pct 1.865 VSS_peak_pct 1.660
+   PASS clock          fabric_clk_insertion_ps 373.0 fabric_clk_skew_ps 30.6 noc_clk_insertion_ps 132.2 scan_en_settle_ps 523.0
+   PASS flat-timing    slow_func_setup_wns_ps 30.4 fast_func_hold_wns_ps 4.9 slow_hop_slack_ps 326.8 fast_hold_hop_slack_ps 85.7
+   PASS final-netlist  runs 40 runs_failed 0 ... workload_stream_in_permille 1000
+   handoff_manifest: 22 files, commit 5e9851f117ad
+   handoff_manifest: 22 files, commit 5e9851f117ad
+
+The main figures of both releases are given below.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Release 1.1
+=====================================  ==================  ==================
+Tile setup at SS, hold at FF (ps)      +28.4, +4.9         +28.6, +4.9
+Tile drop VDD, VSS at workload power   0.447%, 0.438%      0.443%, 0.459%
+Tile power (mW)                        6.84                6.97
+Tile mutants                           30/30, 20/20        30/30, 20/20
+Fabric setup, hold (ps)                +42.3, +5.6         +40.5, +5.6
+Fabric drop VDD, VSS                   1.046%, 0.854%      1.049%, 0.869%
+Fabric power (mW)                      69.7                70.7
+Fabric mutants                         28/30, 19/20        28/30, 19/20
+Flat setup, hold (ps, *own*)           +30.4, +4.9         +30.4, +4.9
+Length-four hop, length-one hold hop   +338.0, +82.8       +326.8, +85.7
+IR sum at 1.25 x, VDD and VSS          1.867%, 1.615%      1.865%, 1.660%
+``fabric_clk`` insertion, skew (flat)  370.2 ps, 30.2 ps   373.0 ps, 30.6 ps
+=====================================  ==================  ==================
+
+No figure moved against ``runs/signoff.csv``, whose four configurations'
+rows were compared (20, 21, 20 and 21 figures). Commit ``5e9851f`` is
+release 1.1 (tag ``v1.1``).
