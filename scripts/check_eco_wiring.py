@@ -3,19 +3,14 @@
 # check_eco_wiring.py: wiring held outside the ECO's changed nets
 # ==========================================================================
 
-import argparse
 import sys
 
-from eco_splice import sections
+from eco_splice import parse_arguments, sections
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--released", required=True, help="final DEF of the released layout")
-    parser.add_argument("--eco", required=True, help="final DEF of the ECO")
-    parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+    arguments = parse_arguments(__doc__, {"--released": "final DEF of the released layout",
+                                          "--eco": "final DEF of the ECO"})
 
     try:
         changed = set(open(arguments.nets).read().split())

@@ -58,13 +58,19 @@ def supply_pins_last(lines):
     return lines[:start + 1] + signal + supply + lines[end:]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="DEF with every net but the changed ones routed")
-    parser.add_argument("--routed", required=True, help="DEF in which the changed nets were routed")
+def parse_arguments(description, layouts):
+    """Two DEF files, given as {option: help}, the changed nets and an output."""
+    parser = argparse.ArgumentParser(description=description)
+    for option, text in layouts.items():
+        parser.add_argument(option, required=True, help=text)
     parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
     parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+    return parser.parse_args()
+
+
+def main():
+    arguments = parse_arguments(__doc__, {"--base": "DEF with every net but the changed ones routed",
+                                          "--routed": "DEF in which the changed nets were routed"})
 
     try:
         names = open(arguments.nets).read().split()
