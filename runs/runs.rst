@@ -821,3 +821,66 @@ IR sum at 1.25 x, VDD and VSS          1.867%, 1.615%      1.865%, 1.660%
 No figure moved against ``runs/signoff.csv``, whose four configurations'
 rows were compared (20, 21, 20 and 21 figures). Commit ``5e9851f`` is
 release 1.1 (tag ``v1.1``).
+
+6. After release 1.1
+====================
+
+6.1 Flat timing in OpenSTA
+--------------------------
+
+The flat clock and timing checks run the OpenSTA commands of
+``scripts/flat_design.tcl``, ``flat_timing.tcl`` and ``flat_clock.tcl`` in
+the router's timer. The same scripts were run once in OpenSTA 3.1.0
+(``sta``) on the sign-off netlists and parasitics of the release run of
+section 5.5, by ``make check-flat-timing check-clock CHECK_TIMER="sta
+-no_splash -exit"`` with the ECO's sign-off folders and an output folder of
+its own.
+
+The clock check passed in OpenSTA, with every figure within 0.1 ps of the
+router's timer. The timing check could not finish. Both function-mode
+sessions stopped in the length-four hop search (``find_timing_paths``
+through the tiles' pins), the slow one with a segmentation fault and the
+fast one with a failed assertion inside OpenSTA, with two threads a
+session and again with one, and the check reported that it cannot run:
+
+.. code-block:: text
+
+   reason the session of .../flat_timing/slow_func.log failed (exit -11): ... slack measured after 321 s
+   stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
+
+The slack figures were then taken from the same script with the hop search
+left out, and the hops by ``report_checks`` between the two registers of
+each worst hop that the router's timer found. Both timers are compared in
+the table below (release 1.1, in ps; release 1.0 gave the same pairs for
+its function mode, hold at SS being +18.1 in both).
+
+========================================  ==============  ========
+Figure                                    Router's timer  OpenSTA
+========================================  ==============  ========
+Setup WNS, func, SS                       +30.4           +39.0
+Hold WNS, func, SS                        +17.9           +17.9
+Setup WNS, func, FF                       +246.1          +246.2
+Hold WNS, func, FF                        +4.9            +4.9
+Setup WNS, shift, SS                      +5570.7         +5574.9
+Hold WNS, shift, SS                       +17.9           +19.1
+Setup WNS, shift, FF                      +5725.5         +5727.1
+Hold WNS, shift, FF                       +4.9            +4.9
+Length-four hop, SS                       +326.8          +333.8
+Length-four hop, FF                       +608.8          +609.0
+Length-one hold hop, SS                   +204.2          +222.5
+Length-one hold hop, FF                   +85.7           +94.9
+``fabric_clk`` insertion, SS and FF       373.0, 266.9    373.1, 266.9
+``fabric_clk`` skew, SS and FF            30.6, 32.3      30.6, 32.3
+``scan_en`` settling                      523.0           523.1
+========================================  ==============  ========
+
+The worst setup path is the same in both timers, a configuration bit
+through the crossbar into cluster output 0 of site 1, with +30.4 ps in
+every tile in the router's timer and +39.0 ps in OpenSTA. Of the 8.6 ps,
+6.6 ps lie on one AO33x2 arc (73.9 ps against 67.3 ps). On the length-one
+hold hop the router's timer takes 8.8 ps for an AO332x1 arc where OpenSTA
+takes 17.5 ps. No figure is kinder in the router's timer, so the flat
+checks' verdicts stand, and the flat hold margin of +4.9 ps is the same in
+both. OpenSTA's own hop search was not run to its end, and release 1.0's
+shift mode was not timed in OpenSTA. Each OpenSTA session took 5 to 6
+minutes, against about 30 s in the router's timer.

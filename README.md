@@ -82,8 +82,12 @@ fails:
   start has the same content as the layout (`runs/runs.rst`, 5.3).
 - Nothing in the hardware refuses an image of the other release; the host
   must run the release probe first (Integration Notes, 10.1).
-- The flat checks run in the router's timer and were not compared with
-  OpenSTA. No delay-annotated gate-level simulation was run.
+- The flat checks run in the router's timer. Run once in OpenSTA on the
+  release run's files, the same scripts gave equal or kinder figures (flat
+  setup +39.0 ps against +30.4 ps, hold +4.9 ps in both, clock figures
+  within 0.1 ps), but OpenSTA crashed in the hop search, so its hop figures
+  come from reports between the same registers (`runs/runs.rst`, 6.1).
+  No delay-annotated gate-level simulation was run.
 
 ## Exit criteria
 
