@@ -884,3 +884,17 @@ checks' verdicts stand, and the flat hold margin of +4.9 ps is the same in
 both. OpenSTA's own hop search was not run to its end, and release 1.0's
 shift mode was not timed in OpenSTA. Each OpenSTA session took 5 to 6
 minutes, against about 30 s in the router's timer.
+
+6.2 Time stamps in the tile's GDS
+---------------------------------
+
+The tile's GDS is not written byte for byte the same twice, which is why
+section 5.3 needed a second run of the tile's ECO sign-off. Read record by
+record, the release run's tile GDS and that of the work tree's build of
+2026-12-20, whose DEF has the same checksum, hold the same 3,730,218
+records, and only the time fields of the library header and of the 154
+structure headers differ. The ECO tile's GDS of both builds (3,742,086
+records, equal DEF checksums) differs in the same 155 records alone. The
+geometry is the same, but the fabric's ``levels`` check must judge a tile
+GDS that a tile sign-off of the same build has judged, as ``make signoff``
+orders them.
