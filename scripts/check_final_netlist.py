@@ -78,7 +78,7 @@ class Run:
         return (order, self.test != "random_configs")
 
 
-def simulate(run, simulator, random_start, files, cases, folder, timeout):
+def simulate(run, simulator, random_start, files, cases, folder, timeout, known=None):
     folder.mkdir(parents=True, exist_ok=True)
     command = shlex.split(simulator)
     if run.start == "random":
@@ -99,15 +99,16 @@ def simulate(run, simulator, random_start, files, cases, folder, timeout):
 
     if code is None:
         run.problems.append(f"timed out after {timeout} s")
-    elif read_log(run, folder) and code != 0:
+    elif read_log(run, folder, known) and code != 0:
         run.problems.append(f"the simulator exited {code}")
     return run
 
 
-def read_log(run, folder):
-    """Judges the run's log, and returns False if the bench stopped on a failure."""
+def read_log(run, folder, known=None):
+    """Judges the run's log, and returns False if the bench stopped on a failure. Simulator
+    messages that match known are left to the caller."""
     messages = [line.strip() for line in (folder / "stderr.log").read_text(errors="replace").splitlines()
-                if line.strip() and not NOTE_LINE.match(line)]
+                if line.strip() and not NOTE_LINE.match(line) and not (known and known.match(line))]
     if messages:
         run.problems.append(f"{len(messages)} simulator messages, the first: {messages[0][:200]}")
 
@@ -157,6 +158,22 @@ def read_log(run, folder):
     if not any(RESULTS_LINE.match(line) for line in run.transcript):
         run.problems.append("the monitor gave no closing line")
     return True
+
+
+def compare_with_rtl(run, rtl, ignore=()):
+    """Adds a problem where a run that passed logs other figures, lines or beats than the RTL's.
+    Figures named in ignore are not compared."""
+    if rtl.problems or run.problems:
+        return
+    differing = sorted(name for name in set(run.figures) | set(rtl.figures)
+                       if name not in ignore and run.figures.get(name) != rtl.figures.get(name))
+    if differing or run.lines != rtl.lines:
+        run.problems.append(f"figures {','.join(differing) or 'none'} or summary lines differ from the RTL's")
+    if run.transcript != rtl.transcript:
+        index = next((i for i, (a, b) in enumerate(zip(run.transcript, rtl.transcript)) if a != b),
+                     min(len(run.transcript), len(rtl.transcript)))
+        run.problems.append(f"beat {index} of {len(run.transcript)} logged differs from the RTL's "
+                            f"{len(rtl.transcript)}")
 
 
 # ==========================================================================
@@ -274,6 +291,27 @@ def judge_readback(report, run, frames, tiles):
 # ==========================================================================
 
 
+def read_bench(path, cases, needed):
+    """The design, its bench, the bench's tests and its case folder. Every test in needed must exist."""
+    design = json.loads(check_report.need_file(path, "design file").read_text())
+    bench = design.get("bench", {})
+    if not design.get("files") or bench.get("top") != "fabric_tb" or not bench.get("files"):
+        raise check_report.CannotRun(f"{path} has no files, or no bench with top fabric_tb")
+    tests = []
+    for plusarg in bench.get("plusargs", []):
+        match = re.fullmatch(r"\+test=(\w+)", plusarg)
+        if not match:
+            raise check_report.CannotRun(f"bench plusarg {plusarg} is not +test=NAME")
+        tests.append(match.group(1))
+    for name in needed:
+        if name not in tests:
+            raise check_report.CannotRun(f"the bench has no test {name}")
+    folder = pathlib.Path(cases or (bench.get("data") or ["tests/cases"])[0]).resolve()
+    if not folder.is_dir():
+        raise check_report.CannotRun(f"no case folder {folder}")
+    return design, bench, tests, folder
+
+
 def main():
     parser = argparse.ArgumentParser(description="Runs the fabric's bench on the top's final netlist with eight "
                                                  "copies of the tile's, from random and unknown register contents, "
@@ -306,25 +344,11 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
 
         # Design, bench and tests
-        design = json.loads(check_report.need_file(arguments.design, "design file").read_text())
-        bench = design.get("bench", {})
-        if not design.get("files") or bench.get("top") != "fabric_tb" or not bench.get("files"):
-            raise check_report.CannotRun(f"{arguments.design} has no files, or no bench with top fabric_tb")
-        tests = []
-        for plusarg in bench.get("plusargs", []):
-            match = re.fullmatch(r"\+test=(\w+)", plusarg)
-            if not match:
-                raise check_report.CannotRun(f"bench plusarg {plusarg} is not +test=NAME")
-            tests.append(match.group(1))
-        for name in ["config_readback", "workload", *arguments.leave_out]:
-            if name not in tests:
-                raise check_report.CannotRun(f"the bench has no test {name}")
+        design, bench, tests, cases = read_bench(arguments.design, arguments.cases,
+                                                 ["config_readback", "workload", *arguments.leave_out])
         for name in ["config_readback", "workload"]:
             if name in arguments.leave_out:
                 raise check_report.CannotRun(f"test {name} may not be left out")
-        cases = pathlib.Path(arguments.cases or (bench.get("data") or ["tests/cases"])[0]).resolve()
-        if not cases.is_dir():
-            raise check_report.CannotRun(f"no case folder {cases}")
         frames = read_frames(arguments.frames, arguments.tiles)
         if not shutil.which(shlex.split(arguments.simulator)[0]):
             raise check_report.CannotRun(f"no simulator {shlex.split(arguments.simulator)[0]} on the path")
@@ -376,20 +400,8 @@ def main():
         # Every netlist run against the RTL run of its test
         reference = {run.test: run for run in runs if run.design == "rtl"}
         for run in runs:
-            if run.design == "rtl":
-                continue
-            rtl = reference[run.test]
-            if rtl.problems or run.problems:
-                continue
-            if run.figures != rtl.figures or run.lines != rtl.lines:
-                differing = sorted(name for name in set(run.figures) | set(rtl.figures)
-                                   if run.figures.get(name) != rtl.figures.get(name))
-                run.problems.append(f"figures {','.join(differing) or 'none'} or summary lines differ from the RTL's")
-            if run.transcript != rtl.transcript:
-                index = next((i for i, (a, b) in enumerate(zip(run.transcript, rtl.transcript)) if a != b),
-                             min(len(run.transcript), len(rtl.transcript)))
-                run.problems.append(f"beat {index} of {len(run.transcript)} logged differs from the RTL's "
-                                    f"{len(rtl.transcript)}")
+            if run.design != "rtl":
+                compare_with_rtl(run, reference[run.test])
 
         for run in sorted(runs, key=lambda run: run.name):
             report.figure(run.name, "fail" if run.problems else "pass")

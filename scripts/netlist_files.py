@@ -24,9 +24,11 @@ class Module:
         self.name = name
         self.ports = ports
         self.instances = collections.Counter()
-        for master, _ in INSTANCE.findall(body):
+        self.names = {}
+        for master, instance in INSTANCE.findall(body):
             if master not in KEYWORDS:
                 self.instances[master] += 1
+                self.names[instance.lstrip("\\")] = master
         unconnected = collections.Counter(master for master, _ in UNCONNECTED.findall(body))
         self.physical = {master for master, count in unconnected.items() if count == self.instances[master]}
 

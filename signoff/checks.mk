@@ -162,12 +162,40 @@ check-final-netlist:
 	  $(foreach test,$(FINAL_NETLIST_LEAVE_OUT),--leave-out $(test)) \
 	  --work $(CHECKS_OUT)/final_netlist --out $(CHECKS_OUT)/final-netlist.txt
 
+# The same bench with the kit's timed cell models, and delays written flat
+# from the sign-off runs' netlists and parasitics: max delays of the slow
+# corner, min delays of the fast one. The netlist runs start from unknown
+# register contents.
+KIT_VERILOG = $(or $(PLATFORM_DIR),$(KIT_DIR))/verilog/stdcell
+
+# A bypassed route is not timed (Aizpute-eFPGA specification, section 4),
+# and the random and sweep configurations bypass switch-box outputs. Routes
+# through five bypasses miss the slow corner's period by up to 230 ps, so
+# these two tests run at the fast corner alone.
+TIMED_NETLIST_LEAVE_OUT ?= slow:random_configs slow:track_sweep
+
+# More options of the script, such as --corners slow --tests config_readback
+# --plusargs +period_ns=0.8, which shortens the fabric clock until it fails
+TIMED_NETLIST_OPTIONS ?=
+
+.PHONY: check-timed-netlist
+check-timed-netlist:
+	$(PYTHON) scripts/check_timed_netlist.py $(FLAT_LEVELS) --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
+	  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
+	  --slow-block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --fast-block-spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
+	  --slow-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
+	  --sdc constraints/fabric_func.sdc --kit-models $(KIT_VERILOG) --synchronizer sync_cell.stage1 \
+	  --monitor tb/final_netlist_monitor.sv --simulator "$(TIMED_NETLIST_SIMULATOR)" --messages $(TIMED_NETLIST_MESSAGES) \
+	  --rtl-simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
+	  $(foreach test,$(TIMED_NETLIST_LEAVE_OUT),--leave-out $(test)) $(TIMED_NETLIST_OPTIONS) \
+	  --jobs $(FINAL_NETLIST_JOBS) --work $(CHECKS_OUT)/timed_netlist --out $(CHECKS_OUT)/timed-netlist.txt
+
 # ==========================================================================
 # All checks
 # ==========================================================================
 
 OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency final-netlist \
-              bump-current bump-grid
+              timed-netlist bump-current bump-grid
 
 # The figures that each check's summary line quotes
 HEADLINE_hold-area     := tile_hold_area_pct fabric_hold_area_pct
@@ -181,6 +209,7 @@ HEADLINE_reset-x       := rtl_edges_unknown netlist_edges_unknown
 HEADLINE_latency       := stream_latency_cycles
 HEADLINE_final-netlist := runs runs_failed tests_left_out config_beats frames_read readback_rows_differing \
                           workload_stream_in_permille
+HEADLINE_timed-netlist := runs runs_failed timing_violations left_out
 HEADLINE_bump-current  := VDD_least_mA VDD_most_mA VSS_least_mA VSS_most_mA notes_tables
 HEADLINE_bump-grid     := straps_differing notes_table
 
