@@ -190,12 +190,27 @@ check-timed-netlist:
 	  $(foreach test,$(TIMED_NETLIST_LEAVE_OUT),--leave-out $(test)) $(TIMED_NETLIST_OPTIONS) \
 	  --jobs $(FINAL_NETLIST_JOBS) --work $(CHECKS_OUT)/timed_netlist --out $(CHECKS_OUT)/timed-netlist.txt
 
+# The workload on the RTL at 32 noc_clk phases 25 ps apart, once as it is
+# and once with a bench model of the synchronizer that delays its input by
+# 125 ps, the input FIFO pointers' clock-to-output and wire time at SS in the
+# released layout (110 to 126 ps). Each run must sustain the stream and keep
+# the latency of the interface (Interface, 4.2).
+STREAM_PHASE_DELAYS ?= 0 125
+
+.PHONY: check-stream-phase
+check-stream-phase:
+	$(PYTHON) scripts/check_stream_phase.py --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
+	  --monitor tb/final_netlist_monitor.sv --synchronizer rtl/sync_cell.sv --model tb/sync_cell_delayed.sv \
+	  --liberty $(SLOW_LIBERTY) --simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
+	  $(foreach delay,$(STREAM_PHASE_DELAYS),--delay-ps $(delay)) --min-permille 995 --latency-limit 8 \
+	  --jobs $(CHECK_THREADS) --work $(CHECKS_OUT)/stream_phase --out $(CHECKS_OUT)/stream-phase.txt
+
 # ==========================================================================
 # All checks
 # ==========================================================================
 
-OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency final-netlist \
-              timed-netlist bump-current bump-grid
+OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x latency stream-phase \
+              final-netlist timed-netlist bump-current bump-grid
 
 # The figures that each check's summary line quotes
 HEADLINE_hold-area     := tile_hold_area_pct fabric_hold_area_pct
@@ -207,6 +222,7 @@ HEADLINE_flat-timing   := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_
 HEADLINE_scan          := tile_status tile_chain_flops fabric_status fabric_chain_flops
 HEADLINE_reset-x       := rtl_edges_unknown netlist_edges_unknown
 HEADLINE_latency       := stream_latency_cycles
+HEADLINE_stream-phase  := runs runs_failed worst_in_permille_0 worst_in_permille_125 worst_latency_cycles_125
 HEADLINE_final-netlist := runs runs_failed tests_left_out config_beats frames_read readback_rows_differing \
                           workload_stream_in_permille
 HEADLINE_timed-netlist := runs runs_failed timing_violations left_out
