@@ -449,12 +449,13 @@ SDC      ``<level>_func.sdc``, ``_shift.sdc``        The constraints of function
 The following were not checked, and the accelerator's integration should
 allow for them.
 
-- No gate-level simulation with delays was run. The netlist simulations
-  model the cells without delay, and timing rests on static analysis alone.
+- The bench with SDF delays runs the random and sweep configurations at
+  the fast corner only, since bypassed routes are not timed.
 - No test patterns were generated, so the chains' fault coverage is not
   known. The scan check proves only that every chain shifts.
-- The flat timing and clock checks run in the router's timer and were not
-  compared with OpenSTA.
+- The flat timing and clock checks run in the router's timer. Compared once
+  with OpenSTA, they were equal or more pessimistic, but OpenSTA's own
+  search of the length-four hops did not complete.
 - Current density in the grid and at the bumps was not judged, and no
   dynamic drop was analysed. The activity leaves out glitch power.
 - The two levels' drops were analysed apart and added.
@@ -519,3 +520,35 @@ Fabric drop, VDD and VSS  1.046%, 0.854%        1.049%, 0.869%        SE
 The bump currents of release 1.1, written by ``make check-bump-current``
 from run SE into ``build/checks_eco/bump-current.rst``, differ from those of
 section 7.2 by 0.15 mA at most.
+
+11. Known fault
+===============
+
+In both releases the input stream falls short of its throughput at the slow
+corner. The input FIFO refuses a beat when its write-side fill count reaches
+6 (*Aizpute-eFPGA Interface*, section 4.2), and that count trails the read
+side by the round trip of the pointers through two synchronizers. With the
+pointers' clock-to-output and wire time of the layout (110 to 126 ps at SS)
+the round trip is one cycle longer than the limit covers, and
+``s_axis_tready`` is low in one cycle of eight under sustained input.
+
+The table below gives what was measured. Every beat is still accepted in
+order, and in every other bench run on the final netlists with SDF delays
+the beats at the ports equal the RTL's. The output stream was not measured
+under these delays, since the bench stops at the input's shortfall.
+
+======================================  ==================================
+Case                                    Input beats a 1,000 fabric cycles
+======================================  ==================================
+RTL, no crossing delay, any phase       1,000
+RTL, 50 ps crossing delay               875 at 16 of 32 phases
+RTL, 100 ps or more                     875 at every phase
+Final netlists, SDF delays at SS        875
+Final netlists, SDF delays at FF        1,000 (one phase run)
+======================================  ==================================
+
+A NoC that needs the full input rate must allow for 12.5% less at the slow
+corner, and at some clock phases at faster corners too. The fault is in the
+spine's RTL, and a fill limit of 7 cures it in simulation, but no release
+carries that change.
+

@@ -287,7 +287,9 @@ gives at least 995 output beats in every 1,000 fabric cycles. The input FIFO
 refuses a beat when its write-side fill count (the input register and the
 written entries, less the read pointer as last synchronized) has reached 6.
 A lower limit starves the read side (833 beats in 1,000 at 5), and a higher
-one queues more beats ahead of each new one.
+one queues more beats ahead of each new one. Releases 1.0 and 1.1 miss the
+input rate once the pointers' crossing delays of the layout are added
+(*Aizpute-eFPGA Integration Notes*, section 11).
 
 A stream beat reaches the first register of row 0 at most 8 fabric cycles
 after its ``s_axis`` handshake, with the input held at one beat per cycle

@@ -898,3 +898,83 @@ records, equal DEF checksums) differs in the same 155 records alone. The
 geometry is the same, but the fabric's ``levels`` check must judge a tile
 GDS that a tile sign-off of the same build has judged, as ``make signoff``
 orders them.
+
+6.3 Bench with SDF delays
+-------------------------
+
+``make check-timed-netlist`` runs every bench test on the final netlists of
+both levels with the kit's timed cell models and the SDF of each corner,
+written flat from the sign-off runs' netlists and parasitics. The netlist
+runs start from unknown register contents, take max delays at SS and min
+delays at FF, and keep every timing check of the cells but the data checks
+of the 24 synchronizer first stages (288 checks). The random and sweep
+configurations run at FF alone, because they route through bypassed
+segments, which are not timed: with the bypass arcs enabled, the timer
+finds routes through five bypasses that miss the slow corner's period by
+up to 229 ps. The check was seen failing with the fabric clock at 0.8 ns
+(14 setup violations and unknown output data in ``config_readback``).
+
+On the files of the release run of section 5.5 (``CHECK_THREADS=6``), both
+releases gave the same verdict:
+
+.. code-block:: text
+
+   release 1.0: status fail  runs 34  runs_failed 1  timing_violations 0  elapsed_s 1061
+   release 1.1: status fail  runs 34  runs_failed 1  timing_violations 0  elapsed_s 1128
+   timed-netlist: FAIL: slow_unknown_workload: BENCH FAIL input: 875 beats in window 0 of 1000 fabric_clk cycles (5162.371 ns)
+
+Every other run, 21 on the netlists and 12 on the RTL, passed with its
+beats and figures equal to the RTL's. The length of a test in cycles is
+recorded but not compared, because every crossing between the clocks takes
+longer in the netlist (``fabric_reset`` 3,725 cycles against 3,524 in the
+RTL). Every SDF value was applied (212,115 cells, 4,491,421 path delays,
+720,159 wire delays and 1,785,552 timing checks). The longest run took 15
+minutes and the whole check 18 to 19, in 1.4 GB a simulation.
+
+6.4 Input stream throughput and the FIFO's fill limit
+-----------------------------------------------------
+
+The failing workload run was traced to the input FIFO. Its write side
+refuses a beat once its fill count, taken against the read pointer as last
+synchronized, reaches 6. The count comes back through two synchronizers,
+and in the zero-delay RTL that round trip fits the limit exactly. In the
+layout, each pointer reaches its synchronizer 110 to 126 ps after its clock
+edge at SS (clock-to-output of the pointer's register and one inverter),
+which adds a cycle to the round trip at some phases or at all of them. The
+write side then stalls one beat in eight.
+
+``make check-stream-phase`` runs the workload on the RTL at 32 ``noc_clk``
+phases 25 ps apart, as it is and with a bench model of the synchronizer
+that delays its input, and requires at least 995 beats a 1,000 cycles and
+a latency of at most 8 cycles in every run. The table below gives the runs
+of the released RTL and of a copy with a fill limit of 7, which was not
+made in either release.
+
+===========================  ==================  ==================
+Synchronizer input delay     Fill limit 6        Fill limit 7
+===========================  ==================  ==================
+0 ps                         32 of 32 pass,      32 of 32 pass,
+                             latency 7           latency 7
+50 ps                        16 of 32 fail       not run
+                             (875)
+100 ps                       32 of 32 fail       not run
+                             (875)
+125 ps (check)               32 of 32 fail       32 of 32 pass,
+                             (875)               latency up to 8
+150 ps                       32 of 32 fail       32 of 32 pass,
+                             (875)               latency up to 8
+===========================  ==================  ==================
+
+The 50, 100 and 150 ps rows were run with edited copies of the
+synchronizer before the check was written. The check fails on release 1.0
+and on release 1.1 alike, and passes on the copy with a limit of 7. At
+exact coincidences of a ``noc_clk`` edge with a falling ``fabric_clk`` edge
+(phases of 100, 300, 500 and 700 ps) the zero-delay RTL also gave 875 with
+a limit of 6, and 1,000 one picosecond either side. The check's phases keep
+clear of them.
+
+A limit of 7 changes the spine's netlist, and a latency of 8 cycles at 125
+ps leaves no margin on the latency bound. The pointer crossings are bounded
+only by the 800 ps ``set_max_delay`` of the constraints, which allows far
+more delay than the limit can cover. Neither release is changed, and both
+checks stand in ``signoff/pending``.

@@ -40,6 +40,18 @@ whose DEF checksums equal those recorded at 1.0. Configuration images of
 1.0 run wrong on 1.1 with a good status; the release probe tells the two
 apart (Interface, 7).
 
+Two checks added after release 1.1 fail on both releases, so the design is
+not signed off in full: the sign-off command passes at every level, but not
+every one of the project's own checks does. The input FIFO's fill limit
+covers the round trip of its pointers between the clocks only in the
+zero-delay RTL. With the delays of the layout at SS, the input stream
+sustains 875 beats in 1,000 fabric cycles at every clock phase, against at
+least 995, as the bench shows on the final netlists with SDF delays and on
+the RTL with the synchronizers' inputs delayed (`runs/runs.rst`, 6.3 and
+6.4). A fill limit of 7 passes in the RTL, but it changes the spine's
+netlist and was not made. Both checks stand in `signoff/pending`, and the
+integration notes list the fault (Integration Notes, 11).
+
 Release 1.0 is commit `06a6cdf` (tag `v1.0`). The RTL is frozen at
 `LUTS_PER_CLUSTER` = 6; one change was made after the freeze, C2 in the
 review table, and release 1.1 changes only the switch-box pattern.
@@ -56,11 +68,12 @@ review table, and release 1.1 changes only the switch-box pattern.
 | Tile sign-off, 1.1 (ECO) | **SIGNOFF PASS** under the release bars, `frozen`, `goals` (0 cells added, removed, resized or moved), `lock` and `record` among 29 checks |
 | Fabric sign-off, 1.1 (ECO) | **SIGNOFF PASS** under the release bars, `frozen` (23 items), `rebuilt`, `levels`, `lock` and `record` among 32 checks |
 | Tile and fabric sign-off, 1.0 | **SIGNOFF PASS** under the release bars (tile 28 checks, fabric 32), rebuilt in the same run with the released DEF checksums |
-| Project's own checks | All twelve pass on each release: hold area, SLVT, utilization and channels, IR sum, flat clock, flat timing, scan shift, four-state reset, latency, final netlists, bump currents, bump grid |
+| Project's own checks | All twelve of the release run pass on each release: hold area, SLVT, utilization and channels, IR sum, flat clock, flat timing, scan shift, four-state reset, latency, final netlists, bump currents, bump grid |
+| Own checks added after release 1.1 | **Fail** on both releases: `stream-phase` (875 input beats a 1,000 cycles at all 32 phases with 125 ps crossing delay) and `timed-netlist` (33 of 34 runs pass with no timing-check violation; the SS workload run stops at 875), both in `signoff/pending` |
 | Hand-off views | `make handoff`: GDS, LEF, Liberty and SPEF of each corner, netlist, func and shift SDC of both levels, with a manifest, for each release |
 
-`signoff/pending` lists no open item. Known weaknesses that no check
-fails:
+`signoff/pending` lists the two failing checks above. Known weaknesses
+that no check fails:
 
 - Hold margins are thin: +4.9 ps in the tile at FF in both releases, and
   +4.9 ps flat across both levels at FF.
@@ -87,7 +100,9 @@ fails:
   setup +39.0 ps against +30.4 ps, hold +4.9 ps in both, clock figures
   within 0.1 ps), but OpenSTA crashed in the hop search, so its hop figures
   come from reports between the same registers (`runs/runs.rst`, 6.1).
-  No delay-annotated gate-level simulation was run.
+- The bench with SDF delays runs the random and sweep configurations at FF
+  alone, since their bypassed routes are not timed and miss SS by up to
+  229 ps. It checks no figure of cycle counts against the RTL's.
 
 ## Exit criteria
 
@@ -97,7 +112,7 @@ release 1.1 (release 1.0 passed the same in the same run):
 | Criterion | Run | Result |
 |---|---|---|
 | Both levels signed off from one clean build, IR target met from the real bump array at 1.25 times peak-workload power | Release run, sign-off of both levels and the IR sum (*own*) | SIGNOFF PASS at both levels of both releases; 1.1 drop summed at 1.25 x: 1.87% VDD and 1.66% VSS against 3%, fed only at the 28 bumps |
-| Configuration load, readback and peak workload pass on the final netlist | Release run, `make check-final-netlist` of each release (*own*) | Spine and eight tiles as final netlists: 282-beat load, all 8 frames read back bit for bit, workload figures equal to the RTL's, the probe on its release's result bit; 40 runs pass in each release |
+| Configuration load, readback and peak workload pass on the final netlist | Release run, `make check-final-netlist` of each release (*own*); `make check-timed-netlist` on the release run's files | Spine and eight tiles as final netlists: 282-beat load, all 8 frames read back bit for bit, workload figures equal to the RTL's, the probe on its release's result bit; 40 runs pass in each release. With SDF delays, load and readback pass at SS and FF, and the workload passes at FF but misses its throughput at SS (875 input beats a 1,000 cycles) |
 | Handed over: tile abstract and GDS, fabric GDS, bump map and grid description, IR report | Release run, `make handoff` | 22 views with a manifest for each release in `build/handoff` and `build/handoff_eco`; bump map, grid and IR report in `doc/integration.rst` and the specification's section 7 |
 
 ## Targets and results
@@ -114,7 +129,7 @@ levels flat).
 | NoC clock | 1.25 GHz | none | met in the same run (its slack items cover both clocks) |
 | Length-four hop, setup | one cycle | none | +326.8 ps (+338.0) at SS, flat (*own*) |
 | Length-one hop between tiles, hold | no miss | none | +85.7 ps (+82.8) at FF, flat (*own*) |
-| Stream throughput, in and out | at least 995 a 1,000 cycles | 1000, 1000 (bench) | same bench |
+| Stream throughput, in and out | at least 995 a 1,000 cycles | 1000, 1000 (bench) | same bench; **875 in** with SS delays, on the final netlists and on the RTL at every phase (*own*, open) |
 | Whole configuration | at most 400 beats | 282 (bench) | same bench; 282 on the final netlists (*own*) |
 | Stream beat to row 0 | at most 8 cycles | 7, derived at the ports (bench) | same bench (*own* check: 7) |
 | Static IR drop per rail | 1.0% tile, 1.4% fabric at workload power; 3% summed at 1.25 x | 0.44% VDD, 0.46% VSS at 6.97 mW (0.45%, 0.44% at 6.84 mW) | 1.05% VDD, 0.87% VSS at 70.7 mW (1.05%, 0.85% at 69.7 mW); summed at 1.25 x: 1.87% VDD, 1.66% VSS (1.87%, 1.62%) (*own*) |
@@ -165,6 +180,7 @@ sharing the machine. Other targets:
 | `make eco-reach`, `make eco-model` | The reach check of both patterns, the patched model's tests and cases |
 | `make check-released` | The released DEF files against the checksums of release 1.0 |
 | `make own-checks`, `make own-checks-eco` | The project's own checks of each release, after its sign-off runs |
+| `make check-stream-phase`, `make check-timed-netlist` | The input stream at 32 clock phases on the RTL with crossing delays, and the bench on the final netlists with SDF delays; both among the own checks, and both fail on both releases |
 | `make handoff` | Every hand-off view of both levels of each release in `build/handoff` and `build/handoff_eco`, with manifests |
 | `make signoff` | Both releases from a clean checkout to GDS, the sign-off command on each level, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make doc-images` | The routed pictures of both levels in `doc/images/` |
