@@ -930,6 +930,9 @@ longer in the netlist (``fabric_reset`` 3,725 cycles against 3,524 in the
 RTL). Every SDF value was applied (212,115 cells, 4,491,421 path delays,
 720,159 wire delays and 1,785,552 timing checks). The longest run took 15
 minutes and the whole check 18 to 19, in 1.4 GB a simulation.
+``check_final_netlist.py`` now shares its bench reader and its comparison
+with the RTL with this check, and ``make check-final-netlist`` on release
+1.0's files of the same run passed again with 40 of 40 runs.
 
 6.4 Input stream throughput and the FIFO's fill limit
 -----------------------------------------------------

@@ -19,13 +19,15 @@ owner in `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is commit `5e9851f` (tag `v1.1`), signed off on 2026-12-21
-by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an
-empty build folder (67 min 53 s from 03:33 UTC). That run built and signed
-off release 1.0 and release 1.1 at both levels, SIGNOFF PASS each under the
-release bars, ran the project's own checks of both releases, all passing,
-and wrote the hand-off views of both. Every figure below comes from that
-run (`runs/runs.rst`, section 5.5) unless it names another.
+Release 1.1 is commit `5e9851f` (tag `v1.1`). One `make signoff
+SIGNOFF_FLAGS=--release` of it from a fresh clone with an empty build folder
+(67 min 53 s from 03:33 UTC on 2026-12-21) built release 1.0 and release
+1.1 at both levels, gave SIGNOFF PASS at each under the release bars, ran
+the twelve own checks of that commit on both releases, all passing, and
+wrote the hand-off views of both. Every figure below comes from that run
+(`runs/runs.rst`, section 5.5) unless it names another. The two own checks
+added since, by commits `7e94401` and `9fc3035`, were run on that run's
+files (sections 6.3 and 6.4).
 
 Release 1.1 joins the four routing planes of release 1.0: the right turn
 of every switch-box multiplexer (select 2) reads the next plane, so turns
@@ -61,7 +63,7 @@ review table, and release 1.1 changes only the switch-box pattern.
 | Specification, interface, review table (R1 to R10, S1 to S6, C1, C2, L1 to L12, E1 to E4) | Closed |
 | Reference model and generated cases | Closed for both releases; reach check passes on 1.1 and fails on 1.0 |
 | RTL of both levels | Frozen; C2 after the freeze; release 1.1 as a patch |
-| Testbench, 12 runs, the release probe among them | All pass on the RTL of both releases, on each level's gate runs, and on the final netlists of both levels together (*own*) |
+| Testbench, 12 runs, the release probe among them | All pass on the RTL of both releases, on each level's gate runs, and on the final netlists of both levels together (*own*); with SDF delays all but the workload at SS (*own*) |
 | Mutants | 1.1: fabric 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20; 1.0: fabric 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 |
 | Coverage | 100% of lines, 98.6% of branches (fabric run of both releases); in CI |
 | Deliberate faults of R1, R2, R3, R5, R6, R7 | Each fails its bench run, as the released fabric's `faults` check |
