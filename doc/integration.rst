@@ -528,9 +528,10 @@ In both releases the input stream falls short of its throughput at the slow
 corner. The input FIFO refuses a beat when its write-side fill count reaches
 6 (*Aizpute-eFPGA Interface*, section 4.2), and that count trails the read
 side by the round trip of the pointers through two synchronizers. With the
-pointers' clock-to-output and wire time of the layout (110 to 126 ps at SS)
-the round trip is one cycle longer than the limit covers, and
-``s_axis_tready`` is low in one cycle of eight under sustained input.
+pointers' clock-to-output and wire time of the layout (110 to 126 ps at SS,
+51 to 59 ps at FF) the round trip can be one cycle longer than the limit
+covers, and ``s_axis_tready`` is then low in one cycle of eight under
+sustained input.
 
 The table below gives what was measured. Every beat is still accepted in
 order, and in every other bench run on the final netlists with SDF delays
@@ -541,14 +542,14 @@ under these delays, since the bench stops at the input's shortfall.
 Case                                    Input beats a 1,000 fabric cycles
 ======================================  ==================================
 RTL, no crossing delay, any phase       1,000
-RTL, 50 ps crossing delay               875 at 16 of 32 phases
+RTL, 55 ps crossing delay (FF)          875 at 16 of 32 phases
 RTL, 100 ps or more                     875 at every phase
 Final netlists, SDF delays at SS        875
-Final netlists, SDF delays at FF        1,000 (one phase run)
+Final netlists, SDF delays at FF        1,000 at the one phase run
 ======================================  ==================================
 
 A NoC that needs the full input rate must allow for 12.5% less at the slow
-corner, and at some clock phases at faster corners too. The fault is in the
+corner, and at half the clock phases at the fast corner. The fault is in the
 spine's RTL, and a fill limit of 7 cures it in simulation, but no release
 carries that change.
 

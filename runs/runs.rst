@@ -930,6 +930,10 @@ longer in the netlist (``fabric_reset`` 3,725 cycles against 3,524 in the
 RTL). Every SDF value was applied (212,115 cells, 4,491,421 path delays,
 720,159 wire delays and 1,785,552 timing checks). The longest run took 15
 minutes and the whole check 18 to 19, in 1.4 GB a simulation.
+The SDF's delays are the timer's before its 5% derate: the write pointer's
+clock-to-output is 88.99 ps in the slow SDF and 93.4 ps in the timer's path
+report, and its inverter 18.64 ps against 19.6 ps.
+
 ``check_final_netlist.py`` now shares its bench reader and its comparison
 with the RTL with this check, and ``make check-final-netlist`` on release
 1.0's files of the same run passed again with 40 of 40 runs.
@@ -960,6 +964,8 @@ Synchronizer input delay     Fill limit 6        Fill limit 7
                              latency 7           latency 7
 50 ps                        16 of 32 fail       not run
                              (875)
+55 ps (FF, 51 to 59 ps)      16 of 32 fail       not run
+                             (875)
 100 ps                       32 of 32 fail       not run
                              (875)
 125 ps (check)               32 of 32 fail       32 of 32 pass,
@@ -969,7 +975,8 @@ Synchronizer input delay     Fill limit 6        Fill limit 7
 ===========================  ==================  ==================
 
 The 50, 100 and 150 ps rows were run with edited copies of the
-synchronizer before the check was written. The check fails on release 1.0
+synchronizer before the check was written, and the 55 ps row by the check
+with ``STREAM_PHASE_DELAYS=55``, the pointer crossings' delay at FF. The check fails on release 1.0
 and on release 1.1 alike, and passes on the copy with a limit of 7. At
 exact coincidences of a ``noc_clk`` edge with a falling ``fabric_clk`` edge
 (phases of 100, 300, 500 and 700 ps) the zero-delay RTL also gave 875 with

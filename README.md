@@ -47,8 +47,8 @@ not signed off in full: the sign-off command passes at every level, but not
 every one of the project's own checks does. The input FIFO's fill limit
 covers the round trip of its pointers between the clocks only in the
 zero-delay RTL. With the delays of the layout at SS, the input stream
-sustains 875 beats in 1,000 fabric cycles at every clock phase, against at
-least 995, as the bench shows on the final netlists with SDF delays and on
+sustains 875 beats in 1,000 fabric cycles at every clock phase, and at FF
+at half of them, against at least 995, as the bench shows on the final netlists with SDF delays and on
 the RTL with the synchronizers' inputs delayed (`runs/runs.rst`, 6.3 and
 6.4). A fill limit of 7 passes in the RTL, but it changes the spine's
 netlist and was not made. Both checks stand in `signoff/pending`, and the
