@@ -104,7 +104,8 @@ that no check fails:
   come from reports between the same registers (`runs/runs.rst`, 6.1).
 - The bench with SDF delays runs the random and sweep configurations at FF
   alone, since their bypassed routes are not timed and miss SS by up to
-  229 ps. It checks no figure of cycle counts against the RTL's.
+  229 ps. Its SDF holds the timer's delays without the 5% derate, and it
+  checks no figure of cycle counts against the RTL's.
 
 ## Exit criteria
 
