@@ -541,10 +541,10 @@ under these delays, since the bench stops at the input's shortfall.
 ======================================  ==================================
 Case                                    Input beats a 1,000 fabric cycles
 ======================================  ==================================
-RTL, no crossing delay, any phase       1,000
+RTL, no crossing delay, 32 phases       1,000
 RTL, 55 ps crossing delay (FF)          875 at 16 of 32 phases
-RTL, 100 ps or more                     875 at every phase
-Final netlists, SDF delays at SS        875
+RTL, 100 to 150 ps crossing delay       875 at each of 32 phases
+Final netlists, SDF delays at SS        875 at the one phase run
 Final netlists, SDF delays at FF        1,000 at the one phase run
 ======================================  ==================================
 
@@ -552,4 +552,3 @@ A NoC that needs the full input rate must allow for 12.5% less at the slow
 corner, and at half the clock phases at the fast corner. The fault is in the
 spine's RTL, and a fill limit of 7 cures it in simulation, but no release
 carries that change.
-

@@ -929,8 +929,8 @@ recorded but not compared, because every crossing between the clocks takes
 longer in the netlist (``fabric_reset`` 3,725 cycles against 3,524 in the
 RTL). Every SDF value was applied (212,115 cells, 4,491,421 path delays,
 720,159 wire delays and 1,785,552 timing checks). The longest run took 15
-minutes and the whole check 18 to 19, in 1.4 GB a simulation.
-The SDF's delays are the timer's before its 5% derate: the write pointer's
+minutes and the whole check 18 to 19, in 1.4 GB a simulation. The SDF's
+delays are the timer's before its 5% derate: the write pointer's
 clock-to-output is 88.99 ps in the slow SDF and 93.4 ps in the timer's path
 report, and its inverter 18.64 ps against 19.6 ps.
 
@@ -974,10 +974,11 @@ Synchronizer input delay     Fill limit 6        Fill limit 7
                              (875)               latency up to 8
 ===========================  ==================  ==================
 
-The 50, 100 and 150 ps rows were run with edited copies of the
-synchronizer before the check was written, and the 55 ps row by the check
-with ``STREAM_PHASE_DELAYS=55``, the pointer crossings' delay at FF. The check fails on release 1.0
-and on release 1.1 alike, and passes on the copy with a limit of 7. At
+The 50, 100 and 150 ps rows were run before the check was written, with
+copies of the synchronizer whose input took a fixed delay, and the 55 ps
+row by the check with ``STREAM_PHASE_DELAYS=55``, the pointer crossings'
+delay at FF. The check fails on release 1.0 and on release 1.1 alike, and
+passes on the copy with a limit of 7. At
 exact coincidences of a ``noc_clk`` edge with a falling ``fabric_clk`` edge
 (phases of 100, 300, 500 and 700 ps) the zero-delay RTL also gave 875 with
 a limit of 6, and 1,000 one picosecond either side. The check's phases keep

@@ -170,7 +170,7 @@ KIT_VERILOG = $(or $(PLATFORM_DIR),$(KIT_DIR))/verilog/stdcell
 
 # A bypassed route is not timed (Aizpute-eFPGA specification, section 4),
 # and the random and sweep configurations bypass switch-box outputs. Routes
-# through five bypasses miss the slow corner's period by up to 230 ps, so
+# through five bypasses miss the slow corner's period by up to 229 ps, so
 # these two tests run at the fast corner alone.
 TIMED_NETLIST_LEAVE_OUT ?= slow:random_configs slow:track_sweep
 
