@@ -274,6 +274,9 @@ check-final: $(BUILD)/final.done
 # Release 1.1, the switch-pattern ECO on the released layouts
 include flow/eco/eco.mk
 
+# Release 1.2, the input stream ECO on the release 1.1 fabric
+include flow/eco12/eco12.mk
+
 tile-%:
 	$(MAKE) LEVEL=tile $*
 

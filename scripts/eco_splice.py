@@ -58,11 +58,13 @@ def supply_pins_last(lines):
     return lines[:start + 1] + signal + supply + lines[end:]
 
 
-def parse_arguments(description, layouts):
+def parse_arguments(description, layouts, optional=None):
     """Two DEF files, given as {option: help}, the changed nets and an output."""
     parser = argparse.ArgumentParser(description=description)
     for option, text in layouts.items():
         parser.add_argument(option, required=True, help=text)
+    for option, text in (optional or {}).items():
+        parser.add_argument(option, help=text)
     parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
