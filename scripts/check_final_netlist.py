@@ -39,11 +39,18 @@ RESULTS_LINE = re.compile(r"^NETLIST results (\d+)$")
 # The simulator may add notes on its own stream, and nothing else.
 NOTE_LINE = re.compile(r"^[\w./-]+(:\d+)?: note: ")
 
-# Figures that the bench prints beside FIGURE cycles, by test
+# Figures that the bench prints beside FIGURE cycles, by test. The release
+# 1.2 bench renames its latency estimate from the output's timing, since
+# its monitor measures the latency at row 0.
 BENCH_FIGURES = {
     "workload": ["stream_in_permille", "stream_out_permille", "config_beats",
-                 "stream_total_latency_cycles", "stream_latency_cycles"],
+                 "stream_total_latency_cycles", "stream_latency_cycles|stream_latency_from_output_cycles"],
 }
+
+
+def bench_figure(run, name):
+    """The first of the figure's names that the run printed, else None."""
+    return next((choice for choice in name.split("|") if choice in run.figures), None)
 
 OP_WRITE = 1
 OP_READ  = 2
@@ -78,14 +85,10 @@ class Run:
         return (order, self.test != "random_configs")
 
 
-def simulate(run, simulator, random_start, files, cases, folder, timeout, known=None):
-    folder.mkdir(parents=True, exist_ok=True)
-    command = shlex.split(simulator)
-    if run.start == "random":
-        command += shlex.split(random_start.format(seed=run.seed))
-    command += ["-f", str(files), f"+test={run.test}", f"+cases={cases}"]
+def run_logged(command, folder, timeout):
+    """Runs command in folder with its output in stdout.log and stderr.log.
+    Returns its exit code, None after a time-out, and the seconds taken."""
     (folder / "command.txt").write_text(shlex.join(command) + "\n")
-
     began = time.monotonic()
     with open(folder / "stdout.log", "w") as out, open(folder / "stderr.log", "w") as err:
         process = subprocess.Popen(command, cwd=folder, stdout=out, stderr=err, start_new_session=True)
@@ -95,8 +98,16 @@ def simulate(run, simulator, random_start, files, cases, folder, timeout, known=
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             code = None
-    run.seconds = time.monotonic() - began
+    return code, time.monotonic() - began
 
+
+def simulate(run, simulator, random_start, files, cases, folder, timeout, known=None):
+    folder.mkdir(parents=True, exist_ok=True)
+    command = shlex.split(simulator)
+    if run.start == "random":
+        command += shlex.split(random_start.format(seed=run.seed))
+    command += ["-f", str(files), f"+test={run.test}", f"+cases={cases}"]
+    code, run.seconds = run_logged(command, folder, timeout)
     if code is None:
         run.problems.append(f"timed out after {timeout} s")
     elif read_log(run, folder, known) and code != 0:
@@ -153,8 +164,8 @@ def read_log(run, folder, known=None):
     if unparsed:
         run.problems.append(f"{len(unparsed)} log lines not understood, the first: {unparsed[0][:200]}")
     for name in ["cycles", *BENCH_FIGURES.get(run.test, [])]:
-        if name not in run.figures:
-            run.problems.append(f"no FIGURE {name}")
+        if bench_figure(run, name) is None:
+            run.problems.append(f"no FIGURE {name.replace('|', ' or ')}")
     if not any(RESULTS_LINE.match(line) for line in run.transcript):
         run.problems.append("the monitor gave no closing line")
     return True
@@ -424,8 +435,9 @@ def main():
         for run in first:
             if run.test == "workload":
                 for name in BENCH_FIGURES["workload"]:
-                    report.figure(f"workload_{name}", run.figures.get(name, "none"))
-                    report.figure(f"rtl_workload_{name}", reference["workload"].figures.get(name, "none"))
+                    chosen = bench_figure(run, name) or name.split("|")[0]
+                    report.figure(f"workload_{chosen}", run.figures.get(chosen, "none"))
+                    report.figure(f"rtl_workload_{chosen}", reference["workload"].figures.get(chosen, "none"))
         report.figure("slowest_run_s", round(max(run.seconds for run in runs)))
         report.figure("elapsed_s", round(time.monotonic() - began))
 

@@ -3,19 +3,34 @@
 # ==========================================================================
 
 import argparse
+import math
 import pathlib
 import re
 
 import check_report
 
-FIGURE = re.compile(r"^FIGURE stream_latency_cycles\s+(\S+)\s*$", re.M)
-LINE = re.compile(r"^FIGURE stream_latency_cycles\b.*$", re.M)
+PERIOD = re.compile(r"^test workload, fabric_clk ([\d.]+) ns,", re.M)
+
+
+def figure(text, log, name, pattern):
+    """The one value of FIGURE name in the log, which must match pattern."""
+    lines = re.findall(rf"^FIGURE {re.escape(name)}\b.*$", text, re.M)
+    if not lines:
+        raise check_report.CannotRun(f"{log} prints no FIGURE {name}")
+    if len(lines) > 1:
+        raise check_report.CannotRun(f"{log} prints FIGURE {name} {len(lines)} times")
+    value = re.fullmatch(rf"FIGURE {re.escape(name)}\s+({pattern})\s*", lines[0])
+    if not value:
+        raise check_report.CannotRun(f"{log}: unreadable line {lines[0]!r}")
+    return value.group(1)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Stream latency from the workload run's log, which must pass.")
     parser.add_argument("--log", nargs="+", required=True, help="logs of the workload run, in order of preference")
     parser.add_argument("--limit", type=int, default=8, help="most fabric cycles")
+    parser.add_argument("--figure", default="stream_latency_cycles", help="the latency in whole fabric cycles")
+    parser.add_argument("--ns-figure", help="the same latency in ns, which the cycles must round up")
     parser.add_argument("--out", required=True, help="figures as key value lines")
     arguments = parser.parse_args()
 
@@ -26,20 +41,24 @@ def main():
         log = found[0]
         text = log.read_text(errors="replace")
 
-        lines = LINE.findall(text)
-        if not lines:
-            raise check_report.CannotRun(f"{log} prints no FIGURE stream_latency_cycles")
-        if len(lines) > 1:
-            raise check_report.CannotRun(f"{log} prints FIGURE stream_latency_cycles {len(lines)} times")
-        value = FIGURE.match(lines[0])
-        if not value or not value.group(1).isdigit():
-            raise check_report.CannotRun(f"{log}: unreadable line {lines[0]!r}")
+        cycles = int(figure(text, log, arguments.figure, r"\d+"))
         if not re.search(r"^BENCH PASS\s*$", text, re.M) or re.search(r"BENCH FAIL", text):
             raise check_report.CannotRun(f"{log}: the run did not pass, so its figure does not stand")
-
-        cycles = int(value.group(1))
         report.figure("log", str(log).replace(" ", "_"))
+        report.figure("figure", arguments.figure)
         report.figure("stream_latency_cycles", cycles)
+
+        # A bench that measures the time itself gives it in ns too
+        if arguments.ns_figure:
+            latency = float(figure(text, log, arguments.ns_figure, r"\d+(?:\.\d+)?"))
+            period = PERIOD.search(text)
+            if not period or float(period.group(1)) <= 0:
+                raise check_report.CannotRun(f"{log} gives no fabric_clk period for the workload")
+            report.figure("stream_latency_ns", f"{latency:.2f}")
+            rounded = math.ceil(latency / float(period.group(1)) - 0.001)
+            report.require(rounded == cycles, f"{arguments.ns_figure} {latency} ns makes {rounded} cycles, "
+                                              f"but {arguments.figure} is {cycles}")
+
         report.figure("limit_cycles", arguments.limit)
         report.require(cycles <= arguments.limit,
                        f"a stream beat takes {cycles} fabric cycles to row 0, over {arguments.limit}")
