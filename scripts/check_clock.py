@@ -8,11 +8,22 @@ import concurrent.futures
 import check_report
 import flat_session
 
+# Gray pointers into the two-flop synchronizers, in the fabric's flat names:
+# direction, pointer register, its clock, first synchronizer stage, its clock
+POINTERS = [
+    ("input_write",  "u_input_fifo.u_write_pointer.gray",  "noc_clk",    "u_input_fifo.u_write_sync.stage1",  "fabric_clk"),
+    ("input_read",   "u_input_fifo.u_read_pointer.gray",   "fabric_clk", "u_input_fifo.u_read_sync.stage1",   "noc_clk"),
+    ("output_write", "u_output_fifo.u_write_pointer.gray", "fabric_clk", "u_output_fifo.u_write_sync.stage1", "noc_clk"),
+    ("output_read",  "u_output_fifo.u_read_pointer.gray",  "noc_clk",    "u_output_fifo.u_read_sync.stage1",  "fabric_clk"),
+]
+FIFOS = ("input", "output")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion and skew at every register of both levels, "
                                                  "timed flat in the function mode at the slow and the fast "
-                                                 "corner, and the settling time of scan_en at the slow one.")
+                                                 "corner, the FIFO pointers' skews and crossings at both, and "
+                                                 "the settling time of scan_en at the slow one.")
     flat_session.add_level_arguments(parser)
     parser.add_argument("--liberty", nargs="+", required=True, help="the slow corner's Liberty files")
     parser.add_argument("--block-spef", required=True, help="the block's slow-corner parasitics")
@@ -23,6 +34,11 @@ def main():
     parser.add_argument("--sdc", required=True, help="the top's function-mode constraints")
     parser.add_argument("--limit", action="append", required=True, metavar="FIGURE=PS",
                         help="largest value of a slow-corner figure, such as fabric_clk_insertion=600")
+    parser.add_argument("--pointer-skew-limit", type=float, metavar="PS",
+                        help="largest sum of a FIFO's write and read pointer skews at either corner")
+    parser.add_argument("--crossing-limit", type=float, metavar="PS",
+                        help="largest delay from a pointer register's clock pin to its synchronizer at "
+                             "either corner")
     arguments = parser.parse_args()
 
     def body(report):
@@ -46,7 +62,8 @@ def main():
             liberty, block_spef, top_spef, scan_en = sessions[prefix]
             session = flat_session.start(arguments, "flat_clock.tcl", f"{prefix}clock", liberty, block_spef,
                                          top_spef, arguments.sdc, threads,
-                                         {"FLAT_CLOCKS": " ".join(clocks), "FLAT_SCAN_EN": scan_en})
+                                         {"FLAT_CLOCKS": " ".join(clocks), "FLAT_SCAN_EN": scan_en,
+                                          "FLAT_POINTERS": " ".join(" ".join(row) for row in POINTERS)})
             return flat_session.finish(session)
 
         with concurrent.futures.ThreadPoolExecutor(len(sessions)) as pool:
@@ -63,12 +80,32 @@ def main():
                 for key in ("insertion", "skew"):
                     flat_session.number(figures, f"{clock}_{key}_ps", where)
 
+            # Pointer round trips
+            for direction, *_ in POINTERS:
+                crossing = flat_session.number(figures, f"pointer_{direction}_crossing_ps", where)
+                if arguments.crossing_limit is not None:
+                    report.require(crossing <= arguments.crossing_limit,
+                                   f"{where}: the {direction.replace('_', ' ')} pointer takes {crossing:.1f} ps "
+                                   f"to its synchronizer, over {arguments.crossing_limit:g} ps")
+            for fifo in FIFOS:
+                total = sum(flat_session.number(figures, f"pointer_{fifo}_{side}_skew_ps", where)
+                            for side in ("write", "read"))
+                report.figure(f"{prefix}pointer_{fifo}_round_trip_skew_ps", f"{total:.1f}")
+                if arguments.pointer_skew_limit is not None:
+                    report.require(total <= arguments.pointer_skew_limit,
+                                   f"{where}: the {fifo} FIFO's pointer skews add up to {total:.1f} ps, "
+                                   f"over {arguments.pointer_skew_limit:g} ps")
+
         slow = results[""]
         flat_session.number(slow, "scan_en_settle_ps", "the slow clock session")
         for key, limit in limits.items():
             value = flat_session.number(slow, f"{key}_ps", "the slow clock session")
             report.figure(f"{key}_limit_ps", f"{limit:g}")
             report.require(value <= limit, f"{key} is {value:.1f} ps, over {limit:g} ps")
+        if arguments.pointer_skew_limit is not None:
+            report.figure("pointer_skew_limit_ps", f"{arguments.pointer_skew_limit:g}")
+        if arguments.crossing_limit is not None:
+            report.figure("crossing_limit_ps", f"{arguments.crossing_limit:g}")
 
     check_report.run("clock", arguments.out, body)
 

@@ -9,7 +9,7 @@ include tools/checks.mk
 CHECKS_ROOT := $(abspath $(shell readlink -f build))
 CHECKS_OUT  := $(CHECKS_ROOT)/checks
 
-.PHONY: own-checks own-checks-eco check-hold-area check-slvt check-utilization check-ir check-clock \
+.PHONY: own-checks own-checks-eco own-checks-eco12 check-hold-area check-slvt check-utilization check-ir check-clock \
         check-flat-timing check-scan check-reset-x check-latency
 
 # ==========================================================================
@@ -38,10 +38,10 @@ CHECK_TILE_SYNTH_NETLIST   ?= $(CHECKS_ROOT)/tile/synth/tile.v
 CHECK_FABRIC_SYNTH_NETLIST ?= $(CHECKS_ROOT)/fabric/synth/fabric.v
 
 # The workload run's log, from the sign-off run, one of its variants, or CI.
-# The ECO's sign-off run is left out, since it is no run of the released
-# fabric.
+# The ECOs' sign-off runs are left out, since they are no runs of the
+# released fabric.
 CHECK_LATENCY_LOGS ?= $(FABRIC_SIGNOFF_DIR)/bench/run.test=workload.log \
-                      $(filter-out %_eco/bench/run.test=workload.log, \
+                      $(filter-out %_eco/bench/run.test=workload.log %_eco12/bench/run.test=workload.log, \
                         $(wildcard $(CHECKS_ROOT)/signoff/fabric*/bench/run.test=workload.log)) \
                       $(CHECKS_ROOT)/ci/fabric/bench/run.test=workload.log
 
@@ -90,20 +90,25 @@ FLAT_LEVELS  = --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) \
                --block-netlist $(TILE_SIGNOFF_DIR)/layout/final.v \
                --top-netlist $(FABRIC_SIGNOFF_DIR)/layout/final.v
 
+# More options of the script, such as --pointer-skew-limit 300 and
+# --crossing-limit 300, which bound the FIFO pointers' round trip
+CHECK_FUNC_SDC ?= constraints/fabric_func.sdc
+CLOCK_OPTIONS  ?=
+
 check-clock:
 	$(PYTHON) scripts/check_clock.py $(FLAT_LEVELS) --liberty $(SLOW_LIBERTY) \
 	  --block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef \
 	  --fast-liberty $(FAST_LIBERTY) --fast-block-spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
-	  --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef --sdc constraints/fabric_func.sdc \
+	  --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef --sdc $(CHECK_FUNC_SDC) \
 	  --limit fabric_clk_insertion=600 --limit noc_clk_insertion=350 --limit fabric_clk_skew=100 \
-	  --work $(CHECKS_OUT)/clock --out $(CHECKS_OUT)/clock.txt
+	  $(CLOCK_OPTIONS) --work $(CHECKS_OUT)/clock --out $(CHECKS_OUT)/clock.txt
 
 check-flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py $(FLAT_LEVELS) \
 	  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
 	  --block-spef slow=$(TILE_SIGNOFF_DIR)/parasitics/SS.spef --block-spef fast=$(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
 	  --top-spef slow=$(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --top-spef fast=$(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
-	  --sdc func=constraints/fabric_func.sdc --sdc shift=constraints/fabric_shift.sdc \
+	  --sdc func=$(CHECK_FUNC_SDC) --sdc shift=constraints/fabric_shift.sdc \
 	  --work $(CHECKS_OUT)/flat_timing --out $(CHECKS_OUT)/flat-timing.txt
 
 # ==========================================================================
@@ -138,8 +143,13 @@ check-reset-x:
 	  --work $(CHECKS_OUT)/reset_x/netlist || status=1; \
 	exit $$status
 
+# More options of the script, such as --ns-figure stream_latency_ns for a
+# bench that measures the latency at row 0 and prints it in ns too
+LATENCY_OPTIONS ?=
+
 check-latency:
-	$(PYTHON) scripts/check_latency.py --log $(CHECK_LATENCY_LOGS) --limit 8 --out $(CHECKS_OUT)/latency.txt
+	$(PYTHON) scripts/check_latency.py --log $(CHECK_LATENCY_LOGS) --limit 8 $(LATENCY_OPTIONS) \
+	  --out $(CHECKS_OUT)/latency.txt
 
 # ==========================================================================
 # Final netlists of both levels
@@ -184,7 +194,7 @@ check-timed-netlist:
 	  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
 	  --slow-block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --fast-block-spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
 	  --slow-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
-	  --sdc constraints/fabric_func.sdc --kit-models $(KIT_VERILOG) --synchronizer sync_cell.stage1 \
+	  --sdc $(CHECK_FUNC_SDC) --kit-models $(KIT_VERILOG) --synchronizer sync_cell.stage1 \
 	  --monitor tb/final_netlist_monitor.sv --simulator "$(TIMED_NETLIST_SIMULATOR)" --messages $(TIMED_NETLIST_MESSAGES) \
 	  --rtl-simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
 	  $(foreach test,$(TIMED_NETLIST_LEAVE_OUT),--leave-out $(test)) $(TIMED_NETLIST_OPTIONS) \
@@ -197,13 +207,41 @@ check-timed-netlist:
 # the latency of the interface (Interface, 4.2).
 STREAM_PHASE_DELAYS ?= 0 125
 
-.PHONY: check-stream-phase
+# More options of the script, such as --pointer-sweep 450:25, which runs
+# the write and read pointers' delays apart on a bench that takes them,
+# and --stream-monitor tb/stream_monitor.sv, which measures the latency
+STREAM_PHASE_OPTIONS ?=
+STREAM_PHASE_JOBS    ?= $(CHECK_THREADS)
+
+STREAM_PHASE_RUN = $(PYTHON) scripts/check_stream_phase.py --cases $(CHECK_CASES) \
+  --monitor tb/final_netlist_monitor.sv --synchronizer rtl/sync_cell.sv --model tb/sync_cell_delayed.sv \
+  --liberty $(SLOW_LIBERTY) --simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
+  $(foreach delay,$(STREAM_PHASE_DELAYS),--delay-ps $(delay)) --min-permille 995 --latency-limit 8 \
+  $(STREAM_PHASE_OPTIONS) --jobs $(STREAM_PHASE_JOBS)
+
+.PHONY: check-stream-phase check-stream-limit6
 check-stream-phase:
-	$(PYTHON) scripts/check_stream_phase.py --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
-	  --monitor tb/final_netlist_monitor.sv --synchronizer rtl/sync_cell.sv --model tb/sync_cell_delayed.sv \
-	  --liberty $(SLOW_LIBERTY) --simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
-	  $(foreach delay,$(STREAM_PHASE_DELAYS),--delay-ps $(delay)) --min-permille 995 --latency-limit 8 \
-	  --jobs $(CHECK_THREADS) --work $(CHECKS_OUT)/stream_phase --out $(CHECKS_OUT)/stream-phase.txt
+	$(STREAM_PHASE_RUN) --design $(CHECK_DESIGN) --work $(CHECKS_OUT)/stream_phase --out $(CHECKS_OUT)/stream-phase.txt
+
+# The same runs on a copy of the release 1.2 sources with the fill limit of
+# 6 put back, where the check must fail on the input rate. The script also
+# fails when the bench cannot run, so only exit status 1 with an input rate
+# below 995 counts.
+STREAM_LIMIT6_FROM    ?= $(CHECKS_ROOT)/eco12
+STREAM_LIMIT6_SOURCES  = $(CHECKS_OUT)/stream_limit6/sources
+
+check-stream-limit6:
+	rm -rf $(STREAM_LIMIT6_SOURCES) && mkdir -p $(STREAM_LIMIT6_SOURCES)
+	cp -r $(STREAM_LIMIT6_FROM)/rtl $(STREAM_LIMIT6_FROM)/tb $(STREAM_LIMIT6_SOURCES)/
+	patch -R -p1 -s --no-backup-if-mismatch -r - -d $(STREAM_LIMIT6_SOURCES) < eco12/rtl.patch
+	grep -q 'FILL_LIMIT *= 6;' $(STREAM_LIMIT6_SOURCES)/rtl/input_fifo.sv
+	sed 's#build/eco12/#$(STREAM_LIMIT6_SOURCES)/#g' $(CHECK_DESIGN) > $(STREAM_LIMIT6_SOURCES)/design.json
+	grep -q '$(STREAM_LIMIT6_SOURCES)/rtl/input_fifo.sv' $(STREAM_LIMIT6_SOURCES)/design.json
+	status=0; \
+	$(STREAM_PHASE_RUN) --design $(STREAM_LIMIT6_SOURCES)/design.json --work $(CHECKS_OUT)/stream_limit6 \
+	  --out $(CHECKS_OUT)/stream-limit6.txt || status=$$?; \
+	test $$status -eq 1 && awk '$$1 ~ /^worst_in_permille(_[0-9]+)?$$/ && $$2 < 995 { low = 1 } END { exit !low }' \
+	  $(CHECKS_OUT)/stream-limit6.txt
 
 # ==========================================================================
 # All checks
@@ -217,12 +255,15 @@ HEADLINE_hold-area     := tile_hold_area_pct fabric_hold_area_pct
 HEADLINE_slvt          := tile_slvt_pct fabric_slvt_pct
 HEADLINE_utilization   := tile_utilization_pct channel_across_max_um channel_up_max_um
 HEADLINE_ir            := VDD_peak_pct VSS_peak_pct
-HEADLINE_clock         := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps scan_en_settle_ps
+HEADLINE_clock         := fabric_clk_insertion_ps noc_clk_insertion_ps fabric_clk_skew_ps scan_en_settle_ps \
+                          pointer_input_round_trip_skew_ps pointer_output_round_trip_skew_ps
 HEADLINE_flat-timing   := slow_func_setup_wns_ps fast_func_hold_wns_ps slow_hop_slack_ps fast_hold_hop_slack_ps
 HEADLINE_scan          := tile_status tile_chain_flops fabric_status fabric_chain_flops
 HEADLINE_reset-x       := rtl_edges_unknown netlist_edges_unknown
-HEADLINE_latency       := stream_latency_cycles
-HEADLINE_stream-phase  := runs runs_failed worst_in_permille_0 worst_in_permille_125 worst_latency_cycles_125
+HEADLINE_latency       := stream_latency_cycles stream_latency_ns
+HEADLINE_stream-phase  := runs runs_failed worst_in_permille_0 worst_in_permille_125 worst_latency_cycles_125 \
+                          worst_in_permille worst_out_permille worst_latency_ns worst_recovery_cycles
+HEADLINE_stream-limit6 := runs runs_failed worst_in_permille
 HEADLINE_final-netlist := runs runs_failed tests_left_out config_beats frames_read readback_rows_differing \
                           workload_stream_in_permille
 HEADLINE_timed-netlist := runs runs_failed timing_violations left_out
@@ -282,6 +323,51 @@ own-checks-eco:
 	  CHECK_DESIGN=$(ECO_DESIGN) \
 	  CHECK_CASES=$(ECO_CASES) \
 	  FINAL_NETLIST_FRAMES=$(ECO_FRAMES) \
+	  BUMP_NOTES=
+
+# ==========================================================================
+# Release 1.2 ECO
+# ==========================================================================
+
+# The checks on the release 1.2 fabric with the release 1.1 tile: its
+# layout, sign-off runs, synthesis, patched sources and constraints. The
+# clock check also bounds the pointer crossings and their round-trip skew
+# (Aizpute-eFPGA specification, section 5.1), and the stream check runs
+# the pointer delay sweeps and is required to fail on the limit of 6.
+ECO12_CHECKS_OUT  ?= $(CHECKS_ROOT)/checks_eco12
+ECO12_RESULTS_DIR ?= $(CHECKS_ROOT)/fabric_eco12/results/asap7/fabric/base
+ECO12_SIGNOFF_DIR ?= $(CHECKS_ROOT)/signoff/fabric_eco12
+ECO12_CASES       ?= $(CHECKS_ROOT)/eco12/tests/cases
+
+# The latency check reads the stream check's runs, whose monitor measures
+# each beat at row 0, so it comes after them.
+ECO12_OWN_CHECKS := hold-area slvt utilization ir clock flat-timing scan reset-x stream-phase latency \
+                    stream-limit6 final-netlist timed-netlist bump-current bump-grid
+ECO12_STREAM     := --stream-monitor tb/stream_monitor.sv --pointer-sweep 450:25 --walk-periods 797,803 \
+                    --walk-delays 0/0,300/300,450/450,450/0,0/450 --burst-delays 0/0,300/300,450/450 \
+                    --backpressure-delays 300/300,450/450 --recovery-limit 20
+
+own-checks-eco12:
+	@$(MAKE) --no-print-directory own-checks \
+	  OWN_CHECKS="$(ECO12_OWN_CHECKS)" \
+	  CHECKS_OUT=$(ECO12_CHECKS_OUT) \
+	  TILE_RESULTS_DIR=$(ECO_TILE_RESULTS_DIR) \
+	  FABRIC_RESULTS_DIR=$(ECO12_RESULTS_DIR) \
+	  CHECK_TILE_LEF=$(CHECKS_ROOT)/fabric_eco12/tile_views/tile.lef \
+	  TILE_SIGNOFF_DIR=$(ECO_TILE_SIGNOFF_DIR) \
+	  FABRIC_SIGNOFF_DIR=$(ECO12_SIGNOFF_DIR) \
+	  CHECK_TILE_SYNTH_NETLIST=$(ECO_TILE_SYNTH_NETLIST) \
+	  CHECK_FABRIC_SYNTH_NETLIST=$(CHECKS_ROOT)/fabric_eco12/synth/fabric.v \
+	  CHECK_LATENCY_LOGS='$$(wildcard $(ECO12_CHECKS_OUT)/stream_phase/w*/stdout.log $(ECO12_CHECKS_OUT)/stream_phase/bursts_*/stdout.log)' \
+	  LATENCY_OPTIONS="--ns-figure stream_latency_ns" \
+	  STREAM_PHASE_DELAYS= \
+	  STREAM_PHASE_JOBS=$(THREADS) \
+	  STREAM_PHASE_OPTIONS="$(ECO12_STREAM)" \
+	  CHECK_DESIGN=designs/fabric_eco12.json \
+	  CHECK_CASES=$(ECO12_CASES) \
+	  FINAL_NETLIST_FRAMES=$(ECO12_CASES)/identity/frames.hex \
+	  CHECK_FUNC_SDC=constraints/fabric_func_eco12.sdc \
+	  CLOCK_OPTIONS="--pointer-skew-limit 300 --crossing-limit 300" \
 	  BUMP_NOTES=
 
 # ==========================================================================
