@@ -307,10 +307,11 @@ doc-image-%:
 # The README's test command: the model's own tests, the generated cases,
 # the function checks of both levels, the tile through global placement
 # with its equivalence proof, each level's constraints before routing, the
-# four-state reset check of the RTL and both synthesized netlists, and for
+# four-state reset check of the RTL and both synthesized netlists, for
 # release 1.1 the reach check, the patched model's tests and the function
-# checks of the patched sources. Each sign-off run writes to a folder of
-# its own.
+# checks of the patched sources, and for release 1.2 the function checks
+# of its copy of the sources. Each sign-off run writes to a folder of its
+# own.
 CI_OUT := build/ci
 
 .PHONY: ci
@@ -330,6 +331,8 @@ ci:
 	cd build/eco && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
 	signoff run signoff/fabric_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco
 	signoff run signoff/tile_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile_eco
+	$(MAKE) eco12-sources
+	signoff run signoff/fabric_eco12.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco12
 
 # ==========================================================================
 # Sign-off
@@ -338,27 +341,53 @@ ci:
 # The project's own checks of what the sign-off command does not measure
 include signoff/checks.mk
 
-# Both levels of release 1.0 from a clean checkout to GDS and the sign-off
+# Release 1.2 from a clean checkout: the layouts of releases 1.0 and 1.1
+# that it starts from, compared with their recorded checksums, the sign-off
+# of the release 1.1 tile beside the release 1.0 fabric's layout, the
+# release 1.2 fabric's ECO and its sign-off, which reads the tile's run, the
+# own checks on release 1.2 and its hand-off views. Every step runs even when one before it fails, so one run gives
+# every failure; the target fails if any did. SIGNOFF_FLAGS passes options
+# to every sign-off run, such as --release for the release bars or --record
+# to renew runs/signoff.csv.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
+
+.PHONY: signoff signoff-11 signoff-released signoff-eco check-released12 signoff-fabric10 signoff-tile11
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) LEVEL=tile layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=recurse signoff-fabric10 signoff-tile11 || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco-layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-released12 || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco12-fabric || touch $(SIGNOFF_FAILED)
+	signoff run signoff/fabric_eco12.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-eco12 || touch $(SIGNOFF_FAILED)
+	$(MAKE) handoff12 || touch $(SIGNOFF_FAILED)
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+
+# Side by side: the release 1.0 fabric's layout, and the release 1.1 tile's
+# ECO with its sign-off, which the release 1.2 fabric's sign-off reads
+signoff-fabric10:
+	$(MAKE) fabric-layout || touch $(SIGNOFF_FAILED)
+
+signoff-tile11:
+	$(MAKE) eco-tile || touch $(SIGNOFF_FAILED)
+	signoff run signoff/tile_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+
+# Releases 1.0 and 1.1: both levels of release 1.0 to GDS and the sign-off
 # command on each, the tile first, since the fabric's check of the levels
 # reads its run. From the released layouts, two branches then go side by
 # side: the released fabric's sign-off and own checks, and the ECO of
 # release 1.1 with its sign-off, reach check and own checks. The hand-off
-# views of both releases come last. Every step runs even when one before it
-# fails, so one run gives every failure; the target fails if any did.
-# SIGNOFF_FLAGS passes options to every sign-off run, such as --release for
-# the release bars or --record to renew runs/signoff.csv.
-SIGNOFF_FLAGS  ?=
-SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
-
-.PHONY: signoff signoff-released signoff-eco
-signoff:
+# views of both releases come last.
+signoff-11:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) LEVEL=tile layout || touch $(SIGNOFF_FAILED)
 	signoff run signoff/tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) fabric-layout || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j 2 --output-sync=recurse signoff-released signoff-eco || touch $(SIGNOFF_FAILED)
 	$(MAKE) handoff || touch $(SIGNOFF_FAILED)
-	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff-11: a step failed, see above"; exit 1; }
 
 signoff-released:
 	signoff run signoff/fabric.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
@@ -377,6 +406,10 @@ signoff-eco:
 .PHONY: check-released
 check-released:
 	cd build && md5sum -c $(CURDIR)/eco/released.md5
+
+# Release 1.2 starts from the layouts of releases 1.0 and 1.1.
+check-released12:
+	cd build && md5sum -c $(CURDIR)/eco12/released.md5
 
 # ==========================================================================
 # Hand-off views
@@ -417,3 +450,15 @@ handoff:
 	cmp -s $(HANDOFF_ECO)/tile/tile.lef $(HANDOFF_FROM)/fabric_eco/tile_views/tile.lef || \
 	  { echo "handoff: the ECO fabric has another tile abstract"; exit 1; }
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO) --release 1.1
+
+# Release 1.2: the release 1.1 tile and the release 1.2 fabric
+HANDOFF_ECO12 ?= $(HANDOFF_FROM)/handoff_eco12
+
+.PHONY: handoff12
+handoff12:
+	rm -rf $(HANDOFF_ECO12)
+	$(call hand_off,tile,tile_eco,views.done,gds.done,$(HANDOFF_ECO12))
+	$(call hand_off,fabric,fabric_eco12,eco12_views.done,fabric_gds.done,$(HANDOFF_ECO12))
+	cmp -s $(HANDOFF_ECO12)/tile/tile.lef $(HANDOFF_FROM)/fabric_eco12/tile_views/tile.lef || \
+	  { echo "handoff: the release 1.2 fabric has another tile abstract"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO12) --release 1.2

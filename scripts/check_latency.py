@@ -31,22 +31,18 @@ def main():
     parser.add_argument("--limit", type=int, default=8, help="most fabric cycles")
     parser.add_argument("--figure", default="stream_latency_cycles", help="the latency in whole fabric cycles")
     parser.add_argument("--ns-figure", help="the same latency in ns, which the cycles must round up")
+    parser.add_argument("--every-log", action="store_true",
+                        help="read every log given, not the first that exists, and judge the worst")
     parser.add_argument("--out", required=True, help="figures as key value lines")
     arguments = parser.parse_args()
 
-    def body(report):
-        found = [pathlib.Path(path) for path in arguments.log if pathlib.Path(path).is_file()]
-        if not found:
-            raise check_report.CannotRun(f"none of these logs exists: {' '.join(arguments.log)}")
-        log = found[0]
+    def measure(log):
+        """Latency in cycles and, where the bench gives it, in ns, of a passing run."""
         text = log.read_text(errors="replace")
-
         cycles = int(figure(text, log, arguments.figure, r"\d+"))
         if not re.search(r"^BENCH PASS\s*$", text, re.M) or re.search(r"BENCH FAIL", text):
             raise check_report.CannotRun(f"{log}: the run did not pass, so its figure does not stand")
-        report.figure("log", str(log).replace(" ", "_"))
-        report.figure("figure", arguments.figure)
-        report.figure("stream_latency_cycles", cycles)
+        latency = None
 
         # A bench that measures the time itself gives it in ns too
         if arguments.ns_figure:
@@ -54,11 +50,26 @@ def main():
             period = PERIOD.search(text)
             if not period or float(period.group(1)) <= 0:
                 raise check_report.CannotRun(f"{log} gives no fabric_clk period for the workload")
-            report.figure("stream_latency_ns", f"{latency:.2f}")
             rounded = math.ceil(latency / float(period.group(1)) - 0.001)
-            report.require(rounded == cycles, f"{arguments.ns_figure} {latency} ns makes {rounded} cycles, "
-                                              f"but {arguments.figure} is {cycles}")
+            if rounded != cycles:
+                raise check_report.CannotRun(f"{log}: {arguments.ns_figure} {latency} ns makes {rounded} "
+                                             f"cycles, but {arguments.figure} is {cycles}")
+        return cycles, latency
 
+    def body(report):
+        found = [pathlib.Path(path) for path in arguments.log if pathlib.Path(path).is_file()]
+        if not found:
+            raise check_report.CannotRun(f"none of these logs exists: {' '.join(arguments.log)}")
+        logs = found if arguments.every_log else found[:1]
+        measured = [(*measure(log), log) for log in logs]
+        cycles, latency, log = max(measured, key=lambda entry: (entry[0], entry[1] or 0.0))
+
+        report.figure("logs_read", len(logs))
+        report.figure("log", str(log).replace(" ", "_"))
+        report.figure("figure", arguments.figure)
+        report.figure("stream_latency_cycles", cycles)
+        if latency is not None:
+            report.figure("stream_latency_ns", f"{latency:.2f}")
         report.figure("limit_cycles", arguments.limit)
         report.require(cycles <= arguments.limit,
                        f"a stream beat takes {cycles} fabric cycles to row 0, over {arguments.limit}")

@@ -359,9 +359,10 @@ own-checks-eco12:
 	  CHECK_TILE_SYNTH_NETLIST=$(ECO_TILE_SYNTH_NETLIST) \
 	  CHECK_FABRIC_SYNTH_NETLIST=$(CHECKS_ROOT)/fabric_eco12/synth/fabric.v \
 	  CHECK_LATENCY_LOGS='$$(wildcard $(ECO12_CHECKS_OUT)/stream_phase/w*/stdout.log $(ECO12_CHECKS_OUT)/stream_phase/bursts_*/stdout.log)' \
-	  LATENCY_OPTIONS="--ns-figure stream_latency_ns" \
+	  LATENCY_OPTIONS="--ns-figure stream_latency_ns --every-log" \
 	  STREAM_PHASE_DELAYS= \
 	  STREAM_PHASE_JOBS=$(THREADS) \
+	  CHECK_THREADS=$(THREADS) \
 	  STREAM_PHASE_OPTIONS="$(ECO12_STREAM)" \
 	  CHECK_DESIGN=designs/fabric_eco12.json \
 	  CHECK_CASES=$(ECO12_CASES) \
