@@ -169,8 +169,10 @@ L1 to L10 are the findings of a review of the signed-off layouts, their
 checks and hand-off, each with the change and the run that covers it. L2,
 L4 and L9 changed no design or check (one clean build, the size estimates
 and the README) and are not listed. L11 and L12 come from a reading of
-release 1.0's hand-off documents, and E1 to E4 from a review of the plan
-for release 1.1, the switch-pattern ECO.
+release 1.0's hand-off documents, E1 to E4 from a review of the plan for
+release 1.1, the switch-pattern ECO, and D1 to D4 from a review of the plan
+for release 1.2, the input stream ECO, which ran a small model of the two
+FIFOs with each pointer crossing delayed.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +329,46 @@ for release 1.1, the switch-pattern ECO.
        special wiring, and the ECO stage times hold at FF before sign-off.
      - ECO stage hold report (``build/tile_eco/eco/hold.txt``); sign-off of
        the ECO tile (``frozen``, ``slack``)
+   * - D1
+     - The testbench inferred the input latency from the ``m_axis``
+       handshake less an assumed least output path. With the output
+       crossing delayed it reports a cycle more than the true latency (8
+       and 9 cycles where the model gives 7.11 and 7.44).
+     - Serious
+     - The latency is measured at row 0's first register by the
+       testbench's monitor, and derived in nanoseconds as 7.0 ns plus the
+       write pointer's crossing (Specification, 5.1; Interface, 4.2).
+     - Release 1.2 testbench (``stream_latency_ns``), the ``latency`` and
+       ``stream-phase`` own checks of release 1.2
+   * - D2
+     - With a fill limit of 7 the read side stays fed only while both
+       crossings, the two pointer skews and a setup time fit one fabric
+       period; an ideal-clock sweep at a bound of 450 ps passes and still
+       starves with the skews added. The 32 phases are eight alignments.
+     - Serious
+     - B = 300 ps on every pointer crossing, the inequality and its budget
+       in the specification (5.1), crossings swept apart up to 450 ps,
+       walking-phase runs, and the pairs' skews reported and bounded.
+     - ``stream-phase`` own check of release 1.2 (sweeps and walking
+       phase); ``clock`` own check (pointer crossings and round-trip
+       skews at SS and FF)
+   * - D3
+     - Under backpressure the NoC takes at most 625 beats in 1,000 cycles
+       and queued beats wait far beyond 8 cycles, so rate and latency
+       figures cannot hold there.
+     - Serious
+     - The rate and latency figures apply with both streams held ready.
+       Backpressure runs check order, loss and repeats and the return to
+       the full rate within the cycles that the interface states (4.2).
+     - Backpressure runs of the ``stream-phase`` own check of release 1.2
+   * - D4
+     - Applied to the one patched copy and the shared constraints, the 1.2
+       change would alter the 1.1 fabric's RTL and could change the DEF of
+       releases 1.0 and 1.1.
+     - Serious
+     - The 1.2 patches apply to a second copy, the 300 ps bound is in a
+       copy of the constraints that only release 1.2 reads, and the
+       release 1.1 tile's and fabric's DEF checksums are recorded beside
+       release 1.0's.
+     - ``make check-released12`` in the release run (DEF checksums of
+       releases 1.0 and 1.1)

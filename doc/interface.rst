@@ -283,30 +283,48 @@ configuration packet behind it.
 
 Each stream sustains one beat per fabric cycle. With ``s_axis_tvalid`` and
 ``m_axis_tready`` held high, the fabric takes at least 995 input beats and
-gives at least 995 output beats in every 1,000 fabric cycles. The input FIFO
-refuses a beat when its write-side fill count (the input register and the
-written entries, less the read pointer as last synchronized) has reached 6.
-A lower limit starves the read side (833 beats in 1,000 at 5), and a higher
-one queues more beats ahead of each new one. Releases 1.0 and 1.1 miss the
-input rate once the pointers' crossing delays of the layout are added
-(*Aizpute-eFPGA Integration Notes*, section 11).
+gives at least 995 output beats in every 1,000 fabric cycles, for every
+delay that the constraints allow on the FIFO pointers' crossings
+(*Aizpute-eFPGA Specification*, section 5.1). The input FIFO refuses a beat
+when its write-side fill count (the input register and the written
+entries, less the read pointer as last synchronized) has reached 7, the
+most that its eight entries allow. Releases 1.0 and 1.1 refuse at 6 and
+miss the input rate once the pointers' crossing delays of the layout are
+added (*Aizpute-eFPGA Integration Notes*, section 11).
 
-A stream beat reaches the first register of row 0 at most 8 fabric cycles
-after its ``s_axis`` handshake, with the input held at one beat per cycle
-too. The latency splits as follows.
+A stream beat reaches the first register of row 0 at most 7.0 ns + ``d_w``
+after its ``s_axis`` handshake, where ``d_w`` is the write pointer's
+crossing into ``fabric_clk`` with its skew, bounded at 300 ps. The bound is
+7.3 ns, under 8 fabric cycles. The worst case is a beat with six beats
+queued ahead of it, as the specification derives, and it splits as
+follows.
 
-==================================================  ==============
-Step                                                Fabric cycles
-==================================================  ==============
-Input register at the port (one ``noc_clk`` cycle)  1
-Write, Gray pointer and two-flop synchronizer       2
-Beats queued ahead, at most                         2
-FIFO read register                                  1
-Input edge register                                 1
-Row 0's first register (switch box or cluster       1
+==================================================  ===========
+Step                                                Time (ns)
+==================================================  ===========
+Input register at the port (one ``noc_clk`` cycle)  0.8
+Write pointer's crossing, with its skew             ``d_w``
+Wait for the first synchronizer edge, at most       1.0
+Second synchronizer stage                           1.0
+FIFO read register                                  1.0
+Input edge register                                 1.0
+Row 0's first register (switch box or cluster       1.0
 input)
-Total, at most                                      8
-==================================================  ==============
+Six beats ahead, read 0.2 ns slower than taken      1.2
+Total, at most                                      7.0 + ``d_w``
+==================================================  ===========
+
+The rate and latency figures hold with both streams ready. While
+``m_axis_tready`` is low, the output FIFO fills, the fabric stops and the
+input FIFO refuses beats, so beats wait as long as the NoC holds the
+output back. No beat is lost, repeated or reordered. Both streams are back
+at the full rate within 20 fabric cycles after ``m_axis_tready`` returns
+high for good, that is, every 100-cycle window from then on holds at least
+99 beats on each side.
+
+Release 1.2 changes only the input FIFO's fill limit. Its tiles are those
+of release 1.1, so release 1.1 configuration images run on it unchanged,
+and the release probe gives bit 31 as on release 1.1 (section 7).
 
 On the way out, a result leaves the output edge register into the output
 FIFO and reaches ``m_axis`` after its write, the two-flop synchronizer and the
@@ -408,6 +426,11 @@ takes a right turn then reads another wire, so the results are wrong and no
 status shows it. The same holds for a release 1.1 image in a release 1.0
 fabric. Software must identify the release with the release probe below
 before it loads an image.
+
+Release 1.2 keeps the tiles of release 1.1 and changes only the input
+FIFO's fill limit (section 4.2), so release 1.1 images run on it unchanged
+and the probe gives the release 1.1 result. The probe cannot tell release
+1.1 from release 1.2, and nothing that an image needs does either.
 
 7.2 Release probe
 -----------------

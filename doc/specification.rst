@@ -413,6 +413,73 @@ no asynchronous reset. Each reset port feeds only a reset synchronizer. The
 tile's ``rst`` and ``run`` are registered in the spine and once more in the
 tile, and the spine's edge registers use a copy delayed alike.
 
+5.1 FIFO pointer crossings
+--------------------------
+
+Each FIFO passes its Gray write and read pointers through two-flop
+synchronizers. A crossing's delay ``d`` counts from the clock pin of the
+pointer register to the D pin of the first synchronizer flop, and its skew
+``s`` is the clock arrival at the pointer register less the arrival at that
+flop. The constraints bound every crossing at B = 300 ps
+(``set_max_delay -ignore_clock_latency``), in release 1.2 only.
+
+The input FIFO's write side counts a beat from its handshake until the read
+pointer step that takes it has come back through the noc_clk synchronizer.
+That round trip is a chain of register stages in both clocks (the input
+register, the write pointer, two fabric_clk synchronizer stages, the read
+register and read pointer, two noc_clk synchronizer stages and the
+``s_axis_tready`` register) plus the two crossings. At full rate a new beat is
+needed every fabric cycle, so the fill limit must cover the round trip in
+fabric cycles. In the zero-delay RTL the stages fill the limit of 6 exactly
+at the worst alignment of the two clocks: any crossing delay, or a
+``noc_clk`` edge that coincides with a falling ``fabric_clk`` edge, cost
+one beat in eight. Each step of the limit adds one fabric period to the
+round trip that it covers, so with the limit of 7 the read side stays fed
+while
+
+    d_w + s_w + d_r + s_r + t_su < T_fabric = 1,000 ps
+
+where ``w`` is the write pointer's crossing into ``fabric_clk``, ``r`` the
+read pointer's crossing into ``noc_clk`` and ``t_su`` the setup time of the
+first synchronizer flop (34 to 37 ps at SS). The table below splits that
+period. The stream check sweeps each crossing from 0 to B plus the skew
+allowance (450 ps) with the other at 450 ps, so it holds at 900 ps of the
+two delays together, and the flat clock check requires both crossings and
+each FIFO's two skews at SS and FF.
+
+==============================================  ===========
+Part of the fabric period                       Budget (ps)
+==============================================  ===========
+Write pointer crossing (d_w), at most B         300
+Read pointer crossing (d_r), at most B          300
+Skews of both pointer pairs (s_w + s_r)         300
+Setup of the first synchronizer flop            40
+Margin                                          60
+Total                                           1,000
+==============================================  ===========
+
+The skews of a pair are large and of opposite sign, since ``noc_clk``
+reaches its registers some 200 ps before ``fabric_clk`` reaches the spine's,
+and they cancel in the sum. The output FIFO's pointers take the same bound
+and allowance. Its write side counts free entries against 16, so its
+round trip is far from its depth.
+
+The worst latency from a handshake to row 0's first register comes once
+beats queue in the FIFO, in a burst after an idle input or under a steady
+full-rate input. A beat that finds the FIFO empty takes one ``noc_clk``
+cycle in the input register (0.8 ns), the write pointer's crossing ``d_w``,
+up to one fabric cycle to the first synchronizer edge, then one fabric
+cycle each for the second synchronizer stage, the read register, the input
+edge register and row 0's first register (5.8 ns + ``d_w``). Beats arrive
+every 0.8 ns and are read every 1.0 ns, so each later beat of a burst waits
+0.2 ns more, and the fill limit lets at most six beats queue ahead of one.
+The worst latency is therefore
+
+    0.8 + d_w + 5 x 1.0 + 6 x 0.2 = 7.0 ns + d_w
+
+or 7.3 ns at d_w = B, under the bound of 8 fabric cycles. A skew on the
+write pointer's crossing adds to ``d_w``. In the layout it is negative.
+
 6. Floorplan
 ============
 

@@ -989,3 +989,70 @@ ps leaves no margin on the latency bound. The pointer crossings are bounded
 only by the 800 ps ``set_max_delay`` of the constraints, which allows far
 more delay than the limit can cover. Neither release is changed, and both
 checks stand in ``signoff/pending``.
+
+7. Release 1.2, the input stream ECO
+====================================
+
+7.1 Netlist patch and ECO stage
+-------------------------------
+
+The patched RTL's synthesis differs from the released one's in one place.
+``scripts/eco_function_patch.py`` compared 11,836 register, port and tile
+inputs of the two over 4,096 random patterns and found only the next state
+of ``u_stream_input.s_axis_tready`` changed. Copied into the routed release
+1.1 netlist down to the nets that it already had, the new cone takes 9
+cells (three full adders, three inverters, an OA211, an OR2 and an OR3),
+and 4 cells of the old comparison are left unread and removed.
+
+The ECO stage placed the 9 cells within 6 um of the old ones, on the sites
+of the removed cells and of 7 removed decap fillers, and filled the gaps
+with 27 fillers. The 24 nets
+whose pins changed were routed alone in 5 s with every other net held, and
+global and detailed routing ended with no overflow and no violation. The
+figures below come from the ECO stage and the flow's final report of the
+work tree's build of commit ``4d65956``.
+
+===========================================  ============  ============
+Figure                                       Release 1.1   Release 1.2
+===========================================  ============  ============
+Cells added, removed (fillers apart)         \-            9, 4
+Nets with changed wiring, held nets moved    \-            28, 0
+Hold at FF, whole fabric (ps)                +5.5          +5.5
+Hold at FF, inputs on the changed nets (ps)  +28.9         +29.9
+===========================================  ============  ============
+
+The sign-off command's ``frozen`` check counts 9 cells added, 4 removed,
+none resized or moved and 28 nets rerouted, the counts of the patch script
+and the ECO stage. It counts no filler, so only the 4 removed cells are
+listed as exceptions, and it refuses an exception that matches no change.
+
+7.2 Stream check
+----------------
+
+The first sign-off run of the ECO failed its ``design`` check, since the
+testbench patch then measured the latency at row 0 by reaching inside the
+design, and the mutant, gate-level and activity runs did not build for the
+same reason. The measurement moved into ``tb/stream_monitor.sv``, which
+only the stream check binds into the testbench.
+
+On the release 1.2 sources the stream check ran 1,254 runs and passed all
+(5 min 36 s at 8 jobs): 1,216 of the pointer-delay sweeps, 10 with a
+walking phase, 12 of bursts and 16 under backpressure. On a copy with the
+limit of 6 put back, 1,217 of the same runs failed.
+
+==============================  =====================  =====================
+Figure                          Limit 7 (release 1.2)  Limit 6
+==============================  =====================  =====================
+Worst input beats a window      999 (walking, 797 ps)  856
+Worst output beats a window     999 (walking, 797 ps)  856
+Worst latency at row 0          7.44 ns, 8 cycles      6.71 ns
+                                (w450 r450)
+Worst return to the full rate   11 cycles (ready low)  never
+==============================  =====================  =====================
+
+The latency grows with the write pointer's delay alone, about 7.0 ns plus
+that delay, as the specification derives, and the read pointer's delay
+leaves it unchanged. With the limit of 6 every delay pair but 0 and 0
+fails at some phases (875 beats, 856 at the larger delays), the walking
+phase at 803 ps gives 974 with no delay, and no backpressure run returns to
+the full rate.

@@ -37,6 +37,27 @@ fabric_eco,setup_slack_ns,0.040479
 fabric_eco,synth_cells,15894
 fabric_eco,timed_endpoints,22954
 fabric_eco,wire_length_um,659726
+fabric_eco12,bench_config_beats,282
+fabric_eco12,bench_cycles,4579
+fabric_eco12,bench_stream_in_least_permille,1000
+fabric_eco12,bench_stream_in_permille,1000
+fabric_eco12,bench_stream_latency_from_output_cycles,7
+fabric_eco12,bench_stream_out_least_permille,1000
+fabric_eco12,bench_stream_out_permille,1000
+fabric_eco12,bench_stream_total_latency_cycles,16
+fabric_eco12,cell_area_um2,3734.38
+fabric_eco12,core_area_um2,77766.7
+fabric_eco12,die_area_um2,79033
+fabric_eco12,excepted_endpoints,1258
+fabric_eco12,exceptions,14
+fabric_eco12,hold_slack_ns,0.005582
+fabric_eco12,max_delays_ns,1.1
+fabric_eco12,period_ns,1
+fabric_eco12,power_mw,70.7373
+fabric_eco12,setup_slack_ns,0.040479
+fabric_eco12,synth_cells,15929
+fabric_eco12,timed_endpoints,22954
+fabric_eco12,wire_length_um,659741
 tile,bench_config_beats,282
 tile,bench_cycles,4579
 tile,bench_stream_in_permille,1000
