@@ -23,8 +23,11 @@ CORNERS = {"slow": "max", "fast": "min"}
 
 # The length of a test in fabric cycles follows every crossing between the
 # clocks, and each crossing takes longer in the netlist, by the clock trees'
-# insertion and the launching register's delay. It is not compared.
-TIMING_FIGURES = ("cycles",)
+# insertion and the launching register's delay. It is not compared. Nor is
+# the release 1.2 bench's latency estimate from the output's timing, which
+# gains a cycle once the output crossing is delayed; the stream check
+# measures the latency at row 0.
+TIMING_FIGURES = ("cycles", "stream_latency_from_output_cycles")
 
 ARMED_LINE = re.compile(r"^NETLIST armed ([\d.]+)$", re.M)
 
