@@ -366,12 +366,14 @@ signoff:
 	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
 
 # Side by side: the release 1.0 fabric's layout, and the release 1.1 tile's
-# ECO with its sign-off, which the release 1.2 fabric's sign-off reads
+# ECO with its sign-off, which the release 1.2 fabric's sign-off reads. Each
+# layout runs its flow's steps one at a time, since the flow is given several
+# steps at once and would start them together.
 signoff-fabric10:
-	$(MAKE) fabric-layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 fabric-layout || touch $(SIGNOFF_FAILED)
 
 signoff-tile11:
-	$(MAKE) eco-tile || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 eco-tile || touch $(SIGNOFF_FAILED)
 	signoff run signoff/tile_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 
 # Releases 1.0 and 1.1: both levels of release 1.0 to GDS and the sign-off
