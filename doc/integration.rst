@@ -41,6 +41,13 @@ SE    Whole sign-off run of the release 1.1 fabric in the same release run,
       ``build/signoff/fabric_eco/report.json``
 FE    The project's own checks of release 1.1 (``make own-checks-eco``) on
       runs TE and SE, ``build/checks_eco/``
+T2    Whole sign-off run of the release 1.1 tile in the release run of
+      release 1.2, commit ``04e4f7b`` (SIGNOFF PASS under the release
+      bars), ``build/signoff/tile_eco/report.json``
+S2    Whole sign-off run of the release 1.2 fabric in the same run (SIGNOFF
+      PASS), ``build/signoff/fabric_eco12/report.json``
+F2    The project's own checks of release 1.2 (``make own-checks-eco12``) on
+      runs T2 and S2, ``build/checks_eco12/``
 ====  =====================================================================
 
 2. Placement and pins
@@ -417,11 +424,12 @@ target of 3%. It gives 1.867% on VDD and 1.615% on VSS (run F).
 ========
 
 ``make handoff`` copies the views of both levels of release 1.0 into
-``build/handoff/`` and those of release 1.1 into ``build/handoff_eco/``, one
-folder a level (``fabric/`` and ``tile/``), and writes a ``MANIFEST`` in each
-with the release, the commit and the checksum of every file. The target fails if
-the views are older than the level's GDS, or if the tile's abstract is not
-the one that the fabric was laid out with. The files of each level are
+``build/handoff/`` and those of release 1.1 into ``build/handoff_eco/``, and
+``make handoff12`` those of release 1.2 into ``build/handoff_eco12/``. Each
+release has one folder a level (``fabric/`` and ``tile/``) and a
+``MANIFEST`` with the release, the commit and the checksum of every file.
+The targets fail if the views are older than the level's GDS, or if the
+tile's abstract is not the one that the fabric was laid out with. The files of each level are
 listed below, ``<level>`` being ``fabric`` or ``tile``.
 
 =======  ==========================================  ===================================
@@ -550,5 +558,40 @@ Final netlists, SDF delays at FF        1,000 at the one phase run
 
 A NoC that needs the full input rate must allow for 12.5% less at the slow
 corner, and at half the clock phases at the fast corner. The fault is in the
-spine's RTL, and a fill limit of 7 cures it in simulation, but no release
-carries that change.
+spine's RTL. Release 1.2 (section 12) raises the fill limit to 7 and bounds
+the pointers' crossings, and releases 1.0 and 1.1 keep the fault.
+
+12. Release 1.2
+===============
+
+Release 1.2 raises the input FIFO's fill limit to 7 and bounds every FIFO
+pointer's crossing at 300 ps, so that the input stream keeps its rate at
+every corner and clock phase (*Aizpute-eFPGA Interface*, section 4.2;
+*Aizpute-eFPGA Specification*, section 5.1). It was taken as a functional
+ECO on the release 1.1 fabric: 4 cells of the spine's fill comparison were
+removed and 9 added beside them, and only the changed nets were routed
+again. The tiles are those of release 1.1, so release 1.1 images run on it
+unchanged (*Aizpute-eFPGA Interface*, section 7.1). The block's outline,
+pins and LEF are those of releases 1.0 and 1.1.
+
+The views and figures of release 1.2 are listed below beside those of
+release 1.1. ``make handoff12`` copies its views into ``build/handoff_eco12/``,
+with the tile's views of release 1.1 and the release 1.2 fabric's, and its
+function-mode SDC holds the pointer bounds.
+
+========================  ======================  ======================  ===
+View or figure            Release 1.1             Release 1.2             Run
+========================  ======================  ======================  ===
+Fabric netlist            15,894 synthesized      15,929 synthesized,     S2
+                                                  9 cells added, 4
+                                                  removed
+Fabric Liberty            ``views/fabric_eco``    ``views/fabric_eco12``  S2
+Fabric setup, hold        +40.5 ps, +5.6 ps       +40.5 ps, +5.6 ps       S2
+Fabric power, workload    70.7 mW                 70.7 mW                 S2
+Fabric drop, VDD and VSS  1.049%, 0.869%          1.049%, 0.869%          S2
+Pointer crossings, SS     the same paths,         86.6 to 125.6 ps,       F2
+                          bounded at 800 ps       bounded at 300 ps
+Pointer skew sums, SS     not bounded             65.4 ps, 65.4 ps        F2
+Input beats a 1,000       875 with SS delays      1,000 with SS delays    F2
+cycles, final netlists
+========================  ======================  ======================  ===
