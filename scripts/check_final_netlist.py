@@ -115,21 +115,24 @@ def simulate(run, simulator, random_start, files, cases, folder, timeout, known=
     return run
 
 
-def read_log(run, folder, known=None):
-    """Judges the run's log, and returns False if the bench stopped on a failure. Simulator
-    messages that match known are left to the caller."""
+def bench_lines(problems, folder, known=None):
+    """The non-empty lines of a run's stdout.log. Each simulator message in its stderr.log but the
+    notes and those that match known adds a problem."""
     messages = [line.strip() for line in (folder / "stderr.log").read_text(errors="replace").splitlines()
                 if line.strip() and not NOTE_LINE.match(line) and not (known and known.match(line))]
     if messages:
-        run.problems.append(f"{len(messages)} simulator messages, the first: {messages[0][:200]}")
+        problems.append(f"{len(messages)} simulator messages, the first: {messages[0][:200]}")
+    return [line.rstrip() for line in (folder / "stdout.log").read_text(errors="replace").splitlines()
+            if line.strip()]
 
+
+def read_log(run, folder, known=None):
+    """Judges the run's log, and returns False if the bench stopped on a failure. Simulator
+    messages that match known are left to the caller."""
     passes = 0
     armed = False
     unparsed = []
-    for line in (folder / "stdout.log").read_text(errors="replace").splitlines():
-        line = line.rstrip()
-        if not line:
-            continue
+    for line in bench_lines(run.problems, folder, known):
         if match := TEST_LINE.match(line):
             if match.group(1) != run.test:
                 run.problems.append(f"the bench ran test {match.group(1)}")

@@ -12,7 +12,7 @@ import time
 import check_final_netlist
 import check_report
 import netlist_files
-from check_final_netlist import (ARMED_LINE, BEAT_LINE, FAIL_LINE, NOTE_LINE, PASS_LINE, RESULTS_LINE,
+from check_final_netlist import (ARMED_LINE, BEAT_LINE, FAIL_LINE, PASS_LINE, RESULTS_LINE,
                                  SUMMARY_LINE, TEST_LINE)
 from check_report import CannotRun
 
@@ -137,19 +137,11 @@ def simulate(point, command, folder, timeout):
 def read_log(point, folder):
     """Judges a run's log like the final netlist check, with decimal figures allowed. Returns False
     if the bench stopped on a failure."""
-    messages = [line.strip() for line in (folder / "stderr.log").read_text(errors="replace").splitlines()
-                if line.strip() and not NOTE_LINE.match(line)]
-    if messages:
-        point.problems.append(f"{len(messages)} simulator messages, the first: {messages[0][:200]}")
-
     passes = 0
     armed = False
     closed = False
     unparsed = []
-    for line in (folder / "stdout.log").read_text(errors="replace").splitlines():
-        line = line.rstrip()
-        if not line:
-            continue
+    for line in check_final_netlist.bench_lines(point.problems, folder):
         if match := TEST_LINE.match(line):
             if match.group(1) != "workload":
                 point.problems.append(f"the bench ran test {match.group(1)}")
