@@ -125,9 +125,6 @@ fails:
   compares neither the cycle counts nor the release 1.2 bench's latency
   estimate from the output's timing with the RTL's, since both follow the
   crossings' delay.
-- The stream check reads its runs' logs with a reader of its own, which
-  takes decimal figures, beside the final-netlist check's. The two share
-  their shape and were left apart.
 
 ## Exit criteria
 
@@ -197,7 +194,10 @@ netlists, for release 1.1 the reach check, the patched model's tests and
 the lock, design and bench checks of both ECO configurations, and for
 release 1.2 the lock, design and bench checks of its fabric. On a clean
 checkout of commit `3fde7d8` with an empty HOME it took 17 min 1 s, with the
-release run sharing the machine. Other targets:
+release run sharing the machine. Commit `68e3822`, after the release run,
+gives the stream and final-netlist checks one routine for the start of
+their log readers; on the release run's 2,582 run folders both readers give
+the same verdicts and figures. Other targets:
 
 | Target | Result |
 |---|---|
