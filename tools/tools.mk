@@ -104,13 +104,17 @@ GDS_STEPS       := do-gds
 # Views
 # ==========================================================================
 
+# A level's constraints of each mode. A speed grade names its own copy of a
+# mode's file as VIEWS_SDC_mode.
+views_mode_sdc = $(abspath $(or $(VIEWS_SDC_$(1)),constraints/$(LEVEL)_$(1).sdc))
+
 # $(call run_views,corner,folder)
 #   Each corner's timing view is written in a session of its own, since with
 #   several corners loaded every view gets the slow clock-to-output.
 define run_views
 	set -a && . $(BUILD)/corners.env && set +a && $(WITH_FLOW) \
 	  VIEW_CORNER=$(1) VIEWS_DIR=$(2) SCAN_EN_FREE=1 \
-	  TILE_FUNC_SDC=$(abspath constraints/$(LEVEL)_func.sdc) \
+	  TILE_FUNC_SDC=$(call views_mode_sdc,func) \
 	  $(LAYOUT_EXE) -exit flow/$(LEVEL)/views.tcl > $(2)/$(1).log 2>&1 \
 	  || { tail -20 $(2)/$(1).log; exit 1; }
 	! grep -E '$(LAYOUT_FATAL)' $(2)/$(1).log || { echo "$(2)/$(1).log: a constraint names nothing"; exit 1; }
@@ -120,7 +124,7 @@ endef
 #   One mode's constraints, resolved on the routed block, for the hand-off
 define run_mode_sdc
 	set -a && . $(BUILD)/corners.env && set +a && $(WITH_FLOW) \
-	  MODE_SDC=$(abspath constraints/$(LEVEL)_$(1).sdc) MODE_SDC_OUT=$(2)/$(DESIGN_NAME)_$(1).sdc \
+	  MODE_SDC=$(call views_mode_sdc,$(1)) MODE_SDC_OUT=$(2)/$(DESIGN_NAME)_$(1).sdc \
 	  $(LAYOUT_EXE) -exit flow/mode_sdc.tcl > $(2)/sdc_$(1).log 2>&1 \
 	  || { tail -20 $(2)/sdc_$(1).log; exit 1; }
 	! grep -E '$(LAYOUT_FATAL)' $(2)/sdc_$(1).log || { echo "$(2)/sdc_$(1).log: a constraint names nothing"; exit 1; }
