@@ -4,6 +4,7 @@
 
 import argparse
 import concurrent.futures
+import pathlib
 
 import check_report
 import flat_session
@@ -24,7 +25,13 @@ def main():
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=SDC",
                         help="the top's constraints of a mode; the mode func also gets the hops")
     parser.add_argument("--parallel", type=int, default=2, help="sessions at a time")
+    parser.add_argument("--worst-endpoints", type=int, default=0, metavar="COUNT",
+                        help="list this many worst setup endpoints of func at the slow corner and hold "
+                             "endpoints at the fast one")
+    parser.add_argument("--endpoint-table", metavar="TSV", help="where --worst-endpoints writes its list")
     arguments = parser.parse_args()
+    if arguments.worst_endpoints < 0 or bool(arguments.worst_endpoints) != bool(arguments.endpoint_table):
+        parser.error("--worst-endpoints takes a positive count and goes with --endpoint-table")
 
     def pairs(entries, option):
         found = {}
@@ -36,6 +43,8 @@ def main():
         return found
 
     def body(report):
+        if arguments.endpoint_table:
+            pathlib.Path(arguments.endpoint_table).unlink(missing_ok=True)
         liberty = {"slow": arguments.slow_liberty, "fast": arguments.fast_liberty}
         block_spef = pairs(arguments.block_spef, "--block-spef")
         top_spef = pairs(arguments.top_spef, "--top-spef")
@@ -50,15 +59,28 @@ def main():
         threads = max(1, arguments.threads // arguments.parallel)
         runs = [(corner, mode) for corner in liberty for mode in modes]
 
+        # Endpoint lists: setup at the slow corner, hold at the fast one
+        endpoint_sides = {("slow", "func"): ("max", "setup"), ("fast", "func"): ("min", "hold")}
+        endpoint_files = {run: pathlib.Path(arguments.work) / f"{run[0]}_{run[1]}_endpoints.tsv"
+                          for run in endpoint_sides}
+
         def one(run):
             corner, mode = run
+            extra = {"FLAT_HOPS": "1" if mode == "func" else "0"}
+            if arguments.worst_endpoints and run in endpoint_sides:
+                endpoint_files[run].unlink(missing_ok=True)
+                extra.update({"FLAT_ENDPOINT_FILE":  str(endpoint_files[run].resolve()),
+                              "FLAT_ENDPOINT_SIDE":  endpoint_sides[run][0],
+                              "FLAT_ENDPOINT_COUNT": str(arguments.worst_endpoints)})
             session = flat_session.start(arguments, "flat_timing.tcl", f"{corner}_{mode}", liberty[corner],
-                                         block_spef[corner], top_spef[corner], modes[mode], threads,
-                                         {"FLAT_HOPS": "1" if mode == "func" else "0"})
+                                         block_spef[corner], top_spef[corner], modes[mode], threads, extra)
             return flat_session.finish(session)
 
         with concurrent.futures.ThreadPoolExecutor(arguments.parallel) as pool:
             results = dict(zip(runs, pool.map(one, runs)))
+
+        if arguments.worst_endpoints:
+            write_endpoint_table(report, endpoint_sides, endpoint_files)
 
         for (corner, mode), figures in results.items():
             where = f"the {corner} {mode} session"
@@ -97,6 +119,26 @@ def main():
             report.figure(f"{corner}_hold_hop_end", figures.get("hold_hop_end"))
             report.require(slack >= 0, f"{corner} corner: the worst length-one hop has {slack:.1f} ps of hold slack, "
                                        f"from {figures.get('hold_hop_start')} to {figures.get('hold_hop_end')}")
+
+    def write_endpoint_table(report, sides, files):
+        header = "side\tslack_ps\tendpoint\tstartpoint\tend_clock\tstart_clock"
+        lines = ["check\tcorner\tslack_ps\tendpoint\tstartpoint\tend_clock\tstart_clock"]
+        for (corner, mode), (side, check) in sides.items():
+            path = check_report.need_file(files[corner, mode], f"the {corner} {mode} endpoint list")
+            rows = path.read_text().splitlines()
+            if not rows or rows[0] != header:
+                raise check_report.CannotRun(f"{path} does not start with the expected header")
+            for row in rows[1:]:
+                fields = row.split("\t")
+                if len(fields) != 6 or fields[0] != side:
+                    raise check_report.CannotRun(f"{path}: unreadable line {row!r}")
+                lines.append("\t".join([check, corner, fields[1], *fields[2:]]))
+            if len(rows) < 2:
+                raise check_report.CannotRun(f"{path} lists no {check} endpoint")
+            report.figure(f"{corner}_{mode}_{check}_endpoints_listed", len(rows) - 1)
+        table = pathlib.Path(arguments.endpoint_table)
+        table.parent.mkdir(parents=True, exist_ok=True)
+        table.write_text("\n".join(lines) + "\n")
 
     check_report.run("flat-timing", arguments.out, body)
 

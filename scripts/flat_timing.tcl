@@ -30,6 +30,51 @@ foreach {check side} {setup max hold min} {
 flat_progress "slack measured"
 
 # ==========================================================================
+# Worst endpoints
+# ==========================================================================
+
+# Written only when FLAT_ENDPOINT_FILE is set. An endpoint can head paths in
+# more than one group (its clock's and a set_max_delay's), so each group
+# gives the full count and only the worst path of each endpoint is kept.
+if {[info exists ::env(FLAT_ENDPOINT_FILE)] && $::env(FLAT_ENDPOINT_FILE) ne ""} {
+  set endpoint_side  $::env(FLAT_ENDPOINT_SIDE)
+  set endpoint_count $::env(FLAT_ENDPOINT_COUNT)
+  if {$endpoint_side ni {max min} || ![string is integer -strict $endpoint_count] || $endpoint_count < 1} {
+    error "flat_timing.tcl: endpoint list of side '$endpoint_side' and count '$endpoint_count'"
+  }
+  set paths [find_timing_paths -path_delay $endpoint_side -group_path_count $endpoint_count \
+               -endpoint_path_count 1 -sort_by_slack]
+
+  set rows {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {abs($slack) > 1e20} {
+      continue
+    }
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $rows $end] && [lindex [dict get $rows $end] 0] <= $slack} {
+      continue
+    }
+    set clocks {}
+    foreach property {endpoint_clock startpoint_clock} {
+      set clock [get_property $path $property]
+      lappend clocks [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    }
+    dict set rows $end [list $slack [get_full_name [get_property $path startpoint]] {*}$clocks]
+  }
+
+  set sorted [lsort -real -index {1 0} -stride 2 $rows]
+  set handle [open $::env(FLAT_ENDPOINT_FILE) w]
+  puts $handle [join {side slack_ps endpoint startpoint end_clock start_clock} \t]
+  foreach {end row} [lrange $sorted 0 [expr {2 * $endpoint_count - 1}]] {
+    lassign $row slack start end_clock start_clock
+    puts $handle [join [list $endpoint_side [format %.1f $slack] $end $start $end_clock $start_clock] \t]
+  }
+  close $handle
+  flat_progress "[expr {min([dict size $rows], $endpoint_count)}] worst $endpoint_side endpoints written"
+}
+
+# ==========================================================================
 # Length-four hops
 # ==========================================================================
 
