@@ -39,6 +39,9 @@ unexport $(filter-out $(OWN_VARIABLES) OWN_VARIABLES,$(.VARIABLES))
 include tools/tools.mk
 
 RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+# The sign-off configuration whose limits the floorplan checks read
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 REPORTS = $(BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .PHONY: synth floorplan place equivalence check-floorplan picture ci-flow clean FORCE \
@@ -78,7 +81,7 @@ endef
 # The view script runs after the layout and reads none of its stages, so it
 # is left out here, and a change to it redoes the views alone.
 FLOW_FILES := $(CONFIG) tools/tools.mk tools/layout.tcl \
-              $(filter-out flow/$(LEVEL)/views.tcl,$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
+              $(filter-out flow/$(LEVEL)/views.tcl,$(sort $(wildcard flow/$(LEVEL)/*.tcl))) $(FLOW_EXTRA_FILES)
 
 # The layout stages write their figures to REPORTS as STAGE_summary.rpt and
 # one line of them to runs.txt, with RUN_NOTE if given.
@@ -162,14 +165,15 @@ $(BUILD)/equivalence.done: $(BUILD)/equivalence.inputs
 check-floorplan: $(BUILD)/place.done
 	$(WITH_FLOW) $(PYTHON) scripts/check_floorplan.py $(LEVEL) --config $(CONFIG) \
 	  --def $(RESULTS)/3_3_place_gp.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
-	  --synthesis-netlist $(SYNTH_NETLIST_FILES) --signoff signoff/$(LEVEL).toml
+	  --synthesis-netlist $(SYNTH_NETLIST_FILES) --signoff $(SIGNOFF_CONFIG)
 
 # ==========================================================================
 # Clock tree, routing and finishing
 # ==========================================================================
 
-# A variant makes its routed database in stages of its own.
-ifeq ($(VARIANT),)
+# A variant makes its routed database in stages of its own, unless it is a
+# new layout from synthesis (FULL_LAYOUT in its settings).
+ifneq ($(if $(VARIANT),$(FULL_LAYOUT),1),)
 
 # Each stage starts from the saved database of the one before.
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
@@ -229,7 +233,7 @@ ifeq ($(LEVEL),tile)
 endif
 
 $(BUILD)/views.done: $(BUILD)/gds.done flow/$(LEVEL)/views.tcl flow/mode_sdc.tcl \
-                     constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PIN_ACCESS)
+                     constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(VIEWS_SDC_func) $(PIN_ACCESS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(call write_flow_variables,$(BUILD)/corners.env,$(CORNER_VARIABLES))
 	$(call run_views,slow,$(VIEWS))
@@ -260,7 +264,7 @@ $(BUILD)/equivalence_final.done: $(BUILD)/equivalence_final.inputs
 check-final: $(BUILD)/final.done
 	$(WITH_FLOW) $(PYTHON) scripts/check_floorplan.py $(LEVEL) --config $(CONFIG) \
 	  --def $(RESULTS)/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
-	  --synthesis-netlist $(SYNTH_NETLIST_FILES) --routed --signoff signoff/$(LEVEL).toml
+	  --synthesis-netlist $(SYNTH_NETLIST_FILES) --routed --signoff $(SIGNOFF_CONFIG)
 
 # ==========================================================================
 # Other levels
@@ -276,6 +280,9 @@ include flow/eco/eco.mk
 
 # Release 1.2, the input stream ECO on the release 1.1 fabric
 include flow/eco12/eco12.mk
+
+# Release 2.0, the 1.1 GHz speed grade laid out from synthesis
+include flow/g11/g11.mk
 
 tile-%:
 	$(MAKE) LEVEL=tile $*

@@ -22,10 +22,14 @@ def fail(message):
 
 
 def read_config(path):
-    """The exported variables of the flow's config.mk, as written."""
+    """The exported variables of the flow's config.mk and of the files that
+    it includes from its own folder, as written."""
     text = Path(path).read_text().replace("\\\n", " ")
     found = {}
     for line in text.splitlines():
+        include = re.match(r"\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)([^$\s]+)\s*$", line)
+        if include:
+            found.update(read_config(Path(path).parent / include.group(1)))
         match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
         if match:
             found[match.group(1)] = " ".join(match.group(2).split())

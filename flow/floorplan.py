@@ -22,7 +22,7 @@ def read_settings(config):
     text = pathlib.Path(config).read_text().replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
-        include = re.match(r"\s*-?include\s+([^$\s]+)\s*$", line)
+        include = re.match(r"\s*-?include\s+(?:\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\))?([^$\s]+)\s*$", line)
         if include:
             settings.update(read_settings(pathlib.Path(config).parent / include.group(1)))
         match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
@@ -149,7 +149,10 @@ def plan_tile(arguments, settings, tracks, macros, site, ports, masters):
     # end inside it.
     grid = site[1]
     margin = round(float(settings["FLOORPLAN_CORE_MARGIN"]) / grid) * grid
-    side = round(math.sqrt(growth * area / utilization) / grid) * grid + 2 * margin
+    core = math.sqrt(growth * area / utilization)
+    if settings.get("FLOORPLAN_CORE_SIDE"):
+        core = float(settings["FLOORPLAN_CORE_SIDE"])
+    side = round(core / grid) * grid + 2 * margin
     centre = side / 2
 
     m5_straps = [float(word) for word in settings["GRID_M5_STRAPS"].split()]

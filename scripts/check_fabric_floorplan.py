@@ -27,6 +27,9 @@ def read_config(path):
     text = Path(path).read_text().replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
+        include = re.match(r"\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)([^$\s]+)\s*$", line)
+        if include:
+            settings.update(read_config(Path(path).parent / include.group(1)))
         found = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
         if found:
             settings[found.group(1)] = " ".join(found.group(2).split())

@@ -23,7 +23,7 @@ def read_settings(path):
     text = pathlib.Path(path).read_text().replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
-        include = re.match(r"\s*-?include\s+([^$\s]+)\s*$", line)
+        include = re.match(r"\s*-?include\s+(?:\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\))?([^$\s]+)\s*$", line)
         if include:
             settings.update(read_settings(pathlib.Path(path).parent / include.group(1)))
         match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
@@ -223,10 +223,13 @@ def check_tile(arguments, settings, results):
     growth = float(settings["FLOORPLAN_GROWTH"])
     target = float(settings["ROUTED_UTILIZATION"])
     rule = round(math.sqrt(growth * synthesized_area / target) / row_height) * row_height
+    rule_text = f"rule sqrt({growth} x {synthesized_area:.1f} / {target}) = {rule:.3f} um"
+    if settings.get("FLOORPLAN_CORE_SIDE"):
+        rule = round(float(settings["FLOORPLAN_CORE_SIDE"]) / row_height) * row_height
+        rule_text = f"held at {rule:.3f} um"
     results.judge("outline", abs(width - height) < 1e-6 and abs(core[3] - core[1] - core_side) < 1e-6
                   and abs(core_side - rule) < 1e-6,
-                  f"die {width:.3f} x {height:.3f} um, core {core_side:.3f} um, rule "
-                  f"sqrt({growth} x {synthesized_area:.1f} / {target}) = {rule:.3f} um")
+                  f"die {width:.3f} x {height:.3f} um, core {core_side:.3f} um, {rule_text}")
 
     # Utilization of cells and taps, without fill. A placed design stays
     # under the routed target, and a routed one lies within two points of it.

@@ -11,8 +11,12 @@ foreach scene $::summary_scenes {
 }
 
 # Setup and slew repair by threshold swaps; the final database, DEF and
-# netlist are written again when it swapped any cell.
-source [file join [file dirname [info script]] eco.tcl]
+# netlist are written again when it swapped any cell. A flow that swaps
+# before the tree only sets ROUTED_VT_SWAPS to 0.
+set ::eco_swapped 0
+if {![info exists ::env(ROUTED_VT_SWAPS)] || $::env(ROUTED_VT_SWAPS)} {
+  source [file join [file dirname [info script]] eco.tcl]
+}
 if {$::eco_swapped > 0} {
   write_db      $::env(RESULTS_DIR)/6_final.odb
   write_def     $::env(RESULTS_DIR)/6_final.def
