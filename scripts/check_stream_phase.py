@@ -30,6 +30,10 @@ NEEDED = {
 
 READY_MODES = ["ready_low", "ready_random"]
 
+# Plusargs that the script sets itself, by run
+OWN_PLUSARGS = {"test", "cases", "noc_phase_ps", "noc_period_ps", "crossing_delay_ps", "write_delay_ps",
+                "read_delay_ps", "workload_mode"}
+
 
 # ==========================================================================
 # Options
@@ -72,9 +76,55 @@ def sweep_pairs(text):
     return list(dict.fromkeys(pairs))
 
 
+def sums(text):
+    """Sums of the two pointer delays in ps from FIRST:LAST:STEP, LAST included."""
+    match = re.fullmatch(r"(\d+):(\d+):(\d+)", text)
+    if not match or int(match.group(3)) == 0 or int(match.group(2)) < int(match.group(1)):
+        raise argparse.ArgumentTypeError(f"sums {text} are not FIRST:LAST:STEP")
+    first, last, step = (int(value) for value in match.groups())
+    return list(range(first, last + 1, step))
+
+
+def shares(text):
+    """The write pointer's share of the sum in percent, as 50,100,0."""
+    if not re.fullmatch(r"\d+(,\d+)*", text) or any(int(value) > 100 for value in text.split(",")):
+        raise argparse.ArgumentTypeError(f"shares {text} are not a list of percentages")
+    return list(dict.fromkeys(int(value) for value in text.split(",")))
+
+
+def plusarg(text):
+    """An extra plusarg of every run, as +period_ns=0.908."""
+    match = re.fullmatch(r"\+(\w+)(=\S*)?", text)
+    if not match:
+        raise argparse.ArgumentTypeError(f"plusarg {text} is not +NAME or +NAME=VALUE")
+    if match.group(1) in OWN_PLUSARGS:
+        raise argparse.ArgumentTypeError(f"plusarg {text} is one that the script sets for each run")
+    return text
+
+
 # ==========================================================================
 # Runs
 # ==========================================================================
+
+
+def pointer_run(group, kind, write, read, phase, period=None, mode=None, prefix=""):
+    name = f"{prefix}w{write}_r{read}" + (f"_period{period}" if period else "") + f"_phase{phase}"
+    plusargs = [f"+noc_phase_ps={phase}", f"+write_delay_ps={write}", f"+read_delay_ps={read}"]
+    if period:
+        plusargs.append(f"+noc_period_ps={period}")
+    if mode:
+        name = f"{mode}_{name}"
+        plusargs.append(f"+workload_mode={mode}")
+    return Point(group, kind, name, plusargs)
+
+
+def split(total, share):
+    write = total * share // 100
+    return write, total - write
+
+
+def starved(point, least):
+    return any((value := permille(point, side)) is not None and value < least for side in ("in", "out"))
 
 
 class Point:
@@ -98,14 +148,7 @@ def plan(arguments):
                                 [f"+noc_phase_ps={phase}", f"+crossing_delay_ps={delay}"]))
 
     def pointer_point(group, kind, write, read, phase, period=None, mode=None):
-        name = f"w{write}_r{read}" + (f"_period{period}" if period else "") + f"_phase{phase}"
-        plusargs = [f"+noc_phase_ps={phase}", f"+write_delay_ps={write}", f"+read_delay_ps={read}"]
-        if period:
-            plusargs.append(f"+noc_period_ps={period}")
-        if mode:
-            name = f"{mode}_{name}"
-            plusargs.append(f"+workload_mode={mode}")
-        points.append(Point(group, kind, name, plusargs))
+        points.append(pointer_run(group, kind, write, read, phase, period, mode))
 
     if arguments.pointer_sweep:
         for write, read in sweep_pairs(arguments.pointer_sweep):
@@ -123,6 +166,38 @@ def plan(arguments):
             for phase in phases(arguments.backpressure_phases):
                 pointer_point("backpressure", "backpressure", write, read, phase, mode=mode)
     return points
+
+
+def sweep_sums(share, arguments, run_all):
+    """One split's sums in turn at --phases, up to the first at which a run fails. Returns its runs,
+    the last sum at which every run passed and the first at which one failed, or None."""
+    done = []
+    last_fed = None
+    first_failed = None
+
+    def stage(totals):
+        nonlocal last_fed, first_failed
+        for total in totals:
+            write, read = split(total, share)
+            batch = [pointer_run("sum", "full_rate", write, read, phase, prefix=f"sum{total}_")
+                     for phase in phases(arguments.phases)]
+            run_all(batch)
+            done.extend(batch)
+            if any(point.problems for point in batch):
+                first_failed = total
+                return
+            last_fed = total
+
+    stage(arguments.sum_sweep)
+
+    # The sums between the last passing one and the first failing one again, in the finer step
+    if arguments.sum_refine and first_failed is not None and last_fed is not None:
+        coarse = first_failed
+        first_failed = None
+        stage(range(last_fed + arguments.sum_refine, coarse, arguments.sum_refine))
+        if first_failed is None:
+            first_failed = coarse
+    return done, last_fed, first_failed
 
 
 def simulate(point, command, folder, timeout):
@@ -274,7 +349,7 @@ def judge(report, points, arguments):
     # Each pair of pointer delays over its phases
     pairs = {}
     for point in points:
-        if point.group in ("sweep", "walk"):
+        if point.group in ("sweep", "walk", "sum"):
             pairs.setdefault(point.name.rpartition("_phase")[0], []).append(point)
     for pair, members in pairs.items():
         low = [value for point in members if (value := permille(point, "in")) is not None]
@@ -282,6 +357,25 @@ def judge(report, points, arguments):
         report.figure(f"{pair}_failed", sum(bool(point.problems) for point in members))
         report.figure(f"{pair}_least_in_permille", min(low) if low else "none")
         report.figure(f"{pair}_worst_latency_ns", f"{max(slow):.2f}" if slow else "none")
+
+
+def judge_sums(report, sweeps, arguments):
+    """Where each split of the sum first starved a stream. Its starved runs are failures of the check."""
+    for share, (done, last_fed, first_failed) in sweeps.items():
+        key = f"sum_w{share}"
+        failed = [point for point in done if point.problems and point.name.startswith(f"sum{first_failed}_")]
+        hungry = [point for point in failed if starved(point, arguments.min_permille)]
+        report.figure(f"{key}_runs", len(done))
+        report.figure(f"{key}_last_fed_ps", "none" if last_fed is None else last_fed)
+        report.figure(f"{key}_first_failed_ps", "none" if first_failed is None else first_failed)
+        report.figure(f"{key}_first_starved_ps", first_failed if hungry else "none")
+        if hungry:
+            least = min(hungry, key=lambda point: min(value for side in ("in", "out")
+                                                      if (value := permille(point, side)) is not None))
+            report.figure(f"{key}_first_starved_at", least.name)
+            report.figure(f"{key}_first_starved_in_permille", permille(least, "in"))
+            report.figure(f"{key}_first_starved_out_permille", permille(least, "out"))
+            report.figure(f"{key}_first_starved_runs", f"{len(hungry)}/{len(arguments.phases_list)}")
 
 
 # ==========================================================================
@@ -322,6 +416,15 @@ def main():
     parser.add_argument("--backpressure-phases", default="12:800:200")
     parser.add_argument("--recovery-limit", type=int,
                         help="most fabric cycles after m_axis_tready rises until both streams are back at the rate")
+    parser.add_argument("--sum-sweep", type=sums, metavar="FIRST:LAST:STEP",
+                        help="sums of the write and read pointer delays, each run at --phases in turn up to "
+                             "the first at which a run fails")
+    parser.add_argument("--sum-shares", type=shares, default=[50, 100, 0],
+                        help="the write pointer's share of the sum in percent, one sweep each")
+    parser.add_argument("--sum-refine", type=int, metavar="STEP",
+                        help="finer step between the last passing and the first failing sum")
+    parser.add_argument("--plusarg", type=plusarg, action="append", default=[],
+                        help="plusarg of every run, such as +period_ns=0.908; repeat for several")
     parser.add_argument("--min-permille", type=int, default=995)
     parser.add_argument("--latency-limit", type=int, default=8)
     parser.add_argument("--jobs", type=int, default=2, help="simulations at once")
@@ -335,8 +438,16 @@ def main():
         folder = pathlib.Path(arguments.work).resolve()
         folder.mkdir(parents=True, exist_ok=True)
         points = plan(arguments)
-        if not points:
-            raise CannotRun("no runs asked for: give --delay-ps or the pointer delays of a group")
+        arguments.phases_list = phases(arguments.phases)
+        if not points and not arguments.sum_sweep:
+            raise CannotRun("no runs asked for: give --delay-ps, --sum-sweep or the pointer delays of a group")
+        if arguments.sum_refine is not None and arguments.sum_refine <= 0:
+            raise CannotRun(f"--sum-refine {arguments.sum_refine} is not a step in ps")
+        if arguments.sum_sweep:
+            for total in range(arguments.sum_sweep[0], arguments.sum_sweep[-1] + 1):
+                if len({split(total, share) for share in arguments.sum_shares}) < len(arguments.sum_shares):
+                    raise CannotRun(f"two shares split the sum of {total} ps alike, so their runs would share "
+                                    "a folder")
         if arguments.backpressure_delays and arguments.recovery_limit is None:
             raise CannotRun("backpressure runs need --recovery-limit")
         design, bench, _, cases = check_final_netlist.read_bench(arguments.design, arguments.cases, ["workload"])
@@ -361,18 +472,37 @@ def main():
         report.figure("phases_ps", arguments.phases)
         if arguments.recovery_limit is not None:
             report.figure("recovery_limit_cycles", arguments.recovery_limit)
+        if arguments.plusarg:
+            report.figure("plusargs", ",".join(arguments.plusarg))
+        if arguments.sum_sweep:
+            report.figure("sums_ps", f"{arguments.sum_sweep[0]}:{arguments.sum_sweep[-1]}")
+            report.figure("sum_shares_pct", ",".join(map(str, arguments.sum_shares)))
 
         # Every run starts from the same random register contents
         start = shlex.split(arguments.random_start.format(seed=1))
 
         def one(point):
             command = [*shlex.split(arguments.simulator), *start, "-f", str(files), "+test=workload",
-                       f"+cases={cases}", *point.plusargs]
+                       f"+cases={cases}", *point.plusargs, *arguments.plusarg]
             simulate(point, command, folder / point.name, arguments.timeout)
 
+        # The sum sweeps go on beside the other runs, each split in its own thread, and share the pool
+        sweeps = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            for future in [pool.submit(one, point) for point in points]:
+
+            def run_all(batch):
+                for future in [pool.submit(one, point) for point in batch]:
+                    future.result()
+
+            fixed = [pool.submit(one, point) for point in points]
+            if arguments.sum_sweep:
+                with concurrent.futures.ThreadPoolExecutor(max_workers=len(arguments.sum_shares)) as drivers:
+                    started = {share: drivers.submit(sweep_sums, share, arguments, run_all)
+                               for share in arguments.sum_shares}
+                    sweeps = {share: future.result() for share, future in started.items()}
+            for future in fixed:
                 future.result()
+        points += [point for done, _, _ in sweeps.values() for point in done]
 
         # One line a run, for the record
         table = folder / "runs.tsv"
@@ -384,6 +514,7 @@ def main():
         report.figure("table", str(table))
 
         judge(report, points, arguments)
+        judge_sums(report, sweeps, arguments)
         report.figure("elapsed_s", round(time.monotonic() - began))
 
     check_report.run("stream-phase", arguments.out, body)
