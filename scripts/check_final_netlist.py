@@ -101,12 +101,12 @@ def run_logged(command, folder, timeout):
     return code, time.monotonic() - began
 
 
-def simulate(run, simulator, random_start, files, cases, folder, timeout, known=None):
+def simulate(run, simulator, random_start, files, cases, folder, timeout, known=None, plusargs=()):
     folder.mkdir(parents=True, exist_ok=True)
     command = shlex.split(simulator)
     if run.start == "random":
         command += shlex.split(random_start.format(seed=run.seed))
-    command += ["-f", str(files), f"+test={run.test}", f"+cases={cases}"]
+    command += ["-f", str(files), f"+test={run.test}", f"+cases={cases}", *plusargs]
     code, run.seconds = run_logged(command, folder, timeout)
     if code is None:
         run.problems.append(f"timed out after {timeout} s")
@@ -346,6 +346,7 @@ def main():
     parser.add_argument("--repeat", action="append", default=[], metavar="TEST=SEEDS",
                         help="more random starts of one test")
     parser.add_argument("--leave-out", action="append", default=[], metavar="TEST", help="a bench test not run")
+    parser.add_argument("--plusargs", default="", help="more plusargs of every run, such as +period_ns=0.908")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation")
     parser.add_argument("--work", required=True, help="folder for the models, file lists and logs")
@@ -377,6 +378,11 @@ def main():
         report.figure("netlist", str(netlists[0]))
         report.figure("tile_netlist", str(netlists[1]))
         report.figure("netlist_cells", sum(netlist_files.flat_cells(modules, "fabric").values()))
+        plusargs = shlex.split(arguments.plusargs)
+        if any(not plusarg.startswith("+") for plusarg in plusargs):
+            raise check_report.CannotRun(f"--plusargs {arguments.plusargs} holds more than plusargs")
+        if plusargs:
+            report.figure("plusargs", ",".join(plusargs))
 
         # Cell models and file lists
         sources = [check_report.need_file(name, "source").resolve() for name in design["files"]]
@@ -406,7 +412,8 @@ def main():
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = [pool.submit(simulate, run, arguments.simulator, arguments.random_start,
-                                   folder / f"{run.design}.f", cases, folder / run.name, arguments.timeout)
+                                   folder / f"{run.design}.f", cases, folder / run.name, arguments.timeout,
+                                   plusargs=plusargs)
                        for run in sorted(runs, key=Run.cost)]
             for future in futures:
                 future.result()

@@ -11,12 +11,15 @@ import check_report
 
 DROP_ITEM = re.compile(r"^drop/(\S+)$")
 DROP_TEXT = re.compile(r"^\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%")
+PERIOD_ITEM = re.compile(r"^period/(\S+)$")
+PERIOD_TEXT = re.compile(r"\bruns (\S+) at (\d+(?:\.\d*)?) ns\b")
 
 
-def level_drops(path, layout=None):
+def level_drops(path, layout=None, periods=None):
     """{net: drop in percent of the supply, at the workload's power} from the
     items drop/NET of the ir check of one sign-off report, which must have
-    read the layout given."""
+    read the layout given, and whose power check must have run the workload
+    at the periods given ({clock: ns})."""
     path = check_report.need_file(path, "sign-off report")
     try:
         report = json.loads(path.read_text())
@@ -28,6 +31,22 @@ def level_drops(path, layout=None):
         if pathlib.Path(layout).resolve() not in signed:
             raise check_report.CannotRun(f"{path} was run on {' '.join(map(str, signed)) or 'no DEF'}, "
                                          f"not on {layout}")
+
+    # The workload's clock periods, as the power check states them
+    if periods:
+        power = report.get("checks", {}).get("power") or {}
+        stated = {}
+        for item in power.get("items", []):
+            name = PERIOD_ITEM.match(item.get("name", ""))
+            value = PERIOD_TEXT.search(item.get("text", ""))
+            if name and value and value.group(1) == name.group(1):
+                stated[name.group(1)] = float(value.group(2))
+        for clock, period in periods.items():
+            if clock not in stated:
+                raise check_report.CannotRun(f"{path}: the power check gives no workload period of {clock}")
+            if abs(stated[clock] - period) > 5e-4:
+                raise check_report.CannotRun(f"{path}: the workload ran {clock} at {stated[clock]:g} ns, "
+                                             f"not {period:g} ns")
 
     check = report.get("checks", {}).get("ir")
     if not check:
@@ -59,12 +78,23 @@ def main():
     parser.add_argument("--limit", type=float, default=3.0, help="largest drop at peak power, in percent")
     parser.add_argument("--tile-budget", type=float, default=1.0, help="the tile's share at workload power")
     parser.add_argument("--fabric-budget", type=float, default=1.4, help="the fabric's share at workload power")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="a clock period at which both reports' power checks must have run the workload")
     parser.add_argument("--out", required=True, help="figures as key value lines")
     arguments = parser.parse_args()
 
     def body(report):
-        tile = level_drops(arguments.tile_report, arguments.tile_def)
-        fabric = level_drops(arguments.fabric_report, arguments.fabric_def)
+        periods = {}
+        for entry in arguments.period:
+            clock, separator, value = entry.partition("=")
+            try:
+                periods[clock] = float(value)
+            except ValueError:
+                separator = ""
+            if not separator or not clock:
+                raise check_report.CannotRun(f"--period {entry} is not CLOCK=NS")
+        tile = level_drops(arguments.tile_report, arguments.tile_def, periods)
+        fabric = level_drops(arguments.fabric_report, arguments.fabric_def, periods)
         if tile.keys() != fabric.keys():
             raise check_report.CannotRun(f"the levels analyse different nets: tile {sorted(tile)}, "
                                          f"fabric {sorted(fabric)}")
@@ -72,6 +102,8 @@ def main():
         report.figure("tile_report", pathlib.Path(arguments.tile_report).resolve())
         report.figure("fabric_report", pathlib.Path(arguments.fabric_report).resolve())
         report.figure("scale", arguments.scale)
+        for clock, period in sorted(periods.items()):
+            report.figure(f"{clock}_ns", f"{period:g}")
         report.figure("limit_pct", arguments.limit)
         # Static drop is linear in current, so the levels' drops add and scale.
         for net in sorted(tile):

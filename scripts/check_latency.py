@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--limit", type=int, default=8, help="most fabric cycles")
     parser.add_argument("--figure", default="stream_latency_cycles", help="the latency in whole fabric cycles")
     parser.add_argument("--ns-figure", help="the same latency in ns, which the cycles must round up")
+    parser.add_argument("--period", type=float, help="fabric_clk period in ns that every log must give")
     parser.add_argument("--every-log", action="store_true",
                         help="read every log given, not the first that exists, and judge the worst")
     parser.add_argument("--out", required=True, help="figures as key value lines")
@@ -43,11 +44,15 @@ def main():
         if not re.search(r"^BENCH PASS\s*$", text, re.M) or re.search(r"BENCH FAIL", text):
             raise check_report.CannotRun(f"{log}: the run did not pass, so its figure does not stand")
         latency = None
+        period = PERIOD.search(text)
+        if arguments.period is not None and (not period or abs(float(period.group(1)) - arguments.period) > 5e-4):
+            raise check_report.CannotRun(f"{log} runs the workload at fabric_clk "
+                                         f"{period.group(1) + ' ns' if period else 'of no given period'}, "
+                                         f"not {arguments.period:g} ns")
 
         # A bench that measures the time itself gives it in ns too
         if arguments.ns_figure:
             latency = float(figure(text, log, arguments.ns_figure, r"\d+(?:\.\d+)?"))
-            period = PERIOD.search(text)
             if not period or float(period.group(1)) <= 0:
                 raise check_report.CannotRun(f"{log} gives no fabric_clk period for the workload")
             rounded = math.ceil(latency / float(period.group(1)) - 0.001)
@@ -71,6 +76,8 @@ def main():
         if latency is not None:
             report.figure("stream_latency_ns", f"{latency:.2f}")
         report.figure("limit_cycles", arguments.limit)
+        if arguments.period is not None:
+            report.figure("fabric_clk_ns", f"{arguments.period:g}")
         report.require(cycles <= arguments.limit,
                        f"a stream beat takes {cycles} fabric cycles to row 0, over {arguments.limit}")
 

@@ -9,8 +9,8 @@ include tools/checks.mk
 CHECKS_ROOT := $(abspath $(shell readlink -f build))
 CHECKS_OUT  := $(CHECKS_ROOT)/checks
 
-.PHONY: own-checks own-checks-eco own-checks-eco12 check-hold-area check-slvt check-utilization check-ir check-clock \
-        check-flat-timing check-scan check-reset-x check-latency
+.PHONY: own-checks own-checks-eco own-checks-eco12 own-checks-g11 check-hold-area check-slvt check-utilization \
+        check-ir check-clock check-flat-timing check-scan check-reset-x check-latency
 
 # ==========================================================================
 # Inputs
@@ -76,11 +76,15 @@ check-utilization:
 	  --lef $(KIT_LEF) $(CHECK_TILE_LEF) --target 52 --tolerance 2 --columns 4 --rows 2 --max-channel 10 \
 	  --out $(CHECKS_OUT)/utilization.txt
 
+# More options of the script, such as --period fabric_clk=0.908, the
+# workload's period that both sign-off reports must state
+IR_OPTIONS ?=
+
 check-ir:
 	$(PYTHON) scripts/check_ir.py --tile-report $(TILE_SIGNOFF_DIR)/report.json \
 	  --fabric-report $(FABRIC_SIGNOFF_DIR)/report.json \
 	  --tile-def $(CHECK_TILE_DEF) --fabric-def $(CHECK_FABRIC_DEF) --scale 1.25 --limit 3 \
-	  --tile-budget 1.0 --fabric-budget 1.4 --out $(CHECKS_OUT)/ir.txt
+	  --tile-budget 1.0 --fabric-budget 1.4 $(IR_OPTIONS) --out $(CHECKS_OUT)/ir.txt
 
 # ==========================================================================
 # Flat timing
@@ -130,10 +134,11 @@ check-scan:
 	exit $$status
 
 # The RTL, and the synthesized netlists of both levels in its place
-RESET_X_RUN = $(PYTHON) scripts/check_reset_x.py --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
-                --monitor scripts/reset_x_monitor.sv --liberty $(SLOW_LIBERTY) \
-                --plusargs "+test=config_readback" --simulator "$(RESET_X_SIMULATOR)" \
-                --out $(CHECKS_OUT)/reset-x.txt
+RESET_X_PLUSARGS ?= +test=config_readback
+RESET_X_RUN       = $(PYTHON) scripts/check_reset_x.py --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
+                      --monitor scripts/reset_x_monitor.sv --liberty $(SLOW_LIBERTY) \
+                      --plusargs "$(RESET_X_PLUSARGS)" --simulator "$(RESET_X_SIMULATOR)" \
+                      --out $(CHECKS_OUT)/reset-x.txt
 
 check-reset-x:
 	rm -f $(CHECKS_OUT)/reset-x.txt
@@ -144,7 +149,8 @@ check-reset-x:
 	exit $$status
 
 # More options of the script, such as --ns-figure stream_latency_ns for a
-# bench that measures the latency at row 0 and prints it in ns too
+# bench that measures the latency at row 0 and prints it in ns too, and
+# --period 0.908 for logs that must run fabric_clk at that period
 LATENCY_OPTIONS ?=
 
 check-latency:
@@ -156,11 +162,13 @@ check-latency:
 # ==========================================================================
 
 # The bench on the top's final netlist with the tile's in its eight places.
-# Both netlists must come from one build.
+# Both netlists must come from one build. FINAL_NETLIST_PLUSARGS goes to
+# every run, such as +period_ns=0.908.
 FINAL_TILE_NETLIST      ?= $(CHECK_TILE_NETLIST)
 FINAL_FABRIC_NETLIST    ?= $(CHECK_FABRIC_NETLIST)
 FINAL_NETLIST_FRAMES    ?= $(CHECK_CASES)/identity/frames.hex
 FINAL_NETLIST_LEAVE_OUT ?=
+FINAL_NETLIST_PLUSARGS  ?=
 
 .PHONY: check-final-netlist
 check-final-netlist:
@@ -169,7 +177,7 @@ check-final-netlist:
 	  --monitor tb/final_netlist_monitor.sv --frames $(FINAL_NETLIST_FRAMES) --liberty $(SLOW_LIBERTY) \
 	  --simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
 	  --jobs $(FINAL_NETLIST_JOBS) --seeds 1 --repeat config_readback=2,3 --repeat workload=2,3 \
-	  $(foreach test,$(FINAL_NETLIST_LEAVE_OUT),--leave-out $(test)) \
+	  $(foreach test,$(FINAL_NETLIST_LEAVE_OUT),--leave-out $(test)) $(if $(FINAL_NETLIST_PLUSARGS),--plusargs "$(FINAL_NETLIST_PLUSARGS)") \
 	  --work $(CHECKS_OUT)/final_netlist --out $(CHECKS_OUT)/final-netlist.txt
 
 # The same bench with the kit's timed cell models, and delays written flat
@@ -180,8 +188,9 @@ KIT_VERILOG = $(or $(PLATFORM_DIR),$(KIT_DIR))/verilog/stdcell
 
 # A bypassed route is not timed (Aizpute-eFPGA specification, section 4),
 # and the random and sweep configurations bypass switch-box outputs. Routes
-# through five bypasses miss the slow corner's period by up to 229 ps, so
-# these two tests run at the fast corner alone.
+# through five bypasses miss the slow corner's period by up to 229 ps at
+# 1.0 ns, and by some 92 ps more at 0.908 ns, so these two tests run at the
+# fast corner alone.
 TIMED_NETLIST_LEAVE_OUT ?= slow:random_configs slow:track_sweep
 
 # More options of the script, such as --corners slow --tests config_readback
@@ -369,6 +378,73 @@ own-checks-eco12:
 	  FINAL_NETLIST_FRAMES=$(ECO12_CASES)/identity/frames.hex \
 	  CHECK_FUNC_SDC=constraints/fabric_func_eco12.sdc \
 	  CLOCK_OPTIONS="--pointer-skew-limit 300 --crossing-limit 300" \
+	  BUMP_NOTES=
+
+# ==========================================================================
+# Release 2.0
+# ==========================================================================
+
+# The checks on the 1.1 GHz layouts of both levels, laid out from the
+# release 1.2 sources and bench at fabric_clk 0.908 ns. The bench runs
+# fabric_clk at 1.0 ns unless given +period_ns, so every simulation gets
+# G11_PLUSARGS, and the IR and latency checks fail on a sign-off report or
+# log of another period. The clock check bounds each pointer crossing and
+# each FIFO's pointer skews for the round trip at 0.908 ns (Aizpute-eFPGA
+# specification, section 5.2). The bump currents are those of the 2.0
+# sign-off run, which the integration notes do not give.
+G11_CHECKS_OUT           ?= $(CHECKS_ROOT)/checks_g11
+G11_TILE_RESULTS_DIR     ?= $(CHECKS_ROOT)/tile_g11/results/asap7/tile/base
+G11_FABRIC_RESULTS_DIR   ?= $(CHECKS_ROOT)/fabric_g11/results/asap7/fabric/base
+G11_TILE_LEF             ?= $(CHECKS_ROOT)/fabric_g11/tile_views/tile.lef
+G11_TILE_SIGNOFF_DIR     ?= $(CHECKS_ROOT)/signoff/tile_g11
+G11_FABRIC_SIGNOFF_DIR   ?= $(CHECKS_ROOT)/signoff/fabric_g11
+G11_TILE_SYNTH_NETLIST   ?= $(CHECKS_ROOT)/tile_g11/synth/tile.v
+G11_FABRIC_SYNTH_NETLIST ?= $(CHECKS_ROOT)/fabric_g11/synth/fabric.v
+G11_DESIGN               ?= designs/fabric_g11.json
+G11_CASES                ?= $(CHECKS_ROOT)/eco12/tests/cases
+G11_FUNC_SDC             ?= constraints/fabric_func_g11.sdc
+
+# Period in ns and bench plusargs
+G11_PERIOD   ?= 0.908
+G11_PLUSARGS ?= +period_ns=$(G11_PERIOD)
+
+# The constraints bound each crossing with its flop's setup at 180 ps. The
+# clock check measures the delay to the D pin alone, so it holds each to
+# 140 ps, the bound less the setup at SS, and the pair skews to 120 ps. The
+# stream check sweeps each crossing to 240 ps with the other at 240 ps.
+G11_OWN_CHECKS := $(ECO12_OWN_CHECKS)
+G11_CLOCK      ?= --pointer-skew-limit 120 --crossing-limit 140
+G11_STREAM     ?= $(foreach plusarg,$(G11_PLUSARGS),--plusarg $(plusarg)) \
+                  --stream-monitor tb/stream_monitor.sv --pointer-sweep 240:20 --walk-periods 797,803 \
+                  --walk-delays 0/0,180/180,240/240,240/0,0/240 --burst-delays 0/0,180/180,240/240 \
+                  --backpressure-delays 180/180,240/240 --recovery-limit 20
+
+own-checks-g11:
+	@$(MAKE) --no-print-directory own-checks \
+	  OWN_CHECKS="$(G11_OWN_CHECKS)" \
+	  CHECKS_OUT=$(G11_CHECKS_OUT) \
+	  TILE_RESULTS_DIR=$(G11_TILE_RESULTS_DIR) \
+	  FABRIC_RESULTS_DIR=$(G11_FABRIC_RESULTS_DIR) \
+	  CHECK_TILE_LEF=$(G11_TILE_LEF) \
+	  TILE_SIGNOFF_DIR=$(G11_TILE_SIGNOFF_DIR) \
+	  FABRIC_SIGNOFF_DIR=$(G11_FABRIC_SIGNOFF_DIR) \
+	  CHECK_TILE_SYNTH_NETLIST=$(G11_TILE_SYNTH_NETLIST) \
+	  CHECK_FABRIC_SYNTH_NETLIST=$(G11_FABRIC_SYNTH_NETLIST) \
+	  CHECK_LATENCY_LOGS='$$(wildcard $(G11_CHECKS_OUT)/stream_phase/w*/stdout.log $(G11_CHECKS_OUT)/stream_phase/bursts_*/stdout.log)' \
+	  LATENCY_OPTIONS="--ns-figure stream_latency_ns --every-log --period $(G11_PERIOD)" \
+	  STREAM_PHASE_DELAYS= \
+	  STREAM_PHASE_JOBS=$(THREADS) \
+	  CHECK_THREADS=$(THREADS) \
+	  STREAM_PHASE_OPTIONS="$(strip $(G11_STREAM))" \
+	  CHECK_DESIGN=$(G11_DESIGN) \
+	  CHECK_CASES=$(G11_CASES) \
+	  FINAL_NETLIST_FRAMES=$(G11_CASES)/identity/frames.hex \
+	  CHECK_FUNC_SDC=$(G11_FUNC_SDC) \
+	  CLOCK_OPTIONS="$(G11_CLOCK)" \
+	  IR_OPTIONS="--period fabric_clk=$(G11_PERIOD)" \
+	  RESET_X_PLUSARGS="+test=config_readback $(G11_PLUSARGS)" \
+	  FINAL_NETLIST_PLUSARGS="$(G11_PLUSARGS)" \
+	  TIMED_NETLIST_OPTIONS="--plusargs='$(G11_PLUSARGS)'" \
 	  BUMP_NOTES=
 
 # ==========================================================================
