@@ -94,10 +94,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 
+# Each side of a scan port gets half the period, as at 1.0 ns.
 set outside [at_mean_arrival fabric_clk]
-set_input_delay  {*}$outside -max 500 $fabric_scan_inputs
+set_input_delay  {*}$outside -max 454 $fabric_scan_inputs
 set_input_delay  {*}$outside -min 0   $fabric_scan_inputs
-set_output_delay {*}$outside -max 500 $fabric_scan_outputs
+set_output_delay {*}$outside -max 454 $fabric_scan_outputs
 set_output_delay {*}$outside -min 0   $fabric_scan_outputs
 
 # In the flow scan_en is timed from the clock edge itself: it changes only
@@ -113,6 +114,15 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks noc_clk]
+}
+
+# The tiles' scan inputs pass an AND gate with scan_en, so in function mode
+# sign-off times no path from the fabric_clk scan inputs into a tile, and
+# shift mode times them at 10 ns. The flow, with scan_en free, would time
+# them against 500 ps at 0.908 ns, and they missed by 232 ps over the
+# buffered M7 run to the far tiles. The flow times them from the clock edge.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_input_delay {*}$outside -max 0 $fabric_scan_inputs
 }
 
 # ==========================================================================

@@ -31,17 +31,22 @@ VIEWS_SDC_func         := $(SDC_FILE)
 # Threshold voltage and repair
 # ==========================================================================
 
-# Cells of data paths under 80 ps of setup slack go to SLVT once the trees
-# stand and before repair, up to 20% of the cells: the spine's long nets to
-# the tiles lost some 100 ps from the tree's repair to global routing in the
-# first run at 0.908 ns. Repair swaps no threshold itself, and the finished
-# fabric is not swapped either (Aizpute-eFPGA specification, section 4.2).
+# Combinational cells of data paths under 60 ps of setup slack go to SLVT
+# once the trees stand, after the setup repair and before hold repair, up to
+# 18% of the cells. Registers are left out, since every spine register is a
+# link of a scan chain, a short hold path: with them swapped, hold repair
+# added 3,328 cells (6.8% of the area) in the fifth run at 0.908 ns. Repair
+# swaps no threshold itself, the repairs after global routing buffer with
+# SLVT cells, and the finished fabric is not swapped (Aizpute-eFPGA
+# specification, section 4.2).
 export FABRIC_FLOW_DIR
 export G11_FLOW_DIR
-export VT_SWAP_MARGIN     = 80
-export VT_SWAP_STEPS      = 3
-export VT_SWAP_CAP_PCT    = 20
-export SKIP_VT_SWAP       = 1
-export ROUTED_VT_SWAPS    = 0
-export SETUP_SLACK_MARGIN = 30
-export POST_CTS_TCL       = $(G11_FLOW_DIR)/fabric_cts.tcl
+export VT_SWAP_MARGIN       = 60
+export VT_SWAP_STEPS        = 3
+export VT_SWAP_CAP_PCT      = 18
+export VT_SWAP_REGISTERS    = 0
+export SKIP_VT_SWAP         = 1
+export ROUTED_VT_SWAPS      = 0
+export SETUP_SLACK_MARGIN   = 30
+export POST_CTS_TCL         = $(G11_FLOW_DIR)/fabric_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(G11_FLOW_DIR)/fabric_global_route.tcl

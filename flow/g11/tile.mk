@@ -37,16 +37,17 @@ export FLOORPLAN_CORE_SIDE = 82.890
 # Threshold voltage
 # ==========================================================================
 
-# Cells of data paths under 40 ps of setup slack at placement go to SLVT
-# before the tree, up to 15% of the cells; repair after the tree then
-# sizes and buffers but swaps no threshold (Aizpute-eFPGA specification,
-# section 4.1).
+# Cells of data paths under 40 ps of setup slack at placement, with their
+# registers other than configuration flops, go to SLVT before the tree, up
+# to 15% of the cells; repair after the tree then sizes and buffers but
+# swaps no threshold (Aizpute-eFPGA specification, section 4.2).
 export TILE_FLOW_DIR
-export VT_SWAP_MARGIN  = 40
-export VT_SWAP_STEPS   = 3
-export VT_SWAP_CAP_PCT = 15
-export SKIP_VT_SWAP    = 1
-export PRE_CTS_TCL     = $(G11_FLOW_DIR)/tile_clock.tcl
+export VT_SWAP_MARGIN    = 40
+export VT_SWAP_STEPS     = 3
+export VT_SWAP_CAP_PCT   = 15
+export VT_SWAP_REGISTERS = 0
+export SKIP_VT_SWAP      = 1
+export PRE_CTS_TCL       = $(G11_FLOW_DIR)/tile_clock.tcl
 
 # ==========================================================================
 # Clock tree

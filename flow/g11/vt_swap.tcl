@@ -6,13 +6,15 @@
 # to the SLVT flavour of the same cell, which has the same outline and pins.
 # This runs before hold repair (the tile's before its tree too), so that
 # hold is repaired on the swapped cells; repair itself swaps no threshold
-# (SKIP_VT_SWAP). The launching and capturing registers of a path are
-# swapped too, except configuration flops, since the chains' links are
-# short hold paths. Hold at FF is reported after every step.
+# (SKIP_VT_SWAP). With VT_SWAP_REGISTERS at 1 the launching and capturing
+# registers of a path are swapped too, except configuration flops, since the
+# chains' links are short hold paths. Hold at FF is reported after every
+# step.
 
 set swap_margin [expr {double($::env(VT_SWAP_MARGIN))}]
 set swap_steps  $::env(VT_SWAP_STEPS)
 set swap_cap    [expr {double($::env(VT_SWAP_CAP_PCT))}]
+set swap_flops  $::env(VT_SWAP_REGISTERS)
 set swap_block  [ord::get_db_block]
 set swap_slow   slow
 set swap_fast   fast
@@ -53,20 +55,41 @@ for {set step 1} {$step <= $swap_steps} {incr step} {
 
   foreach path_end [find_timing_paths -path_delay max -scene $swap_slow -slack_max $swap_margin \
                       -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
-    # Pins from the endpoint back to the launching register or port
+    # Pins from the endpoint back to the launching register, tile or port
+    set pins     [[$path_end path] pins]
     set launched 0
-    foreach pin [[$path_end path] pins] {
+    foreach pin $pins {
       set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell] || $launched} {
+      if {$launched || (![llength $cell] && $pin ne [lindex $pins 0])} {
         break
+      }
+      if {![llength $cell]} {
+        continue
       }
       set inst [$swap_block findInst [get_full_name $cell]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      if {$inst eq "NULL"} {
         break
       }
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set master [$inst getMaster]
-      if {[$master isSequential] && $pin ne [lindex [[$path_end path] pins] 0]} {
-        set launched 1
+      if {[$master isBlock]} {
+        if {$pin eq [lindex $pins 0]} {
+          continue
+        }
+        break
+      }
+      if {[$master isSequential]} {
+        if {!$swap_flops} {
+          if {$pin eq [lindex $pins 0]} {
+            continue
+          }
+          break
+        }
+        if {$pin ne [lindex $pins 0]} {
+          set launched 1
+        }
       }
       if {[string match *u_config_chains.stages* [$inst getName]] ||
           ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
