@@ -348,7 +348,45 @@ ci:
 # The project's own checks of what the sign-off command does not measure
 include signoff/checks.mk
 
-# Release 1.2 from a clean checkout: the layouts of releases 1.0 and 1.1
+# Release 2.0 from a clean checkout. The layouts of releases 1.0 to 1.2 are
+# made again and compared with their recorded checksums while the 2.0 tile
+# is laid out and signed off beside them. The 2.0 fabric's layout and
+# sign-off, which reads the tile's run, the own checks at 0.908 ns and the
+# 2.0 hand-off views follow. Every step runs even when one before it fails,
+# so one run gives every failure; the target fails if any did.
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --release for
+# the release bars or --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
+
+.PHONY: signoff signoff-released-layouts signoff-tile20 check-released20
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) eco12-sources || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=recurse signoff-released-layouts signoff-tile20 || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-released20 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 g11-fabric || touch $(SIGNOFF_FAILED)
+	signoff run signoff/fabric_g11.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-g11 || touch $(SIGNOFF_FAILED)
+	$(MAKE) handoff20 || touch $(SIGNOFF_FAILED)
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+
+# The layouts of releases 1.0, 1.1 and 1.2, one step at a time
+signoff-released-layouts:
+	$(MAKE) -j 1 LEVEL=tile layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 fabric-layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 eco-layout || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 eco12-fabric || touch $(SIGNOFF_FAILED)
+
+signoff-tile20:
+	$(MAKE) -j 1 g11-tile || touch $(SIGNOFF_FAILED)
+	signoff run signoff/tile_g11.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+
+# Releases 1.0 to 1.2, rebuilt, against their recorded DEF checksums
+check-released20:
+	cd build && md5sum -c $(CURDIR)/g11/released.md5
+
+# Release 1.2 alone, from a clean checkout: the layouts of releases 1.0 and 1.1
 # that it starts from, compared with their recorded checksums, the sign-off
 # of the release 1.1 tile beside the release 1.0 fabric's layout, the
 # release 1.2 fabric's ECO and its sign-off, which reads the tile's run, the
@@ -356,11 +394,8 @@ include signoff/checks.mk
 # every failure; the target fails if any did. SIGNOFF_FLAGS passes options
 # to every sign-off run, such as --release for the release bars or --record
 # to renew runs/signoff.csv.
-SIGNOFF_FLAGS  ?=
-SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
-
-.PHONY: signoff signoff-11 signoff-released signoff-eco check-released12 signoff-fabric10 signoff-tile11
-signoff:
+.PHONY: signoff-12 signoff-11 signoff-released signoff-eco check-released12 signoff-fabric10 signoff-tile11
+signoff-12:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) LEVEL=tile layout || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j 2 --output-sync=recurse signoff-fabric10 signoff-tile11 || touch $(SIGNOFF_FAILED)
@@ -370,7 +405,7 @@ signoff:
 	signoff run signoff/fabric_eco12.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks-eco12 || touch $(SIGNOFF_FAILED)
 	$(MAKE) handoff12 || touch $(SIGNOFF_FAILED)
-	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff-12: a step failed, see above"; exit 1; }
 
 # Side by side: the release 1.0 fabric's layout, and the release 1.1 tile's
 # ECO with its sign-off, which the release 1.2 fabric's sign-off reads. Each
@@ -471,3 +506,15 @@ handoff12:
 	cmp -s $(HANDOFF_ECO12)/tile/tile.lef $(HANDOFF_FROM)/fabric_eco12/tile_views/tile.lef || \
 	  { echo "handoff: the release 1.2 fabric has another tile abstract"; exit 1; }
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO12) --release 1.2
+
+# Release 2.0: both levels of the 1.1 GHz speed grade
+HANDOFF_G11 ?= $(HANDOFF_FROM)/handoff_g11
+
+.PHONY: handoff20
+handoff20:
+	rm -rf $(HANDOFF_G11)
+	$(call hand_off,tile,tile_g11,views.done,gds.done,$(HANDOFF_G11))
+	$(call hand_off,fabric,fabric_g11,fabric_views.done,fabric_gds.done,$(HANDOFF_G11))
+	cmp -s $(HANDOFF_G11)/tile/tile.lef $(HANDOFF_FROM)/fabric_g11/tile_views/tile.lef || \
+	  { echo "handoff: the release 2.0 fabric has another tile abstract"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_G11) --release 2.0
