@@ -495,26 +495,28 @@ handoff:
 	  { echo "handoff: the ECO fabric has another tile abstract"; exit 1; }
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO) --release 1.1
 
+# $(call hand_off_release,tile build folder,fabric build folder,fabric views stamp,hand-off folder,release)
+#   Both levels of a release whose fabric was laid out with that tile's
+#   abstract
+define hand_off_release
+	rm -rf $(4)
+	$(call hand_off,tile,$(1),views.done,gds.done,$(4))
+	$(call hand_off,fabric,$(2),$(3),fabric_gds.done,$(4))
+	cmp -s $(4)/tile/tile.lef $(HANDOFF_FROM)/$(2)/tile_views/tile.lef || \
+	  { echo "handoff: the release $(5) fabric has another tile abstract"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py $(4) --release $(5)
+endef
+
 # Release 1.2: the release 1.1 tile and the release 1.2 fabric
 HANDOFF_ECO12 ?= $(HANDOFF_FROM)/handoff_eco12
 
 .PHONY: handoff12
 handoff12:
-	rm -rf $(HANDOFF_ECO12)
-	$(call hand_off,tile,tile_eco,views.done,gds.done,$(HANDOFF_ECO12))
-	$(call hand_off,fabric,fabric_eco12,eco12_views.done,fabric_gds.done,$(HANDOFF_ECO12))
-	cmp -s $(HANDOFF_ECO12)/tile/tile.lef $(HANDOFF_FROM)/fabric_eco12/tile_views/tile.lef || \
-	  { echo "handoff: the release 1.2 fabric has another tile abstract"; exit 1; }
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_ECO12) --release 1.2
+	$(call hand_off_release,tile_eco,fabric_eco12,eco12_views.done,$(HANDOFF_ECO12),1.2)
 
 # Release 2.0: both levels of the 1.1 GHz speed grade
 HANDOFF_G11 ?= $(HANDOFF_FROM)/handoff_g11
 
 .PHONY: handoff20
 handoff20:
-	rm -rf $(HANDOFF_G11)
-	$(call hand_off,tile,tile_g11,views.done,gds.done,$(HANDOFF_G11))
-	$(call hand_off,fabric,fabric_g11,fabric_views.done,fabric_gds.done,$(HANDOFF_G11))
-	cmp -s $(HANDOFF_G11)/tile/tile.lef $(HANDOFF_FROM)/fabric_g11/tile_views/tile.lef || \
-	  { echo "handoff: the release 2.0 fabric has another tile abstract"; exit 1; }
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_G11) --release 2.0
+	$(call hand_off_release,tile_g11,fabric_g11,fabric_views.done,$(HANDOFF_G11),2.0)

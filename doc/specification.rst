@@ -388,6 +388,52 @@ first tile and 250 ps across the middle one), so 350 ps remain inside the
 far tile before 200 ps of margin. The control and configuration ports arrive
 from spine registers through the 300 ps M7 run.
 
+4.1 Release 2.0 budgets
+-----------------------
+
+Release 2.0 runs ``fabric_clk`` at 0.908 ns. The length-four hop keeps its
+200 ps of skew, OCV and uncertainty, so its three data parts give up the 92
+ps between them. Timed with its own constraints on the netlist and
+parasitics of its sign-off run (``make g11-hop-parts``), the release 1.1
+tile at 1.0 ns had 14.5 ps in hand in the register-to-edge part, 56.5 ps in
+the middle tile and 71.0 ps in the far tile, so the first split took the 92
+ps from the middle and far tiles (200, 210 and 298 ps). Release 2.0 swaps no configuration flop to a faster
+threshold (section 4.2), and with RVT flops the register-to-edge part missed
+its 200 ps by 10.4 ps in the first tile layout at 0.908 ns, while the middle
+tile had 17.7 ps in hand and the far tile 38.3 ps (runs 8.2). The final split
+moves 20 ps to the register-to-edge part, 15 ps of them from the far tile.
+
+==============================================  ===========  ===========
+Path                                            1.x (ps)     2.0 (ps)
+==============================================  ===========  ===========
+Length-four hop: register to its tile's edge    200          220
+Length-four hop: across the middle tile         250          205
+Length-four hop: far tile's edge into the       350          283
+register
+Length-four hop: skew, OCV and uncertainty      200          200
+Output delay of a started segment output        800          688
+Output delay of a passing segment output        550          483
+Input delay of a near segment input             200          220
+Input delay of a far segment input              450          425
+==============================================  ===========  ===========
+
+The tile's control, configuration and scan ports keep their budgets (300 ps
+in, 500 ps out), as the spine side of those paths had over 100 ps in hand at
+1.0 ns. The fabric's ``fabric_clk`` scan ports give the outside half the
+period in function mode, 454 ps, where 1.x gave it 500 ps of 1,000.
+
+4.2 Release 2.0 threshold voltage
+---------------------------------
+
+Synthesis maps to RVT, LVT and SLVT cells, and after placement the cells of
+every data path with less than the flow's swap margin of setup slack go to
+their SLVT flavour, which has the same outline. This happens before the clock
+tree and hold repair, so hold is repaired on the swapped cells. The
+configuration flops are never swapped, because each link of a configuration
+chain is a short hold path. Repair after the clock tree sizes and buffers but
+changes no threshold, and the routed design is not swapped. The SLVT share
+stays under 25% of the cells at each level.
+
 5. Clocks and reset
 ===================
 
@@ -479,6 +525,102 @@ The worst latency is therefore
 
 or 7.3 ns at d_w = B, under the bound of 8 fabric cycles. A skew on the
 write pointer's crossing adds to ``d_w``. In the layout it is negative.
+
+5.2 Release 2.0 pointer crossings
+---------------------------------
+
+Release 2.0 runs ``fabric_clk`` at 0.908 ns while ``noc_clk`` stays at
+0.8 ns, so the round trip of section 5.1 can no longer be counted in fabric
+periods. The input FIFO keeps its fill limit of 7. The write side takes beat
+``j + 7`` only once the read pointer step of beat ``j`` has come back
+through the ``noc_clk`` synchronizer, and the read side stays fed while beat
+``j + 7`` can be read seven fabric cycles after beat ``j``.
+
+The round trip from the read of beat ``j`` to the read of beat ``j + 7``
+holds the read pointer's crossing, five ``noc_clk`` stages, the write
+pointer's crossing up to the first ``fabric_clk`` synchronizer edge and two
+``fabric_clk`` stages. At the worst alignment the read pointer step reaches
+the first ``noc_clk`` flop just after an edge and waits a whole ``noc_clk``
+period. The write pointer's crossing ends at a ``fabric_clk`` edge, as the
+round trip does, so it costs no alignment of its own. The stages are listed
+below at each clock's own period, with release 1.2 for comparison.
+
+==================================================  ==========  =========  =========
+Stage                                               Clock       1.2 (ps)   2.0 (ps)
+==================================================  ==========  =========  =========
+First synchronizer stage, at the worst alignment    noc_clk     800        800
+Second synchronizer stage                           noc_clk     800        800
+``s_axis_tready`` register                          noc_clk     800        800
+Input register                                      noc_clk     800        800
+Write pointer                                       noc_clk     800        800
+Second synchronizer stage                           fabric_clk  1,000      908
+Read register and read pointer                      fabric_clk  1,000      908
+Stages together                                                 6,000      5,816
+Seven fabric cycles                                             7,000      6,356
+Left for both crossings                                         1,000      540
+==================================================  ==========  =========  =========
+
+The read side therefore stays fed while
+
+    d_w + s_w + d_r + s_r + t_su < 5 (T_fabric - T_noc) = 540 ps
+
+where ``t_su`` is now the setup time of both first synchronizer flops
+together, since at the worst alignment each crossing must meet its own. The
+same form gives the 1,000 ps of section 5.1 at 1.0 ns.
+
+The allowance was confirmed on the RTL at 0.908 ns. The stream check ran the
+workload at 32 ``noc_clk`` phases 25 ps apart, with the sum of the two
+crossing delays raised from 400 ps in 20 ps steps and in 2 ps steps from the
+last sum that held, until a window of 1,000 fabric cycles on either stream
+held fewer than 995 beats (``--plusarg +period_ns=0.908 --sum-sweep
+400:700:20 --sum-refine 2 --sum-shares 50,100,0``). The results are listed
+below.
+
+================  =============  ==================  ============  =============================
+Split of the sum  Last fed (ps)  First starved (ps)  Fewest beats  First starved run
+================  =============  ==================  ============  =============================
+Equal halves      542            544                 989           ``sum544_w272_r272_phase162``
+All on write      538            540                 994           ``sum540_w540_r0_phase162``
+All on read       538            540                 994           ``sum540_w0_r540_phase162``
+================  =============  ==================  ============  =============================
+
+The RTL has no setup time, so the sum starves the input at the allowance
+itself, in the runs whose phase puts a pointer step exactly on a clock edge.
+The budget below splits the allowance, and leaves 60 ps between the budgeted
+sum and the first starved sum.
+
+==============================================  ===========
+Part of the allowance                           Budget (ps)
+==============================================  ===========
+Write pointer crossing and the first flop's     180
+setup (d_w + t_su), at most B
+Read pointer crossing and the first flop's      180
+setup (d_r + t_su), at most B
+Skews of both pointer pairs (s_w + s_r)         120
+Margin                                          60
+Total                                           540
+==============================================  ===========
+
+The release 2.0 constraints bound every crossing at B = 180 ps
+(``set_max_delay -ignore_clock_latency``, which takes the endpoint's setup
+from it), and the flat clock check requires each crossing's delay within
+180 ps and each FIFO's two skews within 120 ps together, at SS and FF. The
+release 1.2 layout had crossings of 113 ps and 126 ps and skews of 65 ps
+together. The stream check sweeps each crossing from 0 to 240 ps with the
+other at 240 ps, so it holds at 480 ps of the two delays together, and adds
+walking phases, bursts and backpressure at 0, 180 and 240 ps. The output
+FIFO's pointers take the same bound. Its write side counts free entries
+against 16, and 16 fabric cycles (14.5 ns) stay far above its round trip.
+
+The worst latency from a handshake to row 0's first register follows
+section 5.1 with each stage at its own period. Beats arrive every 0.8 ns and
+are read every 0.908 ns, so each later beat of a burst waits 0.108 ns more,
+and the worst latency is
+
+    0.8 + d_w + 5 x 0.908 + 6 x 0.108 = 5.99 ns + d_w
+
+or 6.17 ns at d_w = B, within 7 fabric cycles and under the bound of 8
+(7.26 ns). The sweep measured 6.53 ns at d_w = 540 ps, as the bound gives.
 
 6. Floorplan
 ============
