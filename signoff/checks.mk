@@ -107,12 +107,16 @@ check-clock:
 	  --limit fabric_clk_insertion=600 --limit noc_clk_insertion=350 --limit fabric_clk_skew=100 \
 	  $(CLOCK_OPTIONS) --work $(CHECKS_OUT)/clock --out $(CHECKS_OUT)/clock.txt
 
+# More options of the script, such as --worst-endpoints 200 with
+# --endpoint-table, which lists the worst endpoints
+FLAT_TIMING_OPTIONS ?=
+
 check-flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py $(FLAT_LEVELS) \
 	  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
 	  --block-spef slow=$(TILE_SIGNOFF_DIR)/parasitics/SS.spef --block-spef fast=$(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
 	  --top-spef slow=$(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --top-spef fast=$(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
-	  --sdc func=$(CHECK_FUNC_SDC) --sdc shift=constraints/fabric_shift.sdc \
+	  --sdc func=$(CHECK_FUNC_SDC) --sdc shift=constraints/fabric_shift.sdc $(FLAT_TIMING_OPTIONS) \
 	  --work $(CHECKS_OUT)/flat_timing --out $(CHECKS_OUT)/flat-timing.txt
 
 # ==========================================================================
