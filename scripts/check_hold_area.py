@@ -9,9 +9,10 @@ import check_report
 import layout_files
 
 # Hold repair names each buffer or delay cell that it inserts hold<N>, and
-# the DEF marks it SOURCE TIMING. A cell whose instance name matches the
-# pattern counts as a hold buffer, and must then be a buffer or delay cell.
-HOLD_NAME = r"^hold[0-9]+$"
+# the DEF marks it SOURCE TIMING. The release 2.0 fabric's last repairs name
+# theirs PORT_hold<N>. A cell whose instance name matches the pattern counts
+# as a hold buffer, and must then be a buffer or delay cell.
+HOLD_NAME = r"^(.*_)?hold[0-9]+$"
 DELAY_MASTER = re.compile(r"^(BUF|HB)")
 
 

@@ -50,3 +50,20 @@ export ROUTED_VT_SWAPS      = 0
 export SETUP_SLACK_MARGIN   = 30
 export POST_CTS_TCL         = $(G11_FLOW_DIR)/fabric_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(G11_FLOW_DIR)/fabric_global_route.tcl
+
+# ==========================================================================
+# Last repairs
+# ==========================================================================
+
+# On the routed fabric: drivers of pins over 95% of the slew limit sized
+# up or buffered, and delay buffers of about 10 ps at FF ahead of the
+# fabric_clk scan outputs until each has 85 ps of hold (the flat mean
+# clock arrival came 73 ps later at FF than the fabric's).
+export ECO_SLEW_SHARE          = 0.95
+export ECO_PORT_HOLD           = 85
+export ECO_SLEW_BUFFER         = BUFx6f_ASAP7_75t_R
+export ECO_HOLD_BUFFER_PS      = 10
+export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
+export ECO_FILL_CELLS          = $(FILL_CELLS)
+export PRE_FINAL_REPORT_TCL = $(G11_FLOW_DIR)/fabric_eco.tcl
+
