@@ -423,6 +423,28 @@ G11_STREAM     ?= $(foreach plusarg,$(G11_PLUSARGS),--plusarg $(plusarg)) \
                   --walk-delays 0/0,180/180,240/240,240/0,0/240 --burst-delays 0/0,180/180,240/240 \
                   --backpressure-delays 180/180,240/240 --recovery-limit 20
 
+# The allowance of release 2.0 measured on the RTL: the sum of the two
+# pointer delays raised in 20 ps steps, then 2 ps, until a window starves,
+# with the sum split equally, all on the write pointer and all on the read
+# pointer (Aizpute-eFPGA specification, section 5.2). The sweep ends on its
+# first failing sum, so it must exit with status 1 and give the first
+# starved sum of each split.
+G11_SWEEP_OUT := $(G11_CHECKS_OUT)/crossing_sweep
+
+.PHONY: g11-crossing-sweep
+g11-crossing-sweep: STREAM_PHASE_DELAYS =
+g11-crossing-sweep: STREAM_PHASE_OPTIONS = $(foreach plusarg,$(G11_PLUSARGS),--plusarg $(plusarg)) \
+  --stream-monitor tb/stream_monitor.sv --sum-sweep 400:700:20 --sum-refine 2 --sum-shares 50,100,0
+g11-crossing-sweep: STREAM_PHASE_JOBS = $(THREADS)
+g11-crossing-sweep:
+	status=0; \
+	$(STREAM_PHASE_RUN) --design $(G11_DESIGN) --cases $(G11_CASES) --work $(G11_SWEEP_OUT) \
+	  --out $(G11_SWEEP_OUT).txt || status=$$?; \
+	test $$status -eq 1
+	for share in 50 100 0; do \
+	  grep -E "^sum_w$${share}_first_starved_ps [0-9]+$$" $(G11_SWEEP_OUT).txt || exit 1; \
+	done
+
 own-checks-g11:
 	@$(MAKE) --no-print-directory own-checks \
 	  OWN_CHECKS="$(G11_OWN_CHECKS)" \
