@@ -294,14 +294,17 @@ fabric-%:
 # Pictures of the documents
 # ==========================================================================
 
-# The routed layouts of both levels, at a width that suits the documents,
-# from the same picture scripts as the build's own
+# The routed layouts of both levels, and the release 2.0 fabric's, at a
+# width that suits the documents, from the same picture scripts as the
+# build's own
 .PHONY: doc-images
 doc-images:
 	$(MAKE) LEVEL=tile final
 	$(MAKE) fabric-final
 	$(MAKE) LEVEL=tile IMAGE_WIDTH=420 doc-image-tile
 	$(MAKE) LEVEL=fabric IMAGE_WIDTH=900 doc-image-fabric
+	$(MAKE) g11-fabric
+	$(MAKE) LEVEL=fabric VARIANT=g11 IMAGE_WIDTH=900 doc-image-fabric_g11
 
 doc-image-%:
 	$(call run_picture,$(RESULTS)/6_final.def,$(abspath doc/images/$*_routed.png))
