@@ -170,9 +170,10 @@ checks and hand-off, each with the change and the run that covers it. L2,
 L4 and L9 changed no design or check (one clean build, the size estimates
 and the README) and are not listed. L11 and L12 come from a reading of
 release 1.0's hand-off documents, E1 to E4 from a review of the plan for
-release 1.1, the switch-pattern ECO, and D1 to D4 from a review of the plan
+release 1.1, the switch-pattern ECO, D1 to D4 from a review of the plan
 for release 1.2, the input stream ECO, which ran a small model of the two
-FIFOs with each pointer crossing delayed.
+FIFOs with each pointer crossing delayed, and G1 to G5 from a review of the
+plan for release 2.0, the 1.1 GHz speed grade, which ran nothing.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +373,60 @@ FIFOs with each pointer crossing delayed.
        release 1.0's.
      - ``make check-released12`` in the release run (DEF checksums of
        releases 1.0 and 1.1)
+   * - G1
+     - The tile's port budgets are fixed times that add up to a 1.0 ns
+       length-four hop. At 0.908 ns a register-to-edge path would keep 78
+       ps where it had 170, and scaling the budgets by the period would cut
+       the 200 ps margin for skew, OCV and uncertainty to 182 ps.
+     - Serious
+     - The hop is split again for 0.908 ns with the 200 ps margin kept: 220
+       ps to the tile's edge, 205 ps across the middle tile and 283 ps in
+       the far tile (Specification, 4.1), in copies of the tile's
+       constraints and setup file that only release 2.0 reads.
+     - Port budget items of the ``tile_g11`` sign-off; the flat timing
+       check's length-four hop at 0.908 ns (release run)
+   * - G2
+     - The 1.2 allowance counts every stage of the pointers' round trip at
+       the fabric period, but five of them stay at the 0.8 ns ``noc_clk``
+       period, so at 0.908 ns the allowance shrinks by far more than 92 ps.
+       A bound derived the old way would starve the input stream.
+     - Serious
+     - The allowance is derived stage by stage at each clock's period,
+       5 x (0.908 - 0.8) ns = 540 ps, and the RTL at 0.908 ns first starved
+       a window at a sum of 540 ps (544 ps in equal halves). Each crossing
+       with its setup is bound at B = 180 ps and the pair skews at 120 ps,
+       60 ps under that point (Specification, 5.2).
+     - ``stream-phase`` at 0.908 ns, each crossing swept to 240 ps, and
+       ``stream-limit6``, which must fail; the flat clock check's crossings
+       (at most 140 ps to the D pin) and pair skews (release run)
+   * - G3
+     - A multicycle exception written from the configuration flops would
+       also cover the readback register, which takes ``cfg_rdata`` every
+       cycle during a read, and hide a real miss.
+     - Serious
+     - Release 2.0 adds no timing exception. The readback register, the
+       ``cfg_rdata`` paths and the chains' shift paths stay single-cycle,
+       and the readback row met 0.908 ns by threshold and buffering alone.
+     - ``exceptions`` and ``slack`` of the ``fabric_g11`` sign-off; the
+       readback runs of the final and timed netlists at 0.908 ns (release
+       run)
+   * - G4
+     - The locked bench was release 1.0's, which reads the 1.0 cases and
+       has no stream runs of release 1.2, and 0.909 ns is no whole
+       picosecond half period at the bench's 1 ps precision.
+     - Serious
+     - The release 2.0 design files run the release 1.2 bench (``tb/`` with
+       both bench patches) on the 1.1 cases, and name ``fabric_clk`` at
+       0.908 ns first, so the bench runs at that period.
+     - ``lock`` and ``bench`` of both 2.0 sign-off runs, and every own
+       simulation at 0.908 ns (release run)
+   * - G5
+     - Threshold swaps on the routed design, as the 1.x final stage made
+       them, would eat hold margins of about 5 ps, starting at
+       configuration flops whose chain links are short hold paths.
+     - Serious
+     - Swaps come before hold repair (before the tree in the tile), on
+       combinational cells only, with hold at FF reported after each step;
+       repair and the routed design swap no threshold (Specification, 4.2).
+     - Hold at FF of both 2.0 sign-off runs and flat; the own hold-area,
+       SLVT and utilization checks (release run)

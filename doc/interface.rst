@@ -314,6 +314,13 @@ Six beats ahead, read 0.2 ns slower than taken      1.2
 Total, at most                                      7.0 + ``d_w``
 ==================================================  ===========
 
+In release 2.0, with ``fabric_clk`` at 0.908 ns, each ``fabric_clk`` step
+above takes 0.908 ns and each beat of a burst waits 0.108 ns more, so the
+bound is 0.8 + ``d_w`` + 5 x 0.908 + 6 x 0.108 = 5.99 ns + ``d_w``. With the
+write crossing and its setup bounded at 180 ps that is 6.17 ns, within 7
+fabric cycles (*Aizpute-eFPGA Specification*, section 5.2). The rate holds
+as stated above.
+
 The rate and latency figures hold with both streams ready. While
 ``m_axis_tready`` is low, the output FIFO fills, the fabric stops and the
 input FIFO refuses beats, so beats wait as long as the NoC holds the
@@ -431,6 +438,10 @@ Release 1.2 keeps the tiles of release 1.1 and changes only the input
 FIFO's fill limit (section 4.2), so release 1.1 images run on it unchanged
 and the probe gives the release 1.1 result. The probe cannot tell release
 1.1 from release 1.2, and nothing that an image needs does either.
+
+Release 2.0, the 1.1 GHz speed grade, keeps the release 1.1 switch pattern
+and the release 1.2 FIFO, so release 1.1 and 1.2 images run on it unchanged
+and the release probe gives bit 31.
 
 7.2 Release probe
 -----------------

@@ -425,14 +425,21 @@ period in function mode, 454 ps, where 1.x gave it 500 ps of 1,000.
 4.2 Release 2.0 threshold voltage
 ---------------------------------
 
-Synthesis maps to RVT, LVT and SLVT cells, and after placement the cells of
-every data path with less than the flow's swap margin of setup slack go to
-their SLVT flavour, which has the same outline. This happens before the clock
-tree and hold repair, so hold is repaired on the swapped cells. The
-configuration flops are never swapped, because each link of a configuration
-chain is a short hold path. Repair after the clock tree sizes and buffers but
-changes no threshold, and the routed design is not swapped. The SLVT share
-stays under 25% of the cells at each level.
+Synthesis maps to RVT, LVT and SLVT cells. The layout then moves the
+combinational cells of every path under a setup margin to their SLVT
+flavour, which has the same outline and pins, before hold is repaired: in
+the tile after placement and before the clock tree (margin 40 ps), in the
+fabric once its trees stand, between the setup and hold steps of the
+repair (margin 60 ps), since before the trees the slacks between the
+spine's registers and the tiles are off by the tiles' own insertion. No
+register is swapped. Each link of a configuration chain, and of every other
+scan chain, is a short hold path, and swapped tile registers also sped up
+the tile's outputs at FF enough to double the fabric's hold cells. Repair
+after the swaps sizes and buffers but changes no threshold, except that the
+slew repair after global routing places SLVT buffers on the long nets between
+the spine and the upper tiles. The routed design is not swapped. The SLVT
+share stays under 25% of the cells at each level, and hold is reported at
+FF after every swap step.
 
 5. Clocks and reset
 ===================
@@ -444,6 +451,9 @@ Clock            Period (ns)  Insertion (ps)   Reaches
 ``noc_clk``      0.800        350 at most      Spine NoC side only
 Both, shift      10.000       none             Every flip-flop
 ===============  ===========  ===============  ============================
+
+Release 2.0 runs ``fabric_clk`` at 0.908 ns (1.101 GHz) with the same
+insertion and skew limits; ``noc_clk`` and the shift clock do not change.
 
 ``fabric_clk`` enters at the south edge, runs up the central vertical channel
 to the channel between the rows, and is spread along it to one driver per
@@ -568,7 +578,8 @@ where ``t_su`` is now the setup time of both first synchronizer flops
 together, since at the worst alignment each crossing must meet its own. The
 same form gives the 1,000 ps of section 5.1 at 1.0 ns.
 
-The allowance was confirmed on the RTL at 0.908 ns. The stream check ran the
+The allowance was confirmed on the RTL at 0.908 ns (``make
+g11-crossing-sweep``, in the work tree). The stream check ran the
 workload at 32 ``noc_clk`` phases 25 ps apart, with the sum of the two
 crossing delays raised from 400 ps in 20 ps steps and in 2 ps steps from the
 last sum that held, until a window of 1,000 fabric cycles on either stream
@@ -579,7 +590,7 @@ below.
 ================  =============  ==================  ============  =============================
 Split of the sum  Last fed (ps)  First starved (ps)  Fewest beats  First starved run
 ================  =============  ==================  ============  =============================
-Equal halves      542            544                 989           ``sum544_w272_r272_phase162``
+Equal halves      542            544                 989           ``sum544_w272_r272_phase62``
 All on write      538            540                 994           ``sum540_w540_r0_phase162``
 All on read       538            540                 994           ``sum540_w0_r540_phase162``
 ================  =============  ==================  ============  =============================
@@ -603,8 +614,9 @@ Total                                           540
 
 The release 2.0 constraints bound every crossing at B = 180 ps
 (``set_max_delay -ignore_clock_latency``, which takes the endpoint's setup
-from it), and the flat clock check requires each crossing's delay within
-180 ps and each FIFO's two skews within 120 ps together, at SS and FF. The
+from it), and the flat clock check requires each crossing's delay to the D
+pin within 140 ps (B less the setup at SS) and each FIFO's two skews within
+120 ps together, at SS and FF. The
 release 1.2 layout had crossings of 113 ps and 126 ps and skews of 65 ps
 together. The stream check sweeps each crossing from 0 to 240 ps with the
 other at 240 ps, so it holds at 480 ps of the two delays together, and adds
