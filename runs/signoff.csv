@@ -58,6 +58,27 @@ fabric_eco12,setup_slack_ns,0.040479
 fabric_eco12,synth_cells,15929
 fabric_eco12,timed_endpoints,22954
 fabric_eco12,wire_length_um,659741
+fabric_g11,bench_config_beats,282
+fabric_g11,bench_cycles,4590
+fabric_g11,bench_stream_in_least_permille,1000
+fabric_g11,bench_stream_in_permille,1000
+fabric_g11,bench_stream_latency_from_output_cycles,7
+fabric_g11,bench_stream_out_least_permille,1000
+fabric_g11,bench_stream_out_permille,1000
+fabric_g11,bench_stream_total_latency_cycles,16
+fabric_g11,cell_area_um2,3970.43
+fabric_g11,core_area_um2,77766.7
+fabric_g11,die_area_um2,79033
+fabric_g11,excepted_endpoints,1258
+fabric_g11,exceptions,14
+fabric_g11,hold_slack_ns,0.006332
+fabric_g11,max_delays_ns,0.98
+fabric_g11,period_ns,0.908
+fabric_g11,power_mw,82.6317
+fabric_g11,setup_slack_ns,0.031754
+fabric_g11,synth_cells,15652
+fabric_g11,timed_endpoints,22954
+fabric_g11,wire_length_um,651159
 tile,bench_config_beats,282
 tile,bench_cycles,4579
 tile,bench_stream_in_permille,1000
@@ -94,3 +115,23 @@ tile_eco,setup_slack_ns,0.028595
 tile_eco,synth_cells,20484
 tile_eco,timed_endpoints,19936
 tile_eco,wire_length_um,138172
+tile_g11,bench_config_beats,282
+tile_g11,bench_cycles,4590
+tile_g11,bench_stream_in_least_permille,1000
+tile_g11,bench_stream_in_permille,1000
+tile_g11,bench_stream_latency_from_output_cycles,7
+tile_g11,bench_stream_out_least_permille,1000
+tile_g11,bench_stream_out_permille,1000
+tile_g11,bench_stream_total_latency_cycles,16
+tile_g11,cell_area_um2,3593.91
+tile_g11,core_area_um2,6870.75
+tile_g11,die_area_um2,7050.96
+tile_g11,excepted_endpoints,0
+tile_g11,exceptions,4
+tile_g11,hold_slack_ns,0.00624
+tile_g11,period_ns,0.908
+tile_g11,power_mw,8.2528
+tile_g11,setup_slack_ns,0.021626
+tile_g11,synth_cells,20134
+tile_g11,timed_endpoints,19936
+tile_g11,wire_length_um,139136
