@@ -48,6 +48,13 @@ S2    Whole sign-off run of the release 1.2 fabric in the same run (SIGNOFF
       PASS), ``build/signoff/fabric_eco12/report.json``
 F2    The project's own checks of release 1.2 (``make own-checks-eco12``) on
       runs T2 and S2, ``build/checks_eco12/``
+T3    Whole sign-off run of the release 2.0 tile in the release run of
+      release 2.0, commit ``22d0f2a`` (SIGNOFF PASS under the release
+      bars), ``build/signoff/tile_g11/report.json``
+S3    Whole sign-off run of the release 2.0 fabric in the same run (SIGNOFF
+      PASS), ``build/signoff/fabric_g11/report.json``
+F3    The project's own checks of release 2.0 (``make own-checks-g11``) on
+      runs T3 and S3, ``build/checks_g11/``
 ====  =====================================================================
 
 2. Placement and pins
@@ -595,3 +602,51 @@ Pointer skew sums, SS     not bounded             65.4 ps, 65.4 ps        F2
 Input beats a 1,000       875 with SS delays      1,000 with SS delays    F2
 cycles, final netlists
 ========================  ======================  ======================  ===
+
+13. Release 2.0
+===============
+
+Release 2.0 is the 1.1 GHz speed grade: ``fabric_clk`` at 0.908 ns at SS,
+0.63 V, 100 C, with the function, ports, configuration images, interfaces,
+outline and pins of release 1.2 (*Aizpute-eFPGA Specification*, sections
+4.1, 4.2 and 5.2). Both levels were laid out again from the release 1.2
+sources, so its tile and fabric are new layouts with new views. Release
+1.1 and 1.2 images run on it unchanged. ``noc_clk`` stays at 1.25 GHz and
+the shift clock at 100 MHz.
+
+What changes for the accelerator's top level is listed below. Every other
+rule of this document holds as written for release 1.2.
+
+==========================  =========================  =========================  ===
+Item                        Release 1.2                Release 2.0                Run
+==========================  =========================  =========================  ===
+``fabric_clk`` period       1.000 ns                   0.908 ns                   \-
+``fabric_clk`` insertion,   373.0 ps, 30.6 ps          489.7 ps, 44.8 ps          F3
+latest register and skew,
+SS
+``noc_clk`` insertion, SS   132.2 ps                   136.1 ps                   F3
+Function-mode budget of     500 ps                     454 ps, half the period    \-
+the ``fabric_clk`` scan
+ports (max)
+Fabric power, workload      70.7 mW                    82.6 mW                    S3
+Tile power, workload        6.97 mW                    8.25 mW                    T3
+IR sum at 1.25 x the        1.865% VDD, 1.660% VSS     2.038% VDD, 1.967% VSS     F3
+workload, tile and fabric
+Bump currents               VDD 5.08 to 10.47 mA,      VDD 6.00 to 11.89 mA,      F3
+                            VSS 4.45 to 8.45 mA        VSS 5.19 to 9.90 mA
+Pointer crossing bound      300 ps                     180 ps with the first      \-
+(``set_max_delay``)                                    flop's setup
+Pointer crossings, SS       86.6 to 125.6 ps           94.9 to 114.6 ps           F3
+Pointer skew sums, SS       65.4 ps, 65.4 ps           74.2 ps, 76.0 ps           F3
+Latency bound, handshake    7.0 ns + d_w (8 cycles)    5.99 ns + d_w (7 cycles)   \-
+to row 0
+Fabric Liberty              ``views/fabric_eco12``     ``views/fabric_g11``       S3
+==========================  =========================  =========================  ===
+
+The stream ports' budgets (360 ps), the ``noc_clk`` scan chain's (400 ps),
+the resets' and the shift-mode budgets do not change. The scan chains have
+the lengths, order and inversions of section 6.1. ``make handoff20`` copies
+the views of both levels into ``build/handoff_g11/`` with a manifest, and
+the function-mode SDC there holds the 0.908 ns period and the 180 ps
+pointer bounds.
+
