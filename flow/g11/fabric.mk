@@ -56,14 +56,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(G11_FLOW_DIR)/fabric_global_route.tcl
 # ==========================================================================
 
 # On the routed fabric: drivers of pins over 95% of the slew limit sized
-# up or buffered, and delay buffers of about 10 ps at FF ahead of the
+# up or buffered, delay buffers of about 10 ps at FF ahead of the
 # fabric_clk scan outputs until each has 85 ps of hold (the flat mean
-# clock arrival came 73 ps later at FF than the fabric's).
+# clock arrival came 73 ps later at FF than the fabric's), the stream
+# outputs repaired to settle within 385 ps of the noc_clk edge at SS (the
+# bench samples them at 400 ps), and cells with a negative arc delay at FF
+# sized up.
 export ECO_SLEW_SHARE          = 0.95
 export ECO_PORT_HOLD           = 85
 export ECO_SLEW_BUFFER         = BUFx6f_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PS      = 10
 export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
 export ECO_FILL_CELLS          = $(FILL_CELLS)
+export ECO_OUTPUT_SETTLE       = 385
 export PRE_FINAL_REPORT_TCL = $(G11_FLOW_DIR)/fabric_eco.tcl
 

@@ -12,8 +12,14 @@
 #     takes in every tile register, they missed it by up to 10.3 ps: the
 #     flat mean came 73 ps later at FF. Delay buffers go ahead of their port
 #     buffers until each has ECO_PORT_HOLD ps of hold here.
+#   - two stream outputs settled 426 ps after the noc_clk edge at SS, after
+#     the timed bench samples them. They are repaired against settling
+#     within ECO_OUTPUT_SETTLE ps.
+#   - one cell had a negative arc delay at FF, which the timed bench's
+#     simulator clamps to zero. Such cells are sized up.
 # Cells that move or change, and their nets, are placed and routed again.
 
+source /opt/signoff/sdc.tcl
 source [file join $::env(FABRIC_FLOW_DIR) extraction.tcl]
 
 set eco_block [ord::get_db_block]
@@ -161,6 +167,51 @@ dict for {chain delay} $delays {
   }
   set_dont_touch $port_buffer
   puts [format "fabric_eco.tcl: scan_out\[%d\] hold %.1f ps, %d delay buffers" $chain $slack $count]
+}
+
+# Stream outputs: the bench samples them at the falling noc_clk edge, 400
+# ps after the rising edge at the clock port, while their 360 ps budget
+# lets them settle as late as 533 ps after it. Outputs that settle later
+# than ECO_OUTPUT_SETTLE ps after the clock port's edge are repaired by
+# sizing and buffering against that bound, and the budget is then put back.
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axis_tready}]
+set ::clock_tree_built 1
+set settle [expr {800.0 - 30.0 + [mean_clock_arrival noc_clk slow] - $::env(ECO_OUTPUT_SETTLE)}]
+set_output_delay {*}[at_mean_arrival noc_clk] -max $settle $stream_outputs
+puts [format "fabric_eco.tcl: stream outputs %.1f ps of setup against settling within %s ps" \
+        [get_property [lindex [find_timing_paths -path_delay max -scene slow -to $stream_outputs] 0] slack] \
+        $::env(ECO_OUTPUT_SETTLE)]
+repair_timing -setup -setup_margin 0 -skip_vt_swap
+puts [format "fabric_eco.tcl: stream outputs %.1f ps after repair" \
+        [get_property [lindex [find_timing_paths -path_delay max -scene slow -to $stream_outputs] 0] slack]]
+set_output_delay {*}[at_mean_arrival noc_clk] -max 360 $stream_outputs
+
+# Negative arc delays: the timed bench's simulator clamps them to zero, so
+# a cell with one at FF in the corner's delays is sized up.
+write_sdf -scene fast $::env(RESULTS_DIR)/6_eco_fast.sdf
+set negative {}
+set handle [open $::env(RESULTS_DIR)/6_eco_fast.sdf]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*\(INSTANCE\s+(\S+)\)} $line -> instance]} {
+    set name [string map {\\ ""} $instance]
+  } elseif {[regexp {\(IOPATH .*\(-[0-9]} $line]} {
+    lappend negative $name
+  }
+}
+close $handle
+foreach name [lsort -unique $negative] {
+  set inst [$eco_block findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    puts "fabric_eco.tcl: left $name, with a negative arc delay"
+    continue
+  }
+  set larger [eco_larger [$inst getMaster]]
+  if {$larger eq "NULL"} {
+    puts "fabric_eco.tcl: left $name ([[$inst getMaster] getName]), with a negative arc delay"
+    continue
+  }
+  puts "fabric_eco.tcl: sized $name [[$inst getMaster] getName] -> [$larger getName] for a negative arc delay"
+  $inst swapMaster $larger
 }
 
 detailed_placement
