@@ -66,19 +66,19 @@ fabric_g11,bench_stream_latency_from_output_cycles,7
 fabric_g11,bench_stream_out_least_permille,1000
 fabric_g11,bench_stream_out_permille,1000
 fabric_g11,bench_stream_total_latency_cycles,16
-fabric_g11,cell_area_um2,3970.43
+fabric_g11,cell_area_um2,3970.54
 fabric_g11,core_area_um2,77766.7
 fabric_g11,die_area_um2,79033
 fabric_g11,excepted_endpoints,1258
 fabric_g11,exceptions,14
-fabric_g11,hold_slack_ns,0.006332
+fabric_g11,hold_slack_ns,0.006343
 fabric_g11,max_delays_ns,0.98
 fabric_g11,period_ns,0.908
-fabric_g11,power_mw,82.6317
+fabric_g11,power_mw,82.6371
 fabric_g11,setup_slack_ns,0.031754
 fabric_g11,synth_cells,15652
 fabric_g11,timed_endpoints,22954
-fabric_g11,wire_length_um,651159
+fabric_g11,wire_length_um,651111
 tile,bench_config_beats,282
 tile,bench_cycles,4579
 tile,bench_stream_in_permille,1000
