@@ -320,8 +320,9 @@ doc-image-%:
 # four-state reset check of the RTL and both synthesized netlists, for
 # release 1.1 the reach check, the patched model's tests and the function
 # checks of the patched sources, and for releases 1.2 and 2.0 the function
-# checks of the 1.2 copy of the sources, 2.0's at 0.908 ns. Each sign-off
-# run writes to a folder of its own.
+# checks of the 1.2 copy of the sources, 2.0's at 0.908 ns (the 2.0 tile's
+# bench is the fabric's on the same sources, so it runs once, in the
+# fabric's). Each sign-off run writes to a folder of its own.
 CI_OUT := build/ci
 
 .PHONY: ci
@@ -344,7 +345,7 @@ ci:
 	$(MAKE) eco12-sources
 	signoff run signoff/fabric_eco12.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco12
 	signoff run signoff/fabric_g11.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_g11
-	signoff run signoff/tile_g11.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile_g11
+	signoff run signoff/tile_g11.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/tile_g11
 
 # ==========================================================================
 # Sign-off
