@@ -49,7 +49,7 @@ S2    Whole sign-off run of the release 1.2 fabric in the same run (SIGNOFF
 F2    The project's own checks of release 1.2 (``make own-checks-eco12``) on
       runs T2 and S2, ``build/checks_eco12/``
 T3    Whole sign-off run of the release 2.0 tile in the release run of
-      release 2.0, commit ``22d0f2a`` (SIGNOFF PASS under the release
+      release 2.0, commit ``35c9fcc`` (SIGNOFF PASS under the release
       bars), ``build/signoff/tile_g11/report.json``
 S3    Whole sign-off run of the release 2.0 fabric in the same run (SIGNOFF
       PASS), ``build/signoff/fabric_g11/report.json``
@@ -621,7 +621,7 @@ rule of this document holds as written for release 1.2.
 Item                        Release 1.2                Release 2.0                Run
 ==========================  =========================  =========================  ===
 ``fabric_clk`` period       1.000 ns                   0.908 ns                   \-
-``fabric_clk`` insertion,   373.0 ps, 30.6 ps          489.7 ps, 44.8 ps          F3
+``fabric_clk`` insertion,   373.0 ps, 30.6 ps          489.8 ps, 44.7 ps          F3
 latest register and skew,
 SS
 ``noc_clk`` insertion, SS   132.2 ps                   136.1 ps                   F3
@@ -637,14 +637,16 @@ Bump currents               VDD 5.08 to 10.47 mA,      VDD 6.00 to 11.89 mA,    
 Pointer crossing bound      300 ps                     180 ps with the first      \-
 (``set_max_delay``)                                    flop's setup
 Pointer crossings, SS       86.6 to 125.6 ps           94.9 to 114.6 ps           F3
-Pointer skew sums, SS       65.4 ps, 65.4 ps           74.2 ps, 76.0 ps           F3
+Pointer skew sums, SS       65.4 ps, 65.4 ps           73.9 ps, 76.1 ps           F3
 Latency bound, handshake    7.0 ns + d_w (8 cycles)    5.99 ns + d_w (7 cycles)   \-
 to row 0
 Fabric Liberty              ``views/fabric_eco12``     ``views/fabric_g11``       S3
 ==========================  =========================  =========================  ===
 
 The stream ports' budgets (360 ps), the ``noc_clk`` scan chain's (400 ps),
-the resets' and the shift-mode budgets do not change. The scan chains have
+the resets' and the shift-mode budgets do not change. The stream outputs
+of release 2.0 settle within 385 ps of the ``noc_clk`` edge at the clock
+port at SS, before its falling edge, although their budget allows 533 ps. The scan chains have
 the lengths, order and inversions of section 6.1. ``make handoff20`` copies
 the views of both levels into ``build/handoff_g11/`` with a manifest, and
 the function-mode SDC there holds the 0.908 ns period and the 180 ps

@@ -5,12 +5,12 @@ pipelined routing, for custom pre- and post-processing beside an inference
 accelerator's NoC. It takes data and configuration on one 128-bit
 AXI4-Stream input and returns results, readback and status on one 128-bit
 AXI4-Stream output, both on a 1.25 GHz NoC clock, and runs its fabric at
-1.0 GHz. Each tile is a 2 by 2 array of sites, each with a switch box of 64
+1.0 GHz, or at 1.1 GHz in the release 2.0 speed grade. Each tile is a 2 by 2 array of sites, each with a switch box of 64
 registered single-driver tracks and a cluster of six fracturable 6-input
 LUTs. The design is built in ASAP7 in two levels: `tile`, hardened once and
 placed eight times, and the top `fabric` with its spine along the south edge.
 
-![Routed fabric](doc/images/fabric_routed.png)
+![Routed fabric, release 2.0](doc/images/fabric_g11_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and every rule
 seen at them in `doc/interface.rst`, the review findings in
@@ -19,14 +19,32 @@ owner in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2 is commit `04e4f7b` (tag `v1.2`). One `make signoff
+Release 2.0 is commit `35c9fcc` (tag `v2.0`). One `make signoff
 SIGNOFF_FLAGS=--release` of it from a fresh clone with an empty build folder
-(83 min 55 s from 11:49 UTC on 2026-12-21) rebuilt the layouts of releases 1.0
-and 1.1 that it starts from with their recorded DEF checksums, signed off
-the release 1.1 tile and the release 1.2 fabric under the release bars, ran
-the fifteen own checks on release 1.2 and wrote its hand-off views. Every
-figure below comes from that run (`runs/runs.rst`, section 7.4) unless it
-names another.
+(70 min 21 s from 18:12 UTC on 2026-12-21, make exit 2 from the timed-netlist check alone) rebuilt the layouts of
+releases 1.0, 1.1 and 1.2 with their recorded DEF checksums, laid out and
+signed off both levels of release 2.0 under the release bars, ran the
+fifteen own checks on release 2.0 at 0.908 ns and wrote its hand-off views.
+Fourteen of the own checks passed; the timed-netlist check passed 30 of its 34 runs, an open item listed below. Every figure below comes from that run (`runs/runs.rst`, section
+8.6) unless it names another.
+
+Release 2.0 is the block's 1.1 GHz speed grade: `fabric_clk` at 0.908 ns
+at SS, 0.63 V, 100 C, with the function, ports, configuration images,
+interfaces, outline and pins of release 1.2. Both levels were laid out
+again from the release 1.2 sources with 2.0 copies of the constraints and
+settings (`flow/g11`). The tile's hop budgets were split again with the 200
+ps margin kept (Specification, 4.1). The cells of critical data paths go to
+SLVT before hold repair, never registers, and nothing is swapped on the
+routed design (4.2). The pointer crossings are bounded for the round trip
+counted at each clock's own period, 540 ps for both crossings, their setups
+and skews, which the RTL confirmed by starving at that sum (5.2). No timing
+exception and no RTL change was needed. A last repair stage on the routed
+fabric sizes the drivers of five long nets, delays nine scan outputs for
+flat hold, makes the stream outputs settle within 385 ps of the clock edge,
+before the bench samples them, and sizes two cells whose FF delay was
+negative. `make g11-start-point` gives the class table that the levers
+were chosen from (`runs/runs.rst`, 8.1). Release 1.2 keeps its own target
+(`make signoff-12`), and releases 1.0 and 1.1 theirs (`make signoff-11`).
 
 Release 1.2 keeps the input stream at its rate once the layout's crossing
 delays are in. Releases 1.0 and 1.1 refused an input beat at a fill count of
@@ -59,22 +77,57 @@ fill limit.
 
 | Part | State |
 |---|---|
-| Specification, interface, review table (R1 to R10, S1 to S6, C1, C2, L1 to L12, E1 to E4, D1 to D4) | Closed |
-| Reference model and generated cases | Closed; release 1.2 changes neither; reach check passes on 1.1 and fails on 1.0 |
-| RTL of both levels | Frozen; C2 after the freeze; releases 1.1 and 1.2 as patches, each on its own copy |
-| Testbench, 12 runs, the release probe among them | 1.2: all pass on the RTL, on each level's gate runs and on the final netlists of both levels together (*own*); with SDF delays all 34 runs pass, the workload at SS at the full rate (*own*; the random and sweep configurations at FF only) |
-| Stream check, 1.2 (*own*) | 1,254 runs pass: each pointer's delay swept from 0 to 450 ps in 25 ps steps with the other at 450 ps at 32 phases, walking phases (797 and 803 ps), bursts after an idle input and backpressure; worst 999 beats a window (walking, 797 ps), latency 7.44 ns (450 ps on both crossings), return to the full rate in 11 cycles; on a copy with the limit of 6, 1,217 of the runs fail (856 at worst) |
-| Mutants | 1.2: fabric 28 of 30 and 19 of 20 (the same three survivors), tile 30 of 30 and 20 of 20 (the release 1.1 tile); 1.1 and 1.0: fabric 28 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 |
-| Coverage | 1.2: 100% of lines, 99.1% (217 of 219) of branches; 1.1: 98.6%; in CI |
-| Tile sign-off, 1.2 (the release 1.1 tile) | **SIGNOFF PASS** under the release bars, `frozen`, `goals`, `lock` and `record` among 29 checks, with the figures of release 1.1 |
-| Fabric sign-off, 1.2 (ECO) | **SIGNOFF PASS** under the release bars, `frozen` (ports, pins, outline, placement, clock tree), `goals`, `equiv` and `rtl` against the patched synthesis and RTL, `rebuilt`, `levels`, `lock` and `record` among 32 checks |
-| Releases 1.0 and 1.1 | Layouts rebuilt in the release run with their recorded DEF checksums (`make check-released12`); signed off by `make signoff-11`, last run on commit `5e9851f` (SIGNOFF PASS at each level); the own checks `stream-phase` and `timed-netlist` fail on both (`signoff/pending`) |
-| Project's own checks, 1.2 | All fifteen pass: hold area, SLVT, utilization and channels, IR sum, flat clock with the pointer crossings and skews, flat timing, scan shift, four-state reset, stream check, latency, stream check on the limit-6 copy (which must fail), final netlists, timed netlists (34 of 34, no timing-check violation), bump currents, bump grid |
-| Hand-off views | `make handoff12`: GDS, LEF, Liberty and SPEF of each corner, netlist, func and shift SDC of both levels of release 1.2, with a manifest; `make handoff` for releases 1.0 and 1.1 |
+| Specification, interface, review table (R1 to R10, S1 to S6, C1, C2, L1 to L12, E1 to E4, D1 to D4, G1 to G5) | Closed |
+| Reference model and generated cases | Closed; releases 1.2 and 2.0 change neither; reach check passes on 1.1 and fails on 1.0 |
+| RTL of both levels | Frozen; C2 after the freeze; releases 1.1 and 1.2 as patches, each on its own copy; release 2.0 is the 1.2 RTL unchanged |
+| Testbench, 12 runs, the release probe among them | 2.0: all pass at 0.908 ns on the RTL, on each level's gate runs and on the final netlists of both levels together (*own*); with SDF delays 30 of 34 runs log the same beats as the RTL, and in 4 a status beat or readback row comes one `noc_clk` cycle apart from it, though every bench check passes and no timing check fails (`signoff/pending`) |
+| Stream check, 2.0 (*own*) | 870 runs pass at 0.908 ns: each pointer's delay swept from 0 to 240 ps in 20 ps steps with the other at 240 ps at 32 phases, walking phases (797 and 803 ps), bursts and backpressure at 0, 180 and 240 ps; worst 999 beats a window, latency 6.23 ns (7 cycles), return to the full rate in 11 cycles; on a copy with the limit of 6 all 870 runs fail (856 at worst). The sum of both crossings first starved the RTL at 540 ps (`make g11-crossing-sweep`, work tree) |
+| Mutants | 2.0: fabric 28 of 30 and 19 of 20 (the same three survivors as 1.1 and 1.2), tile 30 of 30 and 20 of 20 |
+| Coverage | 2.0: 100% of lines, 99.5% (218 of 219) of branches; 1.2: 217 of 219; in CI |
+| Tile sign-off, 2.0 (`tile_g11`) | **SIGNOFF PASS** under the release bars, `lock` and `record` among 28 checks |
+| Fabric sign-off, 2.0 (`fabric_g11`) | **SIGNOFF PASS** under the release bars, `equiv`, `rtl`, `rebuilt`, `levels`, `lock` and `record` among 31 checks |
+| Releases 1.0, 1.1 and 1.2 | Layouts rebuilt in the release run with their five recorded DEF checksums (`make check-released20`); release 1.2 signed off by `make signoff-12` (last run on commit `04e4f7b`), releases 1.0 and 1.1 by `make signoff-11` (commit `5e9851f`); the own checks `stream-phase` and `timed-netlist` fail on 1.0 and 1.1 (`signoff/pending`) |
+| Project's own checks, 2.0 | Fourteen of fifteen pass: hold area, SLVT, utilization and channels, IR sum, flat clock with the pointer crossings and skews, flat timing, scan shift, four-state reset, stream check, latency, stream check on the limit-6 copy (which must fail), final netlists, bump currents, bump grid. Timed netlists: 30 of 34 runs (`signoff/pending`) |
+| Hand-off views | `make handoff20`: GDS, LEF, Liberty and SPEF of each corner, netlist, func and shift SDC of both levels of release 2.0, with a manifest; `make handoff12` and `make handoff` for the earlier releases |
 
-`signoff/pending` lists only the two checks that fail on releases 1.0 and
-1.1; nothing is pending for release 1.2. Known weaknesses that no check
-fails:
+`signoff/pending` lists the two checks that fail on releases 1.0 and 1.1,
+and one that fails on release 2.0: the timed-netlist check passes 30 of its
+34 runs. In the other 4 (SS fabric_reset, FF workload, random_configs and
+track_sweep) every bench check passes and no timing check fails, but a
+status beat or a readback row comes one `noc_clk` cycle apart from the
+zero-delay RTL, which the check compares beat for beat, and the FF
+workload's least output window holds 999 beats against the RTL's 1,000 (the
+target is 995). At 0.908 ns against 0.8 ns the clocks' edges come within 4
+ps of each other, so a synchronizer can take a step a cycle apart from the
+RTL; at 1.0 ns they never did. Nothing is pending for release 1.2. Known
+weaknesses that no check fails:
+
+- Release 2.0's fabric left its global routing with 895 gcell edges over
+  capacity in the channel between the tile rows, which 1.x did not, and
+  detailed routing closed it with no marker (sign-off `routing`, `drc`
+  and `lvs` pass). The cause was not found (`runs/runs.rst`, 8.3).
+- The fabric's layout at 0.908 ns is sensitive to small changes of the
+  flow: swapping seven more slew drivers to SLVT after global routing
+  turned the same run into one with 249 router markers and -118.8 ps at
+  global routing. The release layout is that of one setting, with a last
+  repair stage on its routed database.
+- Release 2.0 holds hold at FF by +6.2 ps in the tile, +6.3 ps in the
+  fabric and +6.3 ps flat. The tile swaps no register to SLVT, so its
+  register-to-edge hop part needs 220 ps of the 708 ps of data budget.
+- The flow times the fabric_clk scan inputs into the tiles from the clock
+  edge, since sign-off's function mode times none of them; the fabric's
+  last repair stage delays nine scan outputs for the flat port hold, whose
+  reference clock arrival differs from the fabric's own by 73 ps at FF.
+- The locked bench samples the stream outputs at the falling `noc_clk`
+  edge, 400 ps after the rising one, while their 360 ps budget lets them
+  settle until 533 ps. The first 2.0 layout met every constraint but two
+  outputs settled at 426 ps and the bench with SDF delays read them wrong;
+  the last repair stage now holds the stream outputs to 385 ps, which no
+  constraint of the interface asks for (`runs/runs.rst`, 8.5).
+- The 2.0 allowance was measured on the RTL without setup times; the
+  budget keeps 60 ps below the first starved sum of 540 ps, and the
+  layout's crossings are held by the constraints (180 ps with setup) and
+  the flat clock check (140 ps to the D pin, 120 ps of pair skew).
 
 - The netlist patch of release 1.2 compares the two syntheses by random
   simulation over 4,096 patterns, and checks the patched netlist against
@@ -129,47 +182,45 @@ fails:
 ## Exit criteria
 
 The requirements' three exit criteria, each with the run that shows it, for
-release 1.2 (releases 1.0 and 1.1 passed the first and third in the release
-run of release 1.1, and the second except for the workload's rate with SDF
-delays at SS):
+release 2.0 (release 1.2 passed all three in its own release run,
+`runs/runs.rst` 7.4):
 
 | Criterion | Run | Result |
 |---|---|---|
-| Both levels signed off from one clean build, IR target met from the real bump array at 1.25 times peak-workload power | Release run, sign-off of both levels and the IR sum (*own*) | SIGNOFF PASS for the release 1.1 tile and the release 1.2 fabric; drop summed at 1.25 x: 1.87% VDD and 1.66% VSS against 3%, fed only at the 28 bumps |
-| Configuration load, readback and peak workload pass on the final netlist | Release run, `make check-final-netlist` and `make check-timed-netlist` (*own*) | Spine and eight tiles as final netlists: 282-beat load, all 8 frames read back bit for bit, workload figures equal to the RTL's, the probe on the release 1.1 result bit; 40 runs pass. With SDF delays all 34 runs pass at SS and FF with no timing-check violation, the workload at 1,000 input and output beats a window |
-| Handed over: tile abstract and GDS, fabric GDS, bump map and grid description, IR report | Release run, `make handoff12` | 22 views with a manifest in `build/handoff_eco12`; bump map, grid and IR report in `doc/integration.rst` and the specification's section 7 |
+| Both levels signed off from one clean build, IR target met from the real bump array at 1.25 times peak-workload power | Release run, sign-off of both levels and the IR sum (*own*) | SIGNOFF PASS for both levels at 0.908 ns; drop summed at 1.25 x the workload at 0.908 ns: 2.04% VDD and 1.97% VSS against 3%, fed only at the 28 bumps |
+| Configuration load, readback and peak workload pass on the final netlist | Release run, `make check-final-netlist` and `make check-timed-netlist` at 0.908 ns (*own*) | Spine and eight tiles as final netlists: 282-beat load, all 8 frames read back bit for bit, workload at 1,000 beats a window, the probe on the release 1.1 result bit; 40 runs pass. With SDF delays 30 of 34 runs equal the RTL's beat for beat and 4 come one `noc_clk` cycle apart at a crossing, each with its bench passing and no timing-check violation (open item) |
+| Handed over: tile abstract and GDS, fabric GDS, bump map and grid description, IR report | Release run, `make handoff20` | 22 views with a manifest in `build/handoff_g11`; bump map, grid and IR report in `doc/integration.rst` (13) and the specification's section 7 |
 
 ## Targets and results
 
 The table below gives each target of the requirements against the measured
-figure of release 1.2, with release 1.1's beside it where it differs, from
-the release runs of each (`runs/runs.rst`, sections 7.4 and 5.5). The tile
-of release 1.2 is that of release 1.1, signed off again in the release 1.2
-run. Figures are from the sign-off command's whole run of each level unless
+figure of release 2.0, with release 1.2's beside it in brackets, from the
+release runs of each (`runs/runs.rst`, sections 8.6 and 7.4). Release 2.0's
+clock target is the speed grade's 0.908 ns; release 1.2's was 1.0 ns.
+Figures are from the sign-off command's whole run of each level unless
 marked *own* (the project's own checks, which read both levels flat).
 
-| Target | Limit | Tile, 1.2 (1.1) | Fabric, 1.2 (1.1) |
+| Target | Limit | Tile, 2.0 (1.2) | Fabric, 2.0 (1.2) |
 |---|---|---|---|
-| Fabric clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +28.6 ps, hold +4.9 ps (the same) | setup +40.5 ps (the same), hold +5.6 ps over both clocks; flat: setup +30.4 ps, hold +4.9 ps (*own*) |
+| Fabric clock | 1.101 GHz (0.908 ns) at SS, 0.63 V, 100 C (1.2: 1.0 GHz) | setup +21.6 ps, hold +6.2 ps (+28.6, +4.9) | setup +31.8 ps, hold +6.3 ps over both clocks (+40.5, +5.6); flat: setup +23.7 ps, hold +6.3 ps (+30.4, +4.9) (*own*) |
 | NoC clock | 1.25 GHz | none | met in the same run (its slack items cover both clocks) |
-| Length-four hop, setup | one cycle | none | +326.8 ps at SS, flat (*own*; the same) |
-| Length-one hop between tiles, hold | no miss | none | +85.7 ps at FF, flat (*own*; the same) |
-| Stream throughput, in and out | at least 995 a 1,000 cycles | 1000, 1000 (bench) | same bench; at least 999 in every window with each pointer crossing delayed by up to 450 ps, at every phase (*own*); 1000 on the final netlists with SDF delays at SS and FF (*own*) (1.1: **875 in** with SS delays) |
+| Length-four hop, setup | one cycle | hop split 220, 205 and 283 ps with 200 ps of margin | +262.2 ps at SS, flat (+326.8 at 1.0 ns) (*own*) |
+| Length-one hop between tiles, hold | no miss | none | +92.9 ps at FF, flat (+85.7) (*own*) |
+| Stream throughput, in and out | at least 995 a 1,000 cycles | 1000, 1000 (bench at 0.908 ns) | same bench; at least 999 in every window with each pointer crossing delayed by up to 240 ps, at every phase (*own*); 1000 on the final netlists, and with SDF delays 1000 at SS and 999 at FF (*own*) |
 | Whole configuration | at most 400 beats | 282 (bench) | same bench; 282 on the final netlists (*own*) |
-| Stream beat to row 0 | at most 8 cycles | none | 7.44 ns, 8 cycles, measured at row 0 with 450 ps on each crossing (*own*); derived bound 7.3 ns at 300 ps (1.1: 7 cycles, estimated from the output) |
-| FIFO pointer crossings | 300 ps each; both skews of a FIFO at most 300 ps | none | crossings 86.6 to 125.6 ps at SS, 47.0 to 59.1 ps at FF; skew sums 65.4 and 65.4 ps at SS, 41.5 and 42.3 ps at FF (*own*) (1.1: the same layout, crossings bounded at 800 ps only) |
-| Static IR drop per rail | 1.0% tile, 1.4% fabric at workload power; 3% summed at 1.25 x | 0.44% VDD, 0.46% VSS at 6.97 mW (the same) | 1.05% VDD, 0.87% VSS at 70.7 mW (the same); summed at 1.25 x: 1.87% VDD, 1.66% VSS (the same) (*own*) |
-| `fabric_clk` insertion | 600 ps | 156 ps inside the tile | 373.0 ps at SS, flat (*own*; the same) |
-| `noc_clk` insertion | 350 ps | none | 132.2 ps at SS, flat (*own*) |
-| `fabric_clk` skew, all tiles and spine | 100 ps | 12 ps | 30.6 ps, flat (*own*; the same) |
-| Hold buffers | under 8% of cell area | 1.89% | 1.64% (*own*) |
-| SLVT cells | at most 25% | 7.43% | 11.95% (*own*) |
-| Tile utilization | 52% | 52.2% routed | none |
+| Stream beat to row 0 | at most 8 cycles | none | 6.23 ns, 7 cycles, measured at row 0 with 240 ps on each crossing (*own*); derived bound 6.17 ns at 180 ps (7.44 ns, 8 cycles) |
+| FIFO pointer crossings | 2.0: 180 ps each with setup, both skews of a FIFO at most 120 ps (1.2: 300 and 300 ps) | none | crossings 94.9 to 114.6 ps at SS, 45.3 to 53.2 ps at FF; skew sums 73.9 and 76.1 ps at SS, 48.1 and 49.3 ps at FF (*own*) (86.6 to 125.6 ps, 65.4 and 65.4 ps) |
+| Static IR drop per rail | 1.0% tile, 1.4% fabric at workload power; 3% summed at 1.25 x | 0.58% VDD, 0.55% VSS at 8.25 mW (0.44%, 0.46% at 6.97 mW) | 1.05% VDD, 1.02% VSS at 82.6 mW (1.05%, 0.87% at 70.7 mW); summed at 1.25 x: 2.04% VDD, 1.97% VSS (1.87%, 1.66%) (*own*) |
+| `fabric_clk` insertion | 600 ps | 172 ps inside the tile (156) | 489.8 ps at SS, flat (373.0) (*own*) |
+| `noc_clk` insertion | 350 ps | none | 136.1 ps at SS, flat (132.2) (*own*) |
+| `fabric_clk` skew, all tiles and spine | 100 ps | 12 ps (12) | 44.7 ps, flat (30.6) (*own*) |
+| Hold buffers | under 8% of cell area | 1.45% (1.89%) | 1.51%, the last repair's 23 delay buffers among them (1.64%) (*own*) |
+| SLVT cells | at most 25% | 6.64% (7.43%) | 8.94% (11.95%) (*own*) |
+| Tile utilization | 52% | 52.8% routed (52.2%) | none |
 | Channels between tiles | at most 10 um | none | 8.19 um (*own*) |
-| Outline (goals at RTL freeze) | tile 7,100 um2, fabric 80,000 um2 | 83.97 um square, 7,051 um2 | 368.514 um by 214.464 um, 79,033 um2 |
-| Cells (estimates, not limits) | tile 22,000; top 11,000 of its own; about 187,000 placed in all | 20,484 synthesized, 23,499 placed | 15,929 synthesized (15,894) and 24,957 placed of its own (24,952); 212,949 placed in all (212,944) |
-| ECO goals | release 1.2: the patch's counts, no cell resized or moved | none (the release 1.1 tile) | 9 cells added, 4 removed, 0 resized, 0 moved, 28 nets rerouted, each at the patch's count (1.1: no change) |
-| Reach of the routing planes | every plane from each read output | none | within 6 switch boxes (1.0: none beyond its own plane) |
+| Outline (goals at RTL freeze) | tile 7,100 um2, fabric 80,000 um2 | 83.97 um square, 7,051 um2 (the same) | 368.514 um by 214.464 um, 79,033 um2 (the same) |
+| Cells (estimates, not limits) | tile 22,000; top 11,000 of its own; about 187,000 placed in all | 20,134 synthesized, 23,423 placed (20,484, 23,499) | 15,652 synthesized and 25,562 placed of its own (15,929, 24,957); 212,946 placed in all (212,949) |
+| Reach of the routing planes | every plane from each read output | none | within 6 switch boxes, the release 1.1 pattern |
 | DRC, LVS | no error beyond a stock block's | clean | clean, tiles merged; 0 router violations |
 
 The top's own logic is larger than its first estimate because its FIFOs,
@@ -191,13 +242,14 @@ synthesis and global placement with its equivalence proof and floorplan
 check, synthesizes the fabric, runs the early constraint checks of both
 levels and the four-state reset check on the RTL and both synthesized
 netlists, for release 1.1 the reach check, the patched model's tests and
-the lock, design and bench checks of both ECO configurations, and for
-release 1.2 the lock, design and bench checks of its fabric. On a clean
-checkout of commit `3fde7d8` with an empty HOME it took 17 min 1 s, with the
-release run sharing the machine. Commit `68e3822`, after the release run,
-gives the stream and final-netlist checks one routine for the start of
-their log readers; on the release run's 2,582 run folders both readers give
-the same verdicts and figures. Other targets:
+the lock, design and bench checks of both ECO configurations, for
+release 1.2 the lock, design and bench checks of its fabric, and for
+release 2.0 the lock and design checks of both levels and the fabric's
+bench at 0.908 ns. On a clean clone of commit `7969c3d` with an empty HOME,
+`make ci THREADS=4` at the lowest priority beside the release run passed
+in 21 min 49 s. CI itself runs it with `THREADS=8` on a machine of its own,
+which was not timed for release 2.0 (release 1.2's CI took 17 min 1 s
+before the two 2.0 configurations were added). Other targets:
 
 | Target | Result |
 |---|---|
@@ -210,11 +262,15 @@ the same verdicts and figures. Other targets:
 | `make eco-reach`, `make eco-model` | The reach check of both patterns, the patched model's tests and cases |
 | `make eco12-sources`, `make eco12-fabric` | Release 1.2: the release 1.1 sources with the patches of `eco12/` in `build/eco12`, and the release 1.1 fabric with the functional patch, its GDS, views and pictures |
 | `make check-released`, `make check-released12` | The layouts that the ECOs start from against the recorded DEF checksums |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-eco12` | The project's own checks of each release, after its sign-off runs |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-eco12` | The project's own checks of releases 1.0 to 1.2, after their sign-off runs |
 | `make check-stream-phase`, `make check-timed-netlist` | The input stream on the RTL with the pointers' crossings delayed, and the bench on the final netlists with SDF delays; both among the own checks, and both fail on releases 1.0 and 1.1 |
 | `make check-stream-limit6` | The release 1.2 stream check on a copy with the fill limit of 6, which must fail |
 | `make handoff`, `make handoff12` | Every hand-off view of both levels of a release in `build/handoff`, `build/handoff_eco` and `build/handoff_eco12`, with manifests |
-| `make signoff` | Release 1.2 from a clean checkout: the layouts of releases 1.0 and 1.1 that it starts from, the sign-off command on the release 1.1 tile and the release 1.2 fabric, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make g11-tile`, `make g11-fabric` | Release 2.0: both levels laid out again from the release 1.2 sources at 0.908 ns, with their views |
+| `make g11-start-point`, `make g11-hop-parts`, `make g11-crossing-sweep` | Release 2.0's starting point by class, the tile's hop parts, and the crossing allowance on the RTL |
+| `make own-checks-g11`, `make handoff20`, `make check-released20` | Release 2.0's own checks and hand-off views, and the DEF checksums of releases 1.0 to 1.2 |
+| `make signoff` | Release 2.0 from a clean checkout: the layouts of releases 1.0 to 1.2 against their checksums, both levels of release 2.0 laid out and signed off, its own checks and hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-12` | Release 1.2 from a clean checkout, as it was signed off |
 | `make signoff-11` | Releases 1.0 and 1.1 as they were signed off |
 | `make doc-images` | The routed pictures of both levels in `doc/images/` |
 
@@ -234,13 +290,14 @@ their versions and steps in `tools/README.rst`.
 | `tests/cases/` | Generated test cases (frames, input beats, expected results) |
 | `tests/faults/` | Deliberate faults that the bench must catch |
 | `constraints/` | Constraints of each level by mode |
-| `flow/` | Flow settings, hooks and floorplan generation of each level |
+| `flow/` | Flow settings, hooks and floorplan generation of each level; `flow/g11` those of release 2.0 |
 | `scripts/` | Floorplan checks, bump map and the project's own sign-off scripts |
-| `signoff/` | Sign-off configurations of both releases, locked limits and pending items |
-| `designs/` | Design descriptions of the tile and of the ECO's levels |
+| `signoff/` | Sign-off configurations of every release, locked limits and pending items |
+| `designs/` | Design descriptions of the tile, of the ECO's levels and of release 2.0 |
 | `eco/` | Release 1.1: patches of RTL, model, bench and cases, and the released DEF checksums |
 | `eco12/` | Release 1.2: patches of RTL and bench, and the DEF checksums of the layouts that it starts from |
-| `views/fabric/`, `views/fabric_eco/`, `views/fabric_eco12/` | The fabric's LEF and Liberty views of each release, generated by the views targets |
+| `g11/` | Release 2.0: the DEF checksums of releases 1.0 to 1.2 |
+| `views/fabric/`, `views/fabric_eco/`, `views/fabric_eco12/`, `views/fabric_g11/` | The fabric's LEF and Liberty views of each release, generated by the views targets |
 | `runs/` | Run table and records |
 | `tools/` | Everything that names the team's tools |
 | `doc/` | Specification, interface, review and integration notes |
