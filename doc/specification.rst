@@ -434,7 +434,8 @@ repair (margin 60 ps), since before the trees the slacks between the
 spine's registers and the tiles are off by the tiles' own insertion. No
 register is swapped. Each link of a configuration chain, and of every other
 scan chain, is a short hold path, and swapped tile registers also sped up
-the tile's outputs at FF enough to double the fabric's hold cells. Repair
+the tile's outputs at FF enough to raise the fabric's hold cells from some
+700 to 3,823. Repair
 after the swaps sizes and buffers but changes no threshold, except that the
 slew repair after global routing places SLVT buffers on the long nets between
 the spine and the upper tiles. The routed design is not swapped. The SLVT
@@ -616,9 +617,8 @@ The release 2.0 constraints bound every crossing at B = 180 ps
 (``set_max_delay -ignore_clock_latency``, which takes the endpoint's setup
 from it), and the flat clock check requires each crossing's delay to the D
 pin within 140 ps (B less the setup at SS) and each FIFO's two skews within
-120 ps together, at SS and FF. The
-release 1.2 layout had crossings of 113 ps and 126 ps and skews of 65 ps
-together. The stream check sweeps each crossing from 0 to 240 ps with the
+120 ps together, at SS and FF. The release 1.2 layout had crossings of 113
+ps and 126 ps and skews of 65 ps together. The stream check sweeps each crossing from 0 to 240 ps with the
 other at 240 ps, so it holds at 480 ps of the two delays together, and adds
 walking phases, bursts and backpressure at 0, 180 and 240 ps. The output
 FIFO's pointers take the same bound. Its write side counts free entries

@@ -69,5 +69,4 @@ export ECO_HOLD_BUFFER_PS      = 10
 export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
 export ECO_FILL_CELLS          = $(FILL_CELLS)
 export ECO_OUTPUT_SETTLE       = 385
-export PRE_FINAL_REPORT_TCL = $(G11_FLOW_DIR)/fabric_eco.tcl
-
+export PRE_FINAL_REPORT_TCL    = $(G11_FLOW_DIR)/fabric_eco.tcl

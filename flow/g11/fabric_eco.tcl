@@ -1,9 +1,9 @@
 # ==========================================================================
-# fabric_eco.tcl: last slew and scan-output hold repairs, routed fabric
+# fabric_eco.tcl: last repairs of the routed fabric
 # ==========================================================================
 
 # Runs on the routed and filled fabric before the final report writes it.
-# Two kinds of violation were left after routing at 0.908 ns:
+# Four kinds of violation were left after routing at 0.908 ns:
 #   - a few pins over the 320 ps slew limit at SS, on long nets whose
 #     global routes had read under it. Their drivers are sized up, or get a
 #     buffer beside them where the cell has no larger size.
