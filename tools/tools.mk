@@ -16,6 +16,10 @@ VIEW_EXE   := openroad
 PYTHON     ?= python3
 FLOW_HOME  ?= /opt/orfs/flow
 
+# A Tcl session of laypnr on a saved database, for the layout scripts that
+# read one and write figures
+LAYOUT_SESSION = $(LAYOUT_EXE) -exit
+
 # ==========================================================================
 # Flow variables
 # ==========================================================================
