@@ -284,6 +284,9 @@ include flow/eco12/eco12.mk
 # Release 2.0, the 1.1 GHz speed grade laid out from synthesis
 include flow/g11/g11.mk
 
+# Release 2.1, the 2.0 fabric laid out again with a routable row channel
+include flow/g21/g21.mk
+
 tile-%:
 	$(MAKE) LEVEL=tile $*
 
@@ -294,8 +297,8 @@ fabric-%:
 # Pictures of the documents
 # ==========================================================================
 
-# The routed layouts of both levels, and the release 2.0 fabric's, at a
-# width that suits the documents, from the same picture scripts as the
+# The routed layouts of both levels, and the release 2.0 and 2.1 fabrics',
+# at a width that suits the documents, from the same picture scripts as the
 # build's own
 .PHONY: doc-images
 doc-images:
@@ -305,6 +308,8 @@ doc-images:
 	$(MAKE) LEVEL=fabric IMAGE_WIDTH=900 doc-image-fabric
 	$(MAKE) g11-fabric
 	$(MAKE) LEVEL=fabric VARIANT=g11 IMAGE_WIDTH=900 doc-image-fabric_g11
+	$(MAKE) g21-fabric
+	$(MAKE) LEVEL=fabric VARIANT=g21 IMAGE_WIDTH=900 doc-image-fabric_g21
 
 doc-image-%:
 	$(call run_picture,$(RESULTS)/6_final.def,$(abspath doc/images/$*_routed.png))
@@ -320,9 +325,10 @@ doc-image-%:
 # four-state reset check of the RTL and both synthesized netlists, for
 # release 1.1 the reach check, the patched model's tests and the function
 # checks of the patched sources, and for releases 1.2 and 2.0 the function
-# checks of the 1.2 copy of the sources, 2.0's at 0.908 ns (the 2.0 tile's
-# bench is the fabric's on the same sources, so it runs once, in the
-# fabric's). Each sign-off run writes to a folder of its own.
+# checks of the 1.2 copy of the sources, 2.0's at 0.908 ns, and 2.1's lock
+# and design checks. The 2.0 tile and the 2.1 fabric run the 2.0 fabric's
+# bench on the same sources, so it runs once, in fabric_g11's. Each
+# sign-off run writes to a folder of its own.
 CI_OUT := build/ci
 
 .PHONY: ci
@@ -346,6 +352,7 @@ ci:
 	signoff run signoff/fabric_eco12.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco12
 	signoff run signoff/fabric_g11.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_g11
 	signoff run signoff/tile_g11.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/tile_g11
+	signoff run signoff/fabric_g21.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/fabric_g21
 
 # ==========================================================================
 # Sign-off
@@ -353,29 +360,45 @@ ci:
 
 # The project's own checks of what the sign-off command does not measure
 include signoff/checks.mk
+include signoff/checks_g21.mk
 
-# Release 2.0 from a clean checkout. The layouts of releases 1.0 to 1.2 are
-# made again and compared with their recorded checksums while the 2.0 tile
-# is laid out and signed off beside them. The 2.0 fabric's layout and
-# sign-off, which reads the tile's run, the own checks at 0.908 ns and the
-# 2.0 hand-off views follow. Every step runs even when one before it fails,
-# so one run gives every failure; the target fails if any did.
-# SIGNOFF_FLAGS passes options to every sign-off run, such as --release for
-# the release bars or --record to renew runs/signoff.csv.
+# Release 2.1 from a clean checkout. The layouts of releases 1.0 to 1.2 are
+# made again while the 2.0 tile is laid out and signed off and the 2.0
+# fabric laid out beside it, and all are compared with their recorded
+# checksums. The 2.1 fabric's layout and sign-off, which reads the 2.0
+# tile's run, the own checks at 0.908 ns and the 2.1 hand-off views
+# follow. Every step runs even when one before it fails, so one run gives
+# every failure; the target fails if any did. SIGNOFF_FLAGS passes options
+# to every sign-off run, such as --release for the release bars or --record
+# to renew runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
 
-.PHONY: signoff signoff-released-layouts signoff-tile20 check-released20
+.PHONY: signoff signoff-released-layouts signoff-tile20 signoff-tile20-run check-released20 check-released21
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) eco12-sources || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j 2 --output-sync=recurse signoff-released-layouts signoff-tile20 || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-released21 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 g21-fabric || touch $(SIGNOFF_FAILED)
+	signoff run signoff/fabric_g21.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-g21 || touch $(SIGNOFF_FAILED)
+	$(MAKE) handoff21 || touch $(SIGNOFF_FAILED)
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+
+# Release 2.0 alone, as it was released: the layouts of releases 1.0 to 1.2
+# against their checksums, both 2.0 levels with their sign-off, the own
+# checks on them and the 2.0 hand-off views
+.PHONY: signoff-20
+signoff-20:
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) eco12-sources || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=recurse signoff-released-layouts signoff-tile20 || touch $(SIGNOFF_FAILED)
 	$(MAKE) check-released20 || touch $(SIGNOFF_FAILED)
-	$(MAKE) -j 1 g11-fabric || touch $(SIGNOFF_FAILED)
 	signoff run signoff/fabric_g11.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks-g11 || touch $(SIGNOFF_FAILED)
 	$(MAKE) handoff20 || touch $(SIGNOFF_FAILED)
-	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff-20: a step failed, see above"; exit 1; }
 
 # The layouts of releases 1.0, 1.1 and 1.2, one step at a time
 signoff-released-layouts:
@@ -384,13 +407,21 @@ signoff-released-layouts:
 	$(MAKE) -j 1 eco-layout || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j 1 eco12-fabric || touch $(SIGNOFF_FAILED)
 
+# The 2.0 tile's layout, then its sign-off beside the 2.0 fabric's layout
 signoff-tile20:
 	$(MAKE) -j 1 g11-tile || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=recurse signoff-tile20-run g11-fabric || touch $(SIGNOFF_FAILED)
+
+signoff-tile20-run:
 	signoff run signoff/tile_g11.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 
 # Releases 1.0 to 1.2, rebuilt, against their recorded DEF checksums
 check-released20:
 	cd build && md5sum -c $(CURDIR)/g11/released.md5
+
+# Releases 1.0 to 2.0, rebuilt, against their recorded DEF checksums
+check-released21:
+	cd build && md5sum -c $(CURDIR)/g21/released.md5
 
 # Release 1.2 alone, from a clean checkout: the layouts of releases 1.0 and 1.1
 # that it starts from, compared with their recorded checksums, the sign-off
@@ -526,3 +557,10 @@ HANDOFF_G11 ?= $(HANDOFF_FROM)/handoff_g11
 .PHONY: handoff20
 handoff20:
 	$(call hand_off_release,tile_g11,fabric_g11,fabric_views.done,$(HANDOFF_G11),2.0)
+
+# Release 2.1: the 2.0 tile and the 2.1 fabric
+HANDOFF_G21 ?= $(HANDOFF_FROM)/handoff_g21
+
+.PHONY: handoff21
+handoff21:
+	$(call hand_off_release,tile_g11,fabric_g21,fabric_views.done,$(HANDOFF_G21),2.1)
