@@ -174,19 +174,19 @@ def read_log(run, folder, known=None):
     return True
 
 
-def compare_with_rtl(run, rtl, ignore=()):
+def compare_with_rtl(run, rtl, ignore=(), label="the RTL's"):
     """Adds a problem where a run that passed logs other figures, lines or beats than the RTL's.
-    Figures named in ignore are not compared."""
+    Figures named in ignore are not compared, and label names the reference in the problems."""
     if rtl.problems or run.problems:
         return
     differing = sorted(name for name in set(run.figures) | set(rtl.figures)
                        if name not in ignore and run.figures.get(name) != rtl.figures.get(name))
     if differing or run.lines != rtl.lines:
-        run.problems.append(f"figures {','.join(differing) or 'none'} or summary lines differ from the RTL's")
+        run.problems.append(f"figures {','.join(differing) or 'none'} or summary lines differ from {label}")
     if run.transcript != rtl.transcript:
         index = next((i for i, (a, b) in enumerate(zip(run.transcript, rtl.transcript)) if a != b),
                      min(len(run.transcript), len(rtl.transcript)))
-        run.problems.append(f"beat {index} of {len(run.transcript)} logged differs from the RTL's "
+        run.problems.append(f"beat {index} of {len(run.transcript)} logged differs from {label} "
                             f"{len(rtl.transcript)}")
 
 

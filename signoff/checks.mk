@@ -201,17 +201,27 @@ TIMED_NETLIST_LEAVE_OUT ?= slow:random_configs slow:track_sweep
 # --plusargs +period_ns=0.8, which shortens the fabric clock until it fails
 TIMED_NETLIST_OPTIONS ?=
 
+# With this option each run is judged against the RTL with the layout's
+# crossing times at its corner instead of the zero-delay RTL: the two clocks
+# set apart by the difference of their trees' mean arrivals, and each
+# synchronizer bit delayed by the rest of its launch and capture times. The
+# zero-delay RTL is still run and its matches counted. Releases 1.0 to 1.2
+# are judged without it.
+TIMED_CROSSING_REFERENCE := --crossing-reference tb/sync_cell_timed.sv
+
+TIMED_NETLIST_RUN = $(PYTHON) scripts/check_timed_netlist.py $(FLAT_LEVELS) --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
+  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
+  --slow-block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --fast-block-spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
+  --slow-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
+  --sdc $(CHECK_FUNC_SDC) --kit-models $(KIT_VERILOG) --synchronizer sync_cell.stage1 \
+  --monitor tb/final_netlist_monitor.sv --simulator "$(TIMED_NETLIST_SIMULATOR)" --messages $(TIMED_NETLIST_MESSAGES) \
+  --rtl-simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
+  $(foreach test,$(TIMED_NETLIST_LEAVE_OUT),--leave-out $(test)) $(TIMED_NETLIST_OPTIONS) \
+  --jobs $(FINAL_NETLIST_JOBS) --work $(CHECKS_OUT)/timed_netlist --out $(CHECKS_OUT)/timed-netlist.txt
+
 .PHONY: check-timed-netlist
 check-timed-netlist:
-	$(PYTHON) scripts/check_timed_netlist.py $(FLAT_LEVELS) --design $(CHECK_DESIGN) --cases $(CHECK_CASES) \
-	  --slow-liberty $(SLOW_LIBERTY) --fast-liberty $(FAST_LIBERTY) \
-	  --slow-block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --fast-block-spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
-	  --slow-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/SS.spef --fast-top-spef $(FABRIC_SIGNOFF_DIR)/parasitics/FF.spef \
-	  --sdc $(CHECK_FUNC_SDC) --kit-models $(KIT_VERILOG) --synchronizer sync_cell.stage1 \
-	  --monitor tb/final_netlist_monitor.sv --simulator "$(TIMED_NETLIST_SIMULATOR)" --messages $(TIMED_NETLIST_MESSAGES) \
-	  --rtl-simulator "$(FINAL_NETLIST_SIMULATOR)" --random-start "$(FINAL_NETLIST_RANDOM_START)" \
-	  $(foreach test,$(TIMED_NETLIST_LEAVE_OUT),--leave-out $(test)) $(TIMED_NETLIST_OPTIONS) \
-	  --jobs $(FINAL_NETLIST_JOBS) --work $(CHECKS_OUT)/timed_netlist --out $(CHECKS_OUT)/timed-netlist.txt
+	$(TIMED_NETLIST_RUN)
 
 # The workload on the RTL at 32 noc_clk phases 25 ps apart, once as it is
 # and once with a bench model of the synchronizer that delays its input by
@@ -279,7 +289,8 @@ HEADLINE_stream-phase  := runs runs_failed worst_in_permille_0 worst_in_permille
 HEADLINE_stream-limit6 := runs runs_failed worst_in_permille
 HEADLINE_final-netlist := runs runs_failed tests_left_out config_beats frames_read readback_rows_differing \
                           workload_stream_in_permille
-HEADLINE_timed-netlist := runs runs_failed timing_violations left_out
+HEADLINE_timed-netlist := runs runs_failed timing_violations left_out runs_matching_rtl \
+                          runs_matching_crossing_reference slow_noc_phase_shift_ps fast_noc_phase_shift_ps
 HEADLINE_bump-current  := VDD_least_mA VDD_most_mA VSS_least_mA VSS_most_mA notes_tables
 HEADLINE_bump-grid     := straps_differing notes_table
 
@@ -470,8 +481,50 @@ own-checks-g11:
 	  IR_OPTIONS="--period fabric_clk=$(G11_PERIOD)" \
 	  RESET_X_PLUSARGS="+test=config_readback $(G11_PLUSARGS)" \
 	  FINAL_NETLIST_PLUSARGS="$(G11_PLUSARGS)" \
-	  TIMED_NETLIST_OPTIONS="--plusargs='$(G11_PLUSARGS)'" \
+	  TIMED_NETLIST_OPTIONS="$(G11_TIMED_NETLIST)" \
 	  BUMP_NOTES=
+
+# The timed netlist check of release 2.0 alone, into G11_CHECKS_OUT. At
+# 0.908 ns the edges of the two clocks come within 4 ps of each other, so
+# it takes the crossing reference.
+G11_TIMED_NETLIST  = --plusargs='$(G11_PLUSARGS)' $(TIMED_CROSSING_REFERENCE)
+G11_TIMED_SETTINGS = TILE_SIGNOFF_DIR=$(G11_TILE_SIGNOFF_DIR) \
+                     FABRIC_SIGNOFF_DIR=$(G11_FABRIC_SIGNOFF_DIR) \
+                     CHECK_DESIGN=$(G11_DESIGN) \
+                     CHECK_CASES=$(G11_CASES) \
+                     CHECK_FUNC_SDC=$(G11_FUNC_SDC) \
+                     CHECK_THREADS=$(THREADS)
+
+.PHONY: timed-netlist-20 check-timed-netlist-moved
+timed-netlist-20:
+	@mkdir -p $(G11_CHECKS_OUT)
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS=timed-netlist $(G11_TIMED_SETTINGS) \
+	  CHECKS_OUT=$(G11_CHECKS_OUT) TIMED_NETLIST_OPTIONS="$(G11_TIMED_NETLIST)"
+
+# The same check with one bit of each corner's reference moved across the
+# sample nearest to a change of its input, where it must fail. The script
+# also fails when it cannot run, so only exit status 1 counts, with the
+# netlist run of each moved bit's test differing from its reference.
+# TIMED_MOVED_OPTIONS may narrow the runs, such as --corners slow --tests
+# fabric_reset.
+TIMED_MOVED_OPTIONS ?=
+
+.PHONY: timed-netlist-moved
+check-timed-netlist-moved:
+	@$(MAKE) --no-print-directory timed-netlist-moved $(G11_TIMED_SETTINGS) CHECKS_OUT=$(G11_CHECKS_OUT)/timed_moved \
+	  TIMED_NETLIST_OPTIONS="$(G11_TIMED_NETLIST) --move-closest $(TIMED_MOVED_OPTIONS)"
+
+timed-netlist-moved:
+	mkdir -p $(CHECKS_OUT)
+	status=0; $(TIMED_NETLIST_RUN) > $(CHECKS_OUT)/timed-netlist.log 2>&1 || status=$$?; \
+	test $$status -eq 1
+	grep -E '^[a-z]+_moved_(bit|by_ps|test) ' $(CHECKS_OUT)/timed-netlist.txt
+	runs=$$(awk '$$1 ~ /_moved_test$$/ { sub(/_moved_test$$/, "_unknown_" $$2, $$1); print $$1 }' \
+	  $(CHECKS_OUT)/timed-netlist.txt); \
+	test -n "$$runs" || exit 1; \
+	for run in $$runs; do \
+	  grep -E "FAIL: $$run: .*crossing reference's" $(CHECKS_OUT)/timed-netlist.log || exit 1; \
+	done
 
 # ==========================================================================
 # Hand-off checks of the bump map
