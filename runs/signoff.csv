@@ -79,6 +79,27 @@ fabric_g11,setup_slack_ns,0.031754
 fabric_g11,synth_cells,15652
 fabric_g11,timed_endpoints,22954
 fabric_g11,wire_length_um,651111
+fabric_g21,bench_config_beats,282
+fabric_g21,bench_cycles,4590
+fabric_g21,bench_stream_in_least_permille,1000
+fabric_g21,bench_stream_in_permille,1000
+fabric_g21,bench_stream_latency_from_output_cycles,7
+fabric_g21,bench_stream_out_least_permille,1000
+fabric_g21,bench_stream_out_permille,1000
+fabric_g21,bench_stream_total_latency_cycles,16
+fabric_g21,cell_area_um2,3836.76
+fabric_g21,core_area_um2,77766.7
+fabric_g21,die_area_um2,79033
+fabric_g21,excepted_endpoints,1258
+fabric_g21,exceptions,14
+fabric_g21,hold_slack_ns,0.007497
+fabric_g21,max_delays_ns,0.98
+fabric_g21,period_ns,0.908
+fabric_g21,power_mw,82.5812
+fabric_g21,setup_slack_ns,0.034809
+fabric_g21,synth_cells,15652
+fabric_g21,timed_endpoints,22954
+fabric_g21,wire_length_um,583691
 tile,bench_config_beats,282
 tile,bench_cycles,4579
 tile,bench_stream_in_permille,1000
