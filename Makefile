@@ -297,8 +297,9 @@ fabric-%:
 # Pictures of the documents
 # ==========================================================================
 
-# The routed layouts of both levels, and the release 2.0 and 2.1 fabrics',
-# at a width that suits the documents, from the same picture scripts as the
+# The routed layouts of both levels, the release 2.0 and 2.1 fabrics' and
+# the overflow over their channels between the rows, at a width that suits
+# the documents, from the same picture scripts as the
 # build's own
 .PHONY: doc-images
 doc-images:
@@ -310,6 +311,7 @@ doc-images:
 	$(MAKE) LEVEL=fabric VARIANT=g11 IMAGE_WIDTH=900 doc-image-fabric_g11
 	$(MAKE) g21-fabric
 	$(MAKE) LEVEL=fabric VARIANT=g21 IMAGE_WIDTH=900 doc-image-fabric_g21
+	$(MAKE) doc-image-channel
 
 doc-image-%:
 	$(call run_picture,$(RESULTS)/6_final.def,$(abspath doc/images/$*_routed.png))

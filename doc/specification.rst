@@ -683,6 +683,50 @@ edge, each bit under its own site column. A row of tie cells surrounds the
 array. The fabric routes M1 to M7 in the spine and channels and only M7 over
 the tiles, where M7 runs north to south. M8 and M9 carry power only.
 
+6.3 Channel between the rows
+----------------------------
+
+The channel between the tile rows is 8.19 um high (y = 118.146 um to
+126.336 um) and runs the core's whole width. It carries the 640 segment
+wires between the rows north to south on M5, and every net of a row-1
+tile's centre pins must pass it. Over the tiles the fabric has only M7,
+which runs north to south, so each horizontal step of such a net is taken
+in the spine or in the channel. The channel offers the tracks below along
+its length, counted from the routed database (``make g21-channel-budget``).
+
+======  ===========  ======  ================  ==========  ========================
+Layer   Direction    Tracks  Under the supply  Free        After global routing's
+                                                           layer adjustment
+======  ===========  ======  ================  ==========  ========================
+M2      along        212     23 (rails)        189         about 135
+M4      along        170     0                 170         about 127
+M6      along        128     16 (strap pair)   112         about 76
+======  ===========  ======  ================  ==========  ========================
+
+About 340 horizontal tracks are therefore left at any cut across the
+channel. Release 2.0's repairs buffered the row-1 nets from some 1,500
+cells in the channel, whose nets reached up to 200 um along it, so that up
+to 446 nets ran past one cut and global routing overflowed there. Release
+1.0 had 1,759 such cells, but never more than 274 nets past a cut.
+
+From release 2.1 the flow places these buffers itself, after global
+placement, and keeps the nets between them and the pins from the repairs.
+A row-1 centre pin gets one buffer in the channel directly below the pin
+and one at the top of the spine, and a row-0 input gets one at the top of
+the spine below its pin (row-0 outputs already have theirs). The channel
+then holds only these 1,076 buffers and the clock drivers, and no repair
+cell. The wires between the spine and the channel cross row 0 on M7. Over
+the row-0 centre pins, where each pin has two stub tracks and one free
+track, release 2.0's routed fabric passed 155 such wires a tile and a
+first 2.1 layout with all 270 of a tile's row-1 nets there left 253 router
+faults. Half of each tile's row-1 nets, the middle half by pin position,
+therefore cross over the pins, half a pin pitch (0.096 um) east of their
+own pin. The westmost and eastmost quarters cross in the channels beside
+the tile, which have no pins, and run at most about 17 um along the
+channel. The buffers are BUFx4f in SLVT, since the readback from the row-1
+tiles, half of which now runs down a side channel, missed setup by 2.3 ps
+with RVT.
+
 7. Power grid
 =============
 

@@ -45,3 +45,9 @@ g21-channel-budget:
 	    --report build/$$layout/reports/asap7/fabric/base/congestion.rpt --area $(CHANNEL_AREA) \
 	    --tile-size $(TILE_SIZE) --scale 5 --out $(CHANNEL_OUT)/$${layout}_congestion.png || exit 1; \
 	done
+
+# The channel pictures of the documents, from the 2.0 and 2.1 layouts
+.PHONY: doc-image-channel
+doc-image-channel: g21-channel-budget
+	cp $(CHANNEL_OUT)/fabric_g11_congestion.png doc/images/channel_congestion_g11.png
+	cp $(CHANNEL_OUT)/fabric_g21_congestion.png doc/images/channel_congestion_g21.png
