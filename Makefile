@@ -321,10 +321,11 @@ doc-image-%:
 # Continuous integration
 # ==========================================================================
 
-# The README's test command: the model's own tests, the generated cases,
-# the function checks of both levels, the tile through global placement
-# with its equivalence proof, each level's constraints before routing, the
-# four-state reset check of the RTL and both synthesized netlists, for
+# The README's test command: the model's own tests and those of the own
+# checks' scripts, the generated cases, the function checks of both levels,
+# the tile through global placement with its equivalence proof, each
+# level's constraints before routing, the four-state reset check of the RTL
+# and both synthesized netlists, for
 # release 1.1 the reach check, the patched model's tests and the function
 # checks of the patched sources, and for releases 1.2 and 2.0 the function
 # checks of the 1.2 copy of the sources, 2.0's at 0.908 ns, and 2.1's lock
@@ -336,6 +337,7 @@ CI_OUT := build/ci
 .PHONY: ci
 ci:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
 	diff -r $(CI_OUT)/cases tests/cases
