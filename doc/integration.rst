@@ -652,3 +652,40 @@ the views of both levels into ``build/handoff_g11/`` with a manifest, and
 the function-mode SDC there holds the 0.908 ns period and the 180 ps
 pointer bounds.
 
+
+14. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with the fabric laid out again, so that its
+global routing no longer overflows in the channel between the tile rows
+(*Aizpute-eFPGA Specification*, section 6.3). The tile is 2.0's as
+released, with the same DEF, GDS and views. The function, ports, pins,
+outline, clocks, modes, budgets and configuration images do not change,
+and the fabric's LEF is the same as 2.0's. What changes for the
+accelerator's top level is listed below.
+
+==========================  =========================  =========================  ===
+Item                        Release 2.0                Release 2.1                Run
+==========================  =========================  =========================  ===
+Fabric GDS, netlist, SPEF   ``make handoff20``         ``make handoff21``, new    \-
+                                                       layout
+Fabric LEF                  2.0's                      The same as 2.0's          \-
+Fabric Liberty              ``views/fabric_g11``       ``views/fabric_g21``       S4
+``fabric_clk`` insertion,   489.8 ps, 44.7 ps          386.2 ps, 29.1 ps          F4
+latest register and skew,
+SS
+``noc_clk`` insertion, SS   136.1 ps                   136.4 ps                   F4
+Fabric power, workload      82.6 mW                    82.6 mW                    S4
+IR sum at 1.25 x the        2.038% VDD, 1.967% VSS     2.204% VDD, 1.963% VSS     F4
+workload, tile and fabric
+Bump currents               VDD 6.00 to 11.89 mA,      VDD 6.01 to 12.05 mA,      F4
+                            VSS 5.19 to 9.90 mA        VSS 5.25 to 9.90 mA
+Pointer crossings, SS       94.9 to 114.6 ps           95.0 to 110.2 ps           F4
+Pointer skew sums, SS       73.9 ps, 76.1 ps           69.4 ps, 71.5 ps           F4
+==========================  =========================  =========================  ===
+
+The stream ports' budgets, the pointer bounds (180 ps with the first
+flop's setup), the latency bound and the scan chains are those of release
+2.0. ``make handoff21`` copies the views of the 2.0 tile and the 2.1
+fabric into ``build/handoff_g21/`` with a manifest; release 2.0 keeps
+``make handoff20``.

@@ -337,6 +337,46 @@ On the way out, a result leaves the output edge register into the output
 FIFO and reaches ``m_axis`` after its write, the two-flop synchronizer and the
 read register, within 6 ``noc_clk`` cycles plus one ``fabric_clk`` cycle.
 
+4.3 Cycles that follow a clock crossing
+---------------------------------------
+
+Every path from one clock to the other passes a two-flop synchronizer (the
+FIFOs' Gray pointers and the reset handshake), so the cycle in which the
+other side sees a change depends on where the two clocks' edges fall, on
+the clock trees' insertion and on the wire into the synchronizer. With
+``fabric_clk`` at 0.908 ns against ``noc_clk`` at 0.8 ns the edges come as
+close as 4 ps, and a step can be seen one cycle earlier or later than the
+zero-delay RTL shows it. The table below gives what follows the crossings
+and what does not.
+
+==============================================  ======================================================
+Follows the crossing, by one cycle of the       Fixed
+receiving clock
+==============================================  ======================================================
+The ``fabric_clk`` cycle in which an input      The order, content and count of the input beats, and
+beat or configuration beat leaves the input     of the configuration beats (282 for a whole image)
+FIFO, and so the cycle of each result
+The ``noc_clk`` cycle in which a result,        The order and content of every output beat: results,
+status or readback beat appears on ``m_axis``   status words and readback rows, bit for bit
+The cycle in which ``s_axis_tready`` falls      No beat is lost, repeated or reordered, at any phase
+and rises as the input FIFO fills and drains,
+and in which the fabric stops behind a low
+``m_axis_tready``
+The cycle in which each side leaves reset and   The reset sequence, the ports' release within 24
+the ports open (section 6)                      ``fabric_clk`` cycles of the later reset port rising,
+                                                and the pipeline depth from row 0 to the output edge
+                                                register in ``fabric_clk`` cycles
+The count in one 1,000-cycle window, by one     At least 995 beats in every 1,000 fabric cycles on each
+beat                                            stream (section 4.2)
+==============================================  ======================================================
+
+The bounds of section 4.2 hold in every case: at least 995 beats in every
+1,000 fabric cycles on each stream, a stream beat at row 0 within 7 fabric
+cycles at 0.908 ns (8 at 1.0 ns), and the full rate back within 20 fabric
+cycles after backpressure. A test bench that compares beats with a
+zero-delay model should compare the order and content of the beats and
+these bounds, not the cycle of each beat.
+
 5. Ordering where requests meet
 ===============================
 
