@@ -55,6 +55,13 @@ S3    Whole sign-off run of the release 2.0 fabric in the same run (SIGNOFF
       PASS), ``build/signoff/fabric_g11/report.json``
 F3    The project's own checks of release 2.0 (``make own-checks-g11``) on
       runs T3 and S3, ``build/checks_g11/``
+T4    Whole sign-off run of the release 2.0 tile in the release run of
+      release 2.1, commit ``ebbd8ee`` (SIGNOFF PASS under the release
+      bars), ``build/signoff/tile_g11/report.json``
+S4    Whole sign-off run of the release 2.1 fabric in the same run (SIGNOFF
+      PASS), ``build/signoff/fabric_g21/report.json``
+F4    The project's own checks of release 2.1 (``make own-checks-g21``) on
+      runs T4 and S4, ``build/checks_g21/``
 ====  =====================================================================
 
 2. Placement and pins
@@ -658,10 +665,10 @@ pointer bounds.
 
 Release 2.1 is release 2.0 with the fabric laid out again, so that its
 global routing no longer overflows in the channel between the tile rows
-(*Aizpute-eFPGA Specification*, section 6.3). The tile is 2.0's as
-released, with the same DEF, GDS and views. The function, ports, pins,
-outline, clocks, modes, budgets and configuration images do not change,
-and the fabric's LEF is the same as 2.0's. What changes for the
+(*Aizpute-eFPGA Specification*, section 6.3). The tile is 2.0's layout
+as released (the same DEF checksum). The function, ports, pins, outline,
+clocks, modes, budgets and configuration images do not change, and the
+fabric's LEF is the same file as 2.0's. What changes for the
 accelerator's top level is listed below.
 
 ==========================  =========================  =========================  ===

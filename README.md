@@ -20,12 +20,17 @@ owner in `doc/integration.rst`.
 
 ## Status
 
-Release 2.1 is signed off in the work tree: the 2.0 tile and the 2.1
-fabric passed their whole sign-off runs (the fabric's on the layout of
-commit `4c674c9`, recorded in `runs/signoff.csv`), and all sixteen own
-checks passed on commit `9ab80f1`. Its release run from a clean clone is
-the next step; until then every 2.1 figure below is the work tree's
-(`runs/runs.rst`, section 9).
+Release 2.1 is commit `ebbd8ee` (tag `v2.1`). One `make signoff
+SIGNOFF_FLAGS=--release` of it from a fresh clone with an empty build
+folder, started at 22:46 UTC on 2026-12-21, passed in 56 min 47 s (make
+exit 0). It rebuilt the layouts of releases 1.0 to 2.0 with their seven
+recorded DEF checksums, signed off the 2.0 tile and the 2.1 fabric under
+the release bars (SIGNOFF PASS, 28 and 31 checks), ran all sixteen own
+checks on release 2.1 at 0.908 ns, the crossing sweep and the timed
+netlists against the crossing reference among them, and wrote the 2.1
+hand-off views. Every 2.1 figure below comes from that run
+(`runs/runs.rst`, section 9.6) unless it names another; commits after it
+change only documents and tools' notes.
 
 Release 2.1 is the 1.1 GHz fabric of release 2.0 laid out again so that
 its global routing no longer overflows in the channel between the tile
@@ -104,8 +109,8 @@ fill limit.
 | Stream check, 2.1 (*own*) | 870 runs pass at 0.908 ns: each pointer's delay swept from 0 to 240 ps in 20 ps steps with the other at 240 ps at 32 phases, walking phases (797 and 803 ps), bursts and backpressure; worst 999 beats a window, latency 6.23 ns (7 cycles), return to the full rate in 11 cycles; on a copy with the limit of 6 all 870 runs fail (856 at worst). Crossing sweep on the RTL: first starved sums 544, 540 and 540 ps, no less than the 540 ps allowance |
 | Mutants | 2.1: fabric 28 of 30 and 19 of 20 (the same three survivors as 1.1 to 2.0), tile (2.0's) 30 of 30 and 20 of 20 |
 | Coverage | 2.1: 100% of lines, 218 of 219 branches; in CI |
-| Tile sign-off (`tile_g11`, the 2.0 tile) | **SIGNOFF PASS**, 28 checks |
-| Fabric sign-off, 2.1 (`fabric_g21`) | **SIGNOFF PASS**, `equiv`, `rtl`, `rebuilt`, `levels`, `lock` and `record` among 30 checks |
+| Tile sign-off (`tile_g11`, the 2.0 tile) | **SIGNOFF PASS** under the release bars, `lock` and `record` among 28 checks |
+| Fabric sign-off, 2.1 (`fabric_g21`) | **SIGNOFF PASS** under the release bars, `equiv`, `rtl`, `rebuilt`, `levels`, `lock` and `record` among 31 checks |
 | Global routing, 2.1 | First routes: 11 gcell edges one track over the adjusted capacity, none short of tracks, none in the channel (2.0: 6,845 over, 895 short). After the repairs: 14 edges one track over in the spine (open, `signoff/pending`). Detailed routing: no marker; the probe of the 2.0 trial that broke: no marker |
 | Releases 1.0 to 2.0 | Layouts rebuilt with their seven recorded DEF checksums (`make check-released21`); release 2.0 signed off by `make signoff-20` (commit `35c9fcc`), release 1.2 by `make signoff-12`, releases 1.0 and 1.1 by `make signoff-11`; the own checks `stream-phase` and `timed-netlist` fail on 1.0 and 1.1 (`signoff/pending`); release 2.0's timed netlists pass against the crossing reference (`make timed-netlist-20`) |
 | Project's own checks, 2.1 | All sixteen pass: hold area, SLVT, utilization and channels, IR sum, flat clock with the pointer crossings and skews, flat timing, scan shift, four-state reset, stream check, latency, stream check on the limit-6 copy (which must fail), final netlists, timed netlists, bump currents, bump grid, crossing sweep |
@@ -217,16 +222,15 @@ release 2.1 (release 2.0 passed all three in its own release run,
 
 | Criterion | Run | Result |
 |---|---|---|
-| Both levels signed off from one clean build, IR target met from the real bump array at 1.25 times peak-workload power | Work tree, sign-off of both levels and the IR sum (*own*) | SIGNOFF PASS for both levels at 0.908 ns; drop summed at 1.25 x the workload at 0.908 ns: 2.20% VDD and 1.96% VSS against 3%, fed only at the 28 bumps |
-| Configuration load, readback and peak workload pass on the final netlist | Work tree, `make check-final-netlist` and `make check-timed-netlist` at 0.908 ns (*own*) | Spine and eight tiles as final netlists: 282-beat load, all 8 frames read back bit for bit, workload at 1,000 beats a window, the probe on the release 1.1 result bit; 40 runs pass. With SDF delays all 22 timed runs equal the RTL with the layout's crossing timing beat for beat, with no timing-check violation |
-| Handed over: tile abstract and GDS, fabric GDS, bump map and grid description, IR report | Release run (to come), `make handoff21` | the 2.0 tile's and 2.1 fabric's views with a manifest in `build/handoff_g21`; bump map, grid and IR report in `doc/integration.rst` (13, 14) and the specification's section 7 |
+| Both levels signed off from one clean build, IR target met from the real bump array at 1.25 times peak-workload power | Release run, sign-off of both levels and the IR sum (*own*) | SIGNOFF PASS for both levels at 0.908 ns; drop summed at 1.25 x the workload at 0.908 ns: 2.20% VDD and 1.96% VSS against 3%, fed only at the 28 bumps |
+| Configuration load, readback and peak workload pass on the final netlist | Release run, `make check-final-netlist` and `make check-timed-netlist` at 0.908 ns (*own*) | Spine and eight tiles as final netlists: 282-beat load, all 8 frames read back bit for bit, workload at 1,000 beats a window, the probe on the release 1.1 result bit; 40 runs pass. With SDF delays all 22 timed runs equal the RTL with the layout's crossing timing beat for beat, with no timing-check violation |
+| Handed over: tile abstract and GDS, fabric GDS, bump map and grid description, IR report | Release run, `make handoff21` | 22 views with a manifest in `build/handoff_g21`; bump map, grid and IR report in `doc/integration.rst` (13, 14) and the specification's section 7 |
 
 ## Targets and results
 
 The table below gives each target of the requirements against the measured
 figure of release 2.1, with release 2.0's beside it in brackets, from the
-work tree's runs for 2.1 (`runs/runs.rst`, 9.4) and 2.0's release run
-(8.6). The clock target of both is the speed grade's 0.908 ns. The
+release runs of each (`runs/runs.rst`, sections 9.6 and 8.6). The clock target of both is the speed grade's 0.908 ns. The
 tile of 2.1 is 2.0's. Figures are from the sign-off command's whole run of
 each level unless marked *own* (the project's own checks, which read both
 levels flat).
