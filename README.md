@@ -29,8 +29,9 @@ the release bars (SIGNOFF PASS, 28 and 31 checks), ran all sixteen own
 checks on release 2.1 at 0.908 ns, the crossing sweep and the timed
 netlists against the crossing reference among them, and wrote the 2.1
 hand-off views. Every 2.1 figure below comes from that run
-(`runs/runs.rst`, section 9.6) unless it names another; commits after it
-change only documents and tools' notes.
+(`runs/runs.rst`, section 9.6) unless it names another. Commits after it
+change only documents, the tools' notes and the import line of one unit
+test.
 
 Release 2.1 is the 1.1 GHz fabric of release 2.0 laid out again so that
 its global routing no longer overflows in the channel between the tile
@@ -39,8 +40,8 @@ clock, mode, budget, outline, target or RTL. In 2.0 the repairs buffered
 the nets of the row-1 tiles from some 1,500 cells in that channel, up to
 200 um from the pins that they served, and global routing ended its first
 routes with 895 gcell edges short of tracks, 2,418 of its 2,894
-overflowing gcells in that channel. Release 1.0 had as many
-cells in the channel, but their nets spanned half as far along it
+overflowing gcells in that channel. Release 1.0 had as many cells in the
+channel, but their nets spanned half as far along it
 (`runs/runs.rst`, 9.1). From 2.1 the flow places a buffer under every
 tile centre pin itself and keeps those nets from the repairs, so the
 channel holds only these buffers and the clock drivers (Specification,
@@ -52,9 +53,9 @@ slew drivers after global routing, routes with no marker on the 2.1 flow
 track over, an open item. The timed-netlist check now compares each run
 with an RTL run that has the layout's crossing timing at the same corner
 (`runs/runs.rst`, 9.5), and passes on both 2.0 and 2.1; the interface
-states which beats' cycles follow a clock crossing (Interface, 4.3). Release 2.0 keeps
-its own target (`make signoff-20`), release 1.2 `make signoff-12` and
-releases 1.0 and 1.1 `make signoff-11`.
+states which beats' cycles follow a clock crossing (Interface, 4.3).
+Release 2.0 keeps its own target (`make signoff-20`), release 1.2
+`make signoff-12` and releases 1.0 and 1.1 `make signoff-11`.
 
 Release 2.0 is commit `35c9fcc` (tag `v2.0`), the 1.1 GHz speed grade:
 `fabric_clk` at 0.908 ns at SS, 0.63 V, 100 C, with the function, ports,
