@@ -209,6 +209,7 @@ module fabric
 
   stream_output u_stream_output (
     .noc_clk       (noc_clk),
+    .noc_rst_n     (noc_rst_n),
     .noc_reset     (noc_reset),
     .noc_busy      (noc_busy),
     .noc_clearing  (noc_clearing),

@@ -58,17 +58,21 @@ module stream_input
     write_data <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
   end
 
-  // Framing
+  // Framing of configuration packets alone. A data beat's tlast is the
+  // operator's own flag, and a beat with tuser 1 after any data beat starts
+  // a configuration packet.
   always_ff @(posedge noc_clk) begin
     if (noc_reset) begin
       packet_open <= 1'b0;
     end else if (accept) begin
-      packet_open <= !s_axis_tlast;
+      packet_open <= s_axis_tuser && !s_axis_tlast;
     end
   end
 
   // A reset of the fabric side alone flushes the FIFO in mid-packet, so the
-  // rest of that packet is taken and dropped up to its tlast.
+  // rest of a configuration packet that it cut is taken and dropped up to its
+  // tlast. The rest of a cut data packet goes into the FIFO, and the fabric,
+  // whose running state the reset cleared, drops and counts it.
   always_ff @(posedge noc_clk) begin
     if (noc_reset) begin
       discarding <= 1'b0;

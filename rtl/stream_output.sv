@@ -7,7 +7,8 @@ module stream_output
 (
   input  logic                   noc_clk,
 
-  // Reset sequence
+  // Reset port and reset sequence
+  input  logic                   noc_rst_n,
   input  logic                   noc_reset,
   input  logic                   noc_busy,
   input  logic                   noc_clearing,
@@ -41,6 +42,7 @@ module stream_output
   logic                   read_select;
   logic [COLUMNS-1:0]     column_select;
   logic                   write_select;
+  logic                   offered;
   logic                   take;
   logic                   fill;
   logic                   packet_open;
@@ -52,9 +54,21 @@ module stream_output
   // ========================================================================
 
   // The entries are taken in the order in which they were filled, so the
-  // selected entry holds a beat whenever either does.
-  assign m_axis_tvalid = entry_valid[0] || entry_valid[1];
-  assign take          = m_axis_tvalid && m_axis_tready;
+  // selected entry holds a beat whenever either does. The reset port
+  // withdraws the beat at once, since the receiver is reset by the same
+  // signal, and the synchronized reset keeps it withdrawn through the first
+  // edge after the port rises. The port reaches no register: a take while
+  // it is low and the synchronized reset is not yet high is undone by that
+  // reset before any beat is offered again.
+  assign offered = (entry_valid[0] || entry_valid[1]) && !noc_reset;
+  assign take    = offered && m_axis_tready;
+
+  // The arc from B to Y, the reset port's, is the one that timing disables.
+  AND2x2_ASAP7_75t_R u_valid_gate (
+    .A (offered),
+    .B (noc_rst_n),
+    .Y (m_axis_tvalid)
+  );
 
   always_ff @(posedge noc_clk) begin
     if (noc_reset) begin
