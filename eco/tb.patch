@@ -2,7 +2,7 @@ Release 1.1: the bench reads the cases of the patched model
 
 --- a/tb/fabric_tb.sv
 +++ b/tb/fabric_tb.sv
-@@ -88,7 +88,8 @@
+@@ -91,7 +91,8 @@
      string case_root;
      phase_ps = 0;
      watchdog_us = 0;
@@ -12,7 +12,7 @@ Release 1.1: the bench reads the cases of the patched model
      if (!$value$plusargs("test=%s", test_name))
        test_name = "config_readback";
      if (!$value$plusargs("period_ns=%f", fabric_period))
-@@ -1101,6 +1102,8 @@
+@@ -1193,6 +1194,8 @@
    // streams through row 0's north-heading outputs, bypassed and then
    // registered. Each sweep configuration then runs without input, with its
    // results checked cycle for cycle, until the write of the next stops it.

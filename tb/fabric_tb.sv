@@ -70,6 +70,9 @@ module fabric_tb;
   localparam int  CONFIG_LIMIT    = 400;
   localparam int  FREE_LIMIT      = 4000;
   localparam int  DROPPED_PACKETS = 80;
+  localparam int  OPEN_BEATS      = 20;
+  localparam int  ANSWER_CYCLES   = 400;
+  localparam int  WATCH_CYCLES    = 100;
 
   string            test_name      = "";
   real              fabric_period  = 1.0;
@@ -175,6 +178,7 @@ module fabric_tb;
   ready_mode_t ready_mode        = READY_LOW;
   int          ready_percent     = 100;
   int          ready_budget      = 0;
+  logic        ready_in_reset    = 1'b0;
 
   // Beats change a skew after the noc_clk edge. While noc_rst_n is low the
   // bench stands for a master in reset and drops what it had queued.
@@ -208,14 +212,16 @@ module fabric_tb;
     end
   end
 
-  // The receiver is on noc_clk too, so it is in reset with noc_rst_n
+  // The receiver is on noc_clk too, so it is in reset with noc_rst_n. A
+  // receiver may also hold m_axis_tready high through its reset, as
+  // AXI4-Stream allows.
   initial begin : ready_driver
     wait (settings_ready);
     forever begin
       @(posedge noc_clk);
       #(DRIVE_SKEW);
       if (noc_rst_n !== 1'b1) begin
-        m_axis_tready = 1'b0;
+        m_axis_tready = ready_in_reset;
       end else begin
         case (ready_mode)
           READY_HIGH:   m_axis_tready = 1'b1;
@@ -236,6 +242,9 @@ module fabric_tb;
   logic    previous_valid    = 1'b0;
   logic    previous_ready    = 1'b0;
   beat_t   previous_beat     = '0;
+  logic    reset_watch       = 1'b0;
+  int      watch_low_edges   = 0;
+  int      watch_high_edges  = 0;
 
   // Ports are sampled at the falling noc_clk edge. The bench drives only
   // just after the rising edge, so these are the values the next rising
@@ -264,6 +273,29 @@ module fabric_tb;
             fail("s_axis_tready high during noc_rst_n");
           if (m_axis_tvalid !== 1'b0)
             fail("m_axis_tvalid high during noc_rst_n");
+        end
+
+        // Edges around a short noc_rst_n. The port moves 200 ps after a
+        // rising edge, so this sample shows what the next rising edge sees,
+        // even with a gate delay between the port and m_axis_tvalid.
+        if (!reset_watch) begin
+          watch_low_edges = 0;
+          watch_high_edges = 0;
+        end else if (noc_rst_n === 1'b0) begin
+          watch_low_edges++;
+          if (m_axis_tvalid !== 1'b0)
+            fail($sformatf("m_axis_tvalid %b, m_axis_tready %b at noc_clk edge %0d with noc_rst_n low",
+                           m_axis_tvalid, m_axis_tready, watch_low_edges));
+        end else if (watch_low_edges > 0) begin
+          watch_high_edges++;
+          if (watch_high_edges == 1 && m_axis_tvalid !== 1'b0)
+            fail($sformatf("m_axis_tvalid %b, m_axis_tready %b at the first noc_clk edge with noc_rst_n high",
+                           m_axis_tvalid, m_axis_tready));
+          if (watch_high_edges == 2 && s_axis_tready !== 1'b0)
+            fail("s_axis_tready high at the edge where a sender reset with noc_rst_n may offer its first beat");
+          if (watch_high_edges >= 2 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+            fail($sformatf("beat from before noc_rst_n taken %0d edges after it rose: tuser %b tlast %b data %h",
+                           watch_high_edges, m_axis_tuser, m_axis_tlast, m_axis_tdata));
         end
 
         // Input handshake
@@ -396,7 +428,7 @@ module fabric_tb;
       noc_reset_fall = $realtime;
       s_axis_tvalid = 1'b0;
       input_offered = 1'b0;
-      m_axis_tready = 1'b0;
+      m_axis_tready = ready_in_reset;
     end
     if (fabric) begin
       fabric_rst_n = 1'b0;
@@ -727,6 +759,8 @@ module fabric_tb;
   task automatic test_fabric_reset();
     int results_before;
     int aborts_before;
+    int statuses_before;
+    int waited;
     scoreboard.configure(OPERATOR_IDENTITY);
     wait_quiet();
 
@@ -815,6 +849,40 @@ module fabric_tb;
     scoreboard.configure(OPERATOR_IDENTITY);
     scoreboard.send_data_packets(2);
     wait_quiet();
+
+    // Open data packet cut by fabric_rst_n, write after it
+    scoreboard.configure(OPERATOR_IDENTITY);
+    wait_quiet();
+    results_before = scoreboard.results_received;
+    aborts_before = scoreboard.aborts_received;
+    scoreboard.send_open_data(OPEN_BEATS);
+    wait_results(results_before + OPEN_BEATS);
+    apply_reset(1, 0, 4, 0);
+    wait_quiet();
+    if (scoreboard.aborts_received != aborts_before + 1)
+      fail($sformatf("%0d aborted beats after fabric_rst_n cut an open data packet, expected 1",
+                     scoreboard.aborts_received - aborts_before));
+    scoreboard.fabric_reset_window = 1'b0;
+    wait_noc(50);
+
+    // Only configuration packets are framed at the input, so no discard
+    // waits for the open packet's tlast and the write is answered. The
+    // scoreboard holds its status beat to code 0, valid flags 01, running
+    // 0 and no dropped beat or discarded result: the reset cleared the
+    // flags and the counters, and nothing was dropped after it.
+    statuses_before = scoreboard.statuses_received;
+    scoreboard.send_write(0, OPERATOR_IDENTITY);
+    waited = 0;
+    while (scoreboard.statuses_received == statuses_before) begin
+      @(negedge noc_clk);
+      waited++;
+      if (waited > ANSWER_CYCLES)
+        fail($sformatf("write of frame 0 after a cut data packet unanswered after %0d noc_clk cycles: %s",
+                       ANSWER_CYCLES, scoreboard.pending_text()));
+    end
+    wait_quiet();
+    $display("write after the cut data packet answered in %0d noc_clk cycles: %s", waited,
+             status_text(scoreboard.last_status));
   endtask
 
   task automatic test_noc_reset();
@@ -863,6 +931,30 @@ module fabric_tb;
     if (scoreboard.aborts_received != 0)
       fail("an aborted beat after noc_rst_n");
     scoreboard.send_read(7);
+    scoreboard.send_data_packets(2);
+    wait_quiet();
+
+    // Receiver ready through a noc_rst_n of two cycles that falls while a
+    // result waits. Nothing is sent from the fall until WATCH_CYCLES after
+    // the ports open, so a beat taken in that time is one from before.
+    ready_mode = READY_LOW;
+    scoreboard.send_data_packets(1);
+    wait_noc(100);
+    if (m_axis_tvalid !== 1'b1)
+      fail("bench: no result waits on m_axis before the short noc_rst_n");
+    ready_in_reset = 1'b1;
+    reset_watch = 1'b1;
+    fork
+      apply_reset(0, 1, 0, 2);
+      begin
+        wait (noc_rst_n === 1'b0);
+        ready_mode = READY_HIGH;
+      end
+    join
+    wait_noc(WATCH_CYCLES);
+    reset_watch = 1'b0;
+    ready_in_reset = 1'b0;
+    scoreboard.send_read(3);
     scoreboard.send_data_packets(2);
     wait_quiet();
   endtask

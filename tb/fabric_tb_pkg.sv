@@ -286,6 +286,7 @@ package fabric_tb_pkg;
     int             rows_received       = 0;
     int             responses_sent      = 0;
     int             resets_applied      = 0;
+    logic [127:0]   last_status         = '0;
 
     // Runs without input, from a start to the write that stops them
     logic           free_queued         = 1'b0;
@@ -840,6 +841,7 @@ package fabric_tb_pkg;
       int             discarded;
       if (data_open)
         fail($sformatf("status beat inside an open data packet: %s", status_text(data)));
+      last_status = data;
       tag = data[31:16];
       while (response_queue.size() > 0 && response_queue[0].optional && response_queue[0].tag != tag)
         void'(response_queue.pop_front());
@@ -1217,6 +1219,29 @@ package fabric_tb_pkg;
       if (tile_source[0] < 0)
         fail("bench: data sent to a fabric whose frames are not known");
       return tile_source[0];
+    endfunction
+
+    // Beats of the running stream with their last flags cleared, so that a
+    // data packet stays open on both ports. Only the beat-wise operators
+    // pass each beat's last flag on to its result unchanged.
+    function void send_open_data(int beats);
+      int           operator_id;
+      int           index;
+      beat_t        beat;
+      logic [128:0] expected;
+      operator_id = running_operator();
+      if (!model_running || (operator_id != OPERATOR_IDENTITY && operator_id != OPERATOR_SECOND))
+        fail("bench: an open data packet needs identity or second running");
+      for (int i = 0; i < beats; i++) begin
+        index = stream_position % input_beats[operator_id];
+        beat.user = 1'b0;
+        beat.last = 1'b0;
+        beat.data = input_memory[operator_id * MAX_BEATS + index][127:0];
+        expected = output_memory[operator_id * MAX_BEATS + index][128:0];
+        expected[128] = 1'b0;
+        push_input(beat, KIND_LIVE, expected);
+        stream_position++;
+      end
     endfunction
 
     // Data packets from the running operator's stream, or packets of eight
