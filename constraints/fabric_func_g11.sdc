@@ -145,6 +145,14 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {fabric_rst_n noc_rst_n
 # The synchronizer takes a reset edge in either cycle, so there is no hold check.
 set_false_path -hold -from [get_ports {fabric_rst_n noc_rst_n}]
 
+# noc_rst_n also withdraws the offered output beat through one AND cell,
+# since the receiver is reset by the same signal. Its fall has no capturing
+# edge, as the receiver is then in reset, and its rise cannot pass, as the
+# synchronized reset holds the cell's other input low until two edges later.
+# The arc from the port is disabled, and the port keeps its bound to the
+# synchronizer.
+set_disable_timing -from B -to Y [get_cells u_stream_output?u_valid_gate]
+
 # ==========================================================================
 # Crossings between fabric_clk and noc_clk
 # ==========================================================================

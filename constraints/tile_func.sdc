@@ -29,9 +29,9 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Every switch-box output has a bypass cell whose B1 input is the unregistered
-# multiplexer path, so configured routes can close loops through it. Disabling
-# B1 to Y on every bypass cell breaks all such loops, the same in every mode.
+# The fabric is timed with every segment register enabled, so the bypass
+# arc of every switch-box output, B1 (the straight-on wire) to Y, is
+# disabled the same way in every mode, and a bypassed route is not timed.
 set_disable_timing -from B1 -to Y [get_cells -hierarchical *u_bypass?u_cell]
 
 # ==========================================================================

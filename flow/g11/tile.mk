@@ -37,9 +37,9 @@ export FLOORPLAN_CORE_SIDE = 82.890
 # Threshold voltage
 # ==========================================================================
 
-# Cells of data paths under 40 ps of setup slack at placement, with their
-# registers other than configuration flops, go to SLVT before the tree, up
-# to 15% of the cells; repair after the tree then sizes and buffers but
+# Combinational cells of data paths under 40 ps of setup slack at
+# placement go to SLVT before the tree, up to 15% of the cells, and no
+# register is swapped; repair after the tree then sizes and buffers but
 # swaps no threshold (Aizpute-eFPGA specification, section 4.2).
 export TILE_FLOW_DIR
 export VT_SWAP_MARGIN    = 40

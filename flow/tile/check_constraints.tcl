@@ -16,9 +16,9 @@ if {$findings ne ""} {
   error "check_constraints.tcl: the constraints leave gaps, see $report"
 }
 
-# The routing closes loops through the bypass cells. The timer cuts each loop
-# at an arc of its own choice, so every such arc must be one that the
-# constraints disable, or no path is lost there unseen.
+# The routing has no combinational loop in any state. Should the timer find
+# one, it cuts it at an arc of its own choice, so every such arc must be one
+# that the constraints disable, or a path is lost there unseen.
 report_disabled_edges > $::env(REPORTS_DIR)/disabled_edges.rpt
 
 set handle [open $::env(REPORTS_DIR)/disabled_edges.rpt]
