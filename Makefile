@@ -286,6 +286,7 @@ include flow/g11/g11.mk
 
 # Release 2.1, the 2.0 fabric laid out again with a routable row channel
 include flow/g21/g21.mk
+include flow/g22/g22.mk
 
 tile-%:
 	$(MAKE) LEVEL=tile $*
@@ -297,9 +298,9 @@ fabric-%:
 # Pictures of the documents
 # ==========================================================================
 
-# The routed layouts of both levels, the release 2.0 and 2.1 fabrics' and
-# the overflow over their channels between the rows, at a width that suits
-# the documents, from the same picture scripts as the
+# The routed layouts of both levels, the release 2.0, 2.1 and 2.2 fabrics'
+# and the overflow over the 2.0 and 2.1 channels between the rows, at a
+# width that suits the documents, from the same picture scripts as the
 # build's own
 .PHONY: doc-images
 doc-images:
@@ -311,6 +312,8 @@ doc-images:
 	$(MAKE) LEVEL=fabric VARIANT=g11 IMAGE_WIDTH=900 doc-image-fabric_g11
 	$(MAKE) g21-fabric
 	$(MAKE) LEVEL=fabric VARIANT=g21 IMAGE_WIDTH=900 doc-image-fabric_g21
+	$(MAKE) g22-fabric
+	$(MAKE) LEVEL=fabric VARIANT=g22 IMAGE_WIDTH=900 doc-image-fabric_g22
 	$(MAKE) doc-image-channel
 
 doc-image-%:
@@ -322,16 +325,13 @@ doc-image-%:
 # ==========================================================================
 
 # The README's test command: the model's own tests and those of the own
-# checks' scripts, the generated cases, the function checks of both levels,
-# the tile through global placement with its equivalence proof, each
-# level's constraints before routing, the four-state reset check of the RTL
-# and both synthesized netlists, for
-# release 1.1 the reach check, the patched model's tests and the function
-# checks of the patched sources, and for releases 1.2 and 2.0 the function
-# checks of the 1.2 copy of the sources, 2.0's at 0.908 ns, and 2.1's lock
-# and design checks. The 2.0 tile and the 2.1 fabric run the 2.0 fabric's
-# bench on the same sources, so it runs once, in fabric_g11's. Each
-# sign-off run writes to a folder of its own.
+# checks' scripts, the generated cases, the reach check of the switch
+# pattern with the patched model's tests, the function checks of the
+# release 2.2 sources at 0.908 ns, the 2.0 tile through global placement
+# with its equivalence proof, each level's constraints before routing and
+# the four-state reset check of the RTL and both synthesized netlists. The
+# 2.0 tile runs the fabric's bench on the same sources, so it runs once, in
+# fabric_g22's. Each sign-off run writes to a folder of its own.
 CI_OUT := build/ci
 
 .PHONY: ci
@@ -341,22 +341,21 @@ ci:
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
 	diff -r $(CI_OUT)/cases tests/cases
-	signoff run signoff/fabric.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fabric
-	signoff run signoff/tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile
-	$(MAKE) LEVEL=tile ci-flow
-	signoff run signoff/tile.toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) --out $(CI_OUT)/tile_early
-	$(MAKE) fabric-synth
-	signoff run signoff/fabric.toml --early build/fabric/synth/fabric.v -j $(THREADS) --out $(CI_OUT)/fabric_early
-	$(MAKE) check-reset-x
 	$(MAKE) eco-reach
 	cd build/eco && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
-	signoff run signoff/fabric_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco
-	signoff run signoff/tile_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/tile_eco
 	$(MAKE) eco12-sources
-	signoff run signoff/fabric_eco12.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_eco12
-	signoff run signoff/fabric_g11.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/fabric_g11
+	signoff run signoff/fabric_g22.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/fabric_g22
 	signoff run signoff/tile_g11.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/tile_g11
-	signoff run signoff/fabric_g21.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/fabric_g21
+	$(MAKE) LEVEL=tile VARIANT=g11 ci-flow
+	signoff run signoff/tile_g11.toml --early build/tile_g11/results/asap7/tile/base/3_3_place_gp.def \
+	  -j $(THREADS) --out $(CI_OUT)/tile_g11_early
+	$(MAKE) -j 1 g11-tile
+	$(MAKE) LEVEL=fabric VARIANT=g22 synth
+	signoff run signoff/fabric_g22.toml --early build/fabric_g22/synth/fabric.v -j $(THREADS) \
+	  --out $(CI_OUT)/fabric_g22_early
+	$(MAKE) check-reset-x CHECK_DESIGN=designs/fabric_g22.json CHECKS_OUT=$(CI_OUT)/checks \
+	  CHECK_TILE_SYNTH_NETLIST=build/tile_g11/synth/tile.v CHECK_FABRIC_SYNTH_NETLIST=build/fabric_g22/synth/fabric.v \
+	  RESET_X_PLUSARGS="+test=config_readback +period_ns=0.908"
 
 # ==========================================================================
 # Sign-off
@@ -365,30 +364,45 @@ ci:
 # The project's own checks of what the sign-off command does not measure
 include signoff/checks.mk
 include signoff/checks_g21.mk
+include signoff/checks_g22.mk
 
-# Release 2.1 from a clean checkout. The layouts of releases 1.0 to 1.2 are
-# made again while the 2.0 tile is laid out and signed off and the 2.0
-# fabric laid out beside it, and all are compared with their recorded
-# checksums. The 2.1 fabric's layout and sign-off, which reads the 2.0
-# tile's run, the own checks at 0.908 ns and the 2.1 hand-off views
-# follow. Every step runs even when one before it fails, so one run gives
-# every failure; the target fails if any did. SIGNOFF_FLAGS passes options
-# to every sign-off run, such as --release for the release bars or --record
-# to renew runs/signoff.csv.
+# Release 2.2 from a clean checkout: the 2.0 tile laid out again and its
+# DEF compared with release 2.0's, its sign-off beside the 2.2 fabric's
+# layout, the fabric's sign-off, which reads the tile's run, the own checks
+# at 0.908 ns and the 2.2 hand-off views. Every step runs even when one
+# before it fails, so one run gives every failure; the target fails if any
+# did. SIGNOFF_FLAGS passes options to every sign-off run, such as --release
+# for the release bars or --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := $(abspath $(shell readlink -f build))/signoff.failed
 
-.PHONY: signoff signoff-released-layouts signoff-tile20 signoff-tile20-run check-released20 check-released21
+.PHONY: signoff check-released22
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) eco12-sources || touch $(SIGNOFF_FAILED)
-	$(MAKE) -j 2 --output-sync=recurse signoff-released-layouts signoff-tile20 || touch $(SIGNOFF_FAILED)
-	$(MAKE) check-released21 || touch $(SIGNOFF_FAILED)
-	$(MAKE) -j 1 g21-fabric || touch $(SIGNOFF_FAILED)
-	signoff run signoff/fabric_g21.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) own-checks-g21 || touch $(SIGNOFF_FAILED)
-	$(MAKE) handoff21 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 g11-tile || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-released22 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=recurse signoff-tile20-run g22-fabric || touch $(SIGNOFF_FAILED)
+	signoff run signoff/fabric_g22.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-g22 || touch $(SIGNOFF_FAILED)
+	$(MAKE) handoff22 || touch $(SIGNOFF_FAILED)
 	@! test -e $(SIGNOFF_FAILED) || { echo "make signoff: a step failed, see above"; exit 1; }
+
+# The 2.0 tile, rebuilt, against its recorded DEF checksum
+check-released22:
+	cd build && md5sum -c $(CURDIR)/g22/released.md5
+
+# ==========================================================================
+# Earlier releases
+# ==========================================================================
+
+# Releases 1.0 to 2.1 were built from the sources as they stood before the
+# mend of release 2.2 to the input framing and the output valid. The targets
+# below reproduce them, with their recorded checksums, at commit ebbd8ee
+# (release 2.1, whose own target was make signoff there). On the sources
+# here they take the mended RTL.
+
+.PHONY: signoff-released-layouts signoff-tile20 signoff-tile20-run check-released20 check-released21
 
 # Release 2.0 alone, as it was released: the layouts of releases 1.0 to 1.2
 # against their checksums, both 2.0 levels with their sign-off, the own
@@ -568,3 +582,10 @@ HANDOFF_G21 ?= $(HANDOFF_FROM)/handoff_g21
 .PHONY: handoff21
 handoff21:
 	$(call hand_off_release,tile_g11,fabric_g21,fabric_views.done,$(HANDOFF_G21),2.1)
+
+# Release 2.2: the 2.0 tile and the 2.2 fabric
+HANDOFF_G22 ?= $(HANDOFF_FROM)/handoff_g22
+
+.PHONY: handoff22
+handoff22:
+	$(call hand_off_release,tile_g11,fabric_g22,fabric_views.done,$(HANDOFF_G22),2.2)
