@@ -78,8 +78,8 @@ The findings are listed below in the order in which they were raised.
        left a cut write to be parsed as headers.
      - Serious
      - Framing kept on the NoC side, offered beats held, cut output
-       packets closed by an aborted beat, cut input packets discarded to
-       ``s_axis_tlast`` (Interface, 6).
+       packets closed by an aborted beat, cut configuration packets
+       discarded to ``s_axis_tlast`` (Interface, 6).
      - Bench runs ``fabric_reset`` and ``noc_reset``; fault
        ``no_input_discard``
    * - R7

@@ -164,19 +164,23 @@ Resets          ``noc_rst_n``                     noc_clk     400   0    Clock p
 
 Each reset port also keeps a bound of 800 ps to its synchronizer and has no
 hold check. ``scan_en`` is held at 0 in function mode and at 1 in shift mode,
-and no sign-off mode times a path from it (section 6.3). In shift mode both clocks run at
-10 ns and every scan and stream port has 4,000 ps of input or output delay.
+and no sign-off mode times a path from it (section 6.3). In shift mode both
+clocks run at 10 ns and every scan and stream port has 4,000 ps of input or
+output delay.
 
 4. Reset
 ========
 
-Both reset ports are active low and asynchronous, and each feeds only a
-two-flop synchronizer. Each must be held low for at least two cycles of its
-own clock while both clocks run. A reset request holds from the moment
-either domain sees its port low until both domains have acknowledged it and
-both ports are high again. The stream handshakes stop first
-(``s_axis_tready`` low), and the ports are released within 24 ``fabric_clk``
-cycles after the later reset port rises.
+Both reset ports are active low and asynchronous, and each feeds a two-flop
+synchronizer. ``noc_rst_n`` also withdraws ``m_axis_tvalid`` at once through
+one AND cell, since the NoC's receiver is reset by the same signal. The
+constraints disable that cell's arc from the port, so the hand-off views have
+no timing arc from ``noc_rst_n`` to ``m_axis_tvalid``. Each must be held low
+for at least two cycles of its own clock while both clocks run. A reset
+request holds from the moment either domain sees its port low until both
+domains have acknowledged it and both ports are high again. The stream
+handshakes stop first (``s_axis_tready`` low), and the ports are released
+within 24 ``fabric_clk`` cycles after the later reset port rises.
 
 At power-up both clocks are started, both resets are held low for their
 minimum width, and both are released in either order. Once
@@ -195,9 +199,14 @@ Tile-valid flags            Cleared                      Kept
 Running state               Cleared                      Kept
 Both FIFOs                  Emptied                      Emptied
 Fabric and edge registers   Reset                        Reset
-Input packet cut short      Discarded to its             Forgotten, the next beat
-                            ``s_axis_tlast``             starts a packet
-Output beat offered         Held until taken             Withdrawn
+Input packet cut short      A configuration packet is    Forgotten, the next beat
+                            discarded to its             starts a packet
+                            ``s_axis_tlast``, not
+                            counted. A data packet's
+                            beats are dropped and
+                            counted in the next status
+                            beat
+Output beat offered         Held until taken             Withdrawn at once
 Afterwards                  Configure again, then start  Runs on with its
                                                          configuration
 ==========================  ===========================  ==========================
@@ -220,10 +229,10 @@ Total                                              8 (R + 2) + 2 = 282
 
 Every packet is answered by one status beat on ``m_axis`` with
 ``m_axis_tuser`` = 1, and the host checks that its code is 0 before the next
-step. A start is refused (code 9) until all eight tiles hold a frame whose
-CRC passed. A data beat that reaches the head of the input FIFO while the
-fabric is not running is dropped and counted in the next status beat. The packet formats and codes are given
-in *Aizpute-eFPGA Interface*, section 3.
+step. A start is refused (code 9) until all eight tiles hold a frame whose CRC
+passed. A data beat that reaches the head of the input FIFO while the fabric
+is not running is dropped and counted in the next status beat. The packet
+formats and codes are given in *Aizpute-eFPGA Interface*, section 3.
 
 6. Test
 =======
@@ -440,11 +449,11 @@ target of 3%. It gives 1.867% on VDD and 1.615% on VSS (run F).
 ``make handoff`` copies the views of both levels of release 1.0 into
 ``build/handoff/`` and those of release 1.1 into ``build/handoff_eco/``, and
 ``make handoff12`` those of release 1.2 into ``build/handoff_eco12/``. Each
-release has one folder a level (``fabric/`` and ``tile/``) and a
-``MANIFEST`` with the release, the commit and the checksum of every file.
-The targets fail if the views are older than the level's GDS, or if the
-tile's abstract is not the one that the fabric was laid out with. The files of each level are
-listed below, ``<level>`` being ``fabric`` or ``tile``.
+release has one folder a level (``fabric/`` and ``tile/``) and a ``MANIFEST``
+with the release, the commit and the checksum of every file. The targets fail
+if the views are older than the level's GDS, or if the tile's abstract is not
+the one that the fabric was laid out with. The files of each level are listed
+below, ``<level>`` being ``fabric`` or ``tile``.
 
 =======  ==========================================  ===================================
 View     Files                                       Contents
@@ -650,14 +659,14 @@ to row 0
 Fabric Liberty              ``views/fabric_eco12``     ``views/fabric_g11``       S3
 ==========================  =========================  =========================  ===
 
-The stream ports' budgets (360 ps), the ``noc_clk`` scan chain's (400 ps),
-the resets' and the shift-mode budgets do not change. The stream outputs
-of release 2.0 settle within 385 ps of the ``noc_clk`` edge at the clock
-port at SS, before its falling edge, although their budget allows 533 ps. The scan chains have
-the lengths, order and inversions of section 6.1. ``make handoff20`` copies
-the views of both levels into ``build/handoff_g11/`` with a manifest, and
-the function-mode SDC there holds the 0.908 ns period and the 180 ps
-pointer bounds.
+The stream ports' budgets (360 ps), the ``noc_clk`` scan chain's (400 ps), the
+resets' and the shift-mode budgets do not change. The stream outputs of
+release 2.0 settle within 385 ps of the ``noc_clk`` edge at the clock port at
+SS, before its falling edge, although their budget allows 533 ps. The scan
+chains have the lengths, order and inversions of section 6.1. ``make
+handoff20`` copies the views of both levels into ``build/handoff_g11/`` with a
+manifest, and the function-mode SDC there holds the 0.908 ns period and the
+180 ps pointer bounds.
 
 
 14. Release 2.1
@@ -696,3 +705,18 @@ flop's setup), the latency bound and the scan chains are those of release
 2.0. ``make handoff21`` copies the views of the 2.0 tile and the 2.1
 fabric into ``build/handoff_g21/`` with a manifest; release 2.0 keeps
 ``make handoff20``.
+
+15. Release 2.2
+===============
+
+Release 2.2 is the release 2.1 fabric laid out again on the mended sources:
+only configuration packets are framed at the input, so a configuration
+packet after ``fabric_rst_n`` is answered behind an open data packet, and
+``m_axis_tvalid`` is low at every ``noc_clk`` edge at which ``noc_rst_n`` is
+low and at the first edge after it rises (section 4). The tile is 2.0's
+layout as released (the same DEF checksum). The ports, pins, outline,
+clocks, budgets and configuration images do not change. The hand-off views
+have no timing arc from ``noc_rst_n`` to ``m_axis_tvalid``. ``make
+handoff22`` copies the views of the 2.0 tile and the 2.2 fabric into
+``build/handoff_g22/`` with a manifest, and the fabric's Liberty views are
+in ``views/fabric_g22``. Releases 1.0 to 2.1 carry both faults.

@@ -96,7 +96,9 @@ acts on the tile's fabric registers and chains in cycle ``t + 1``.
 ----------
 
 A configuration packet has ``s_axis_tuser`` = 1 on every beat and
-``s_axis_tlast`` on its last beat only. Beat 0 is the header, whose two
+``s_axis_tlast`` on its last beat only. A beat with ``s_axis_tuser`` = 1
+after a data beat starts a configuration packet, whether or not that data
+beat carried ``s_axis_tlast``. Beat 0 is the header, whose two
 64-bit words are ``tdata[63:0]`` (word 0) and ``tdata[127:64]`` (word 1). A
 write then has R data beats, and every packet ends with a CRC beat.
 
@@ -157,11 +159,11 @@ A write's words are shifted as they arrive, so its later checks are made
 during shifting. The addressed tile's valid flag is cleared before the first
 row is shifted. A beat with ``s_axis_tlast`` before the CRC beat ends the
 packet and is not shifted (code 6). A CRC beat without ``s_axis_tlast`` makes
-the packet over-long (code 7), and the rest is discarded up to its
-``s_axis_tlast``. A packet CRC that does not match gives code 8. The valid
-flag is set again only when the count, ``s_axis_tlast`` and the CRC all pass.
-A tile whose write failed therefore holds a partial frame and stays invalid
-until a later write passes.
+the packet over-long (code 7), whatever its CRC, and the rest is discarded up
+to its ``s_axis_tlast``. A packet CRC that does not match gives code 8. The
+valid flag is set again only when the count, ``s_axis_tlast`` and the CRC all
+pass. A tile whose write failed therefore holds a partial frame and stays
+invalid until a later write passes.
 
 A read or a start acts only once its CRC beat has arrived with
 ``s_axis_tlast`` and a matching CRC, so a read or start that fails any check
@@ -184,9 +186,11 @@ running state. Otherwise it is refused (code 9) and changes nothing.
 
 Before a write, a read or a start acts, and only while the fabric is running,
 it runs on empty beats (valid low) for the header's drain count, counted in
-cycles in which the fabric advances. The fabric is then frozen, and the
-operation starts only once the low ``run`` has reached every register. Data
-beats behind the configuration packet wait in the input FIFO.
+cycles in which the fabric advances. The count is a lower bound: the fabric
+also advances while the packet is checked and while the freeze takes effect, 5
+cycles with the packet's beats back to back. The fabric is then frozen, and
+the operation starts only once the low ``run`` has reached every register.
+Data beats behind the configuration packet wait in the input FIFO.
 
 3.4 Responses
 -------------
@@ -243,7 +247,8 @@ other fields 0. The fabric's later results are then discarded up to and
 including the next one that carries the last flag, and counted in the next
 status beat, so the tail of a cut packet is never delivered as a good packet.
 An accepted start and either reset end this discard, since they reset every
-fabric register and no tail is left.
+fabric register and no tail is left. The aborted beat is not a status beat,
+so the dropped and discarded counts run on to the next status beat.
 
 A packet that fails its header check skips the drain, whose count it cannot
 trust, but is still answered only once the fabric is frozen and an open data
@@ -258,7 +263,8 @@ packet is closed.
 While the fabric runs, each data beat at the head of the input FIFO enters
 the input edge register (128 bits, valid 1, last = ``s_axis_tlast``) in the
 cycle in which the fabric advances. In a cycle with no data beat at the head
-the edge register takes an empty beat (valid 0), so the fabric keeps
+the edge register takes an empty beat (valid 0, last 0 and every data bit
+0), so the fabric keeps
 draining. The mapping of stream bits to tracks is given in the
 specification, section 3.1.
 
@@ -283,14 +289,16 @@ configuration packet behind it.
 
 Each stream sustains one beat per fabric cycle. With ``s_axis_tvalid`` and
 ``m_axis_tready`` held high, the fabric takes at least 995 input beats and
-gives at least 995 output beats in every 1,000 fabric cycles, for every
-delay that the constraints allow on the FIFO pointers' crossings
-(*Aizpute-eFPGA Specification*, section 5.1). The input FIFO refuses a beat
-when its write-side fill count (the input register and the written
-entries, less the read pointer as last synchronized) has reached 7, the
-most that its eight entries allow. Releases 1.0 and 1.1 refuse at 6 and
-miss the input rate once the pointers' crossing delays of the layout are
-added (*Aizpute-eFPGA Integration Notes*, section 11).
+gives at least 995 output beats in every 1,000 fabric cycles, for every delay
+that the constraints allow on the FIFO pointers' crossings (*Aizpute-eFPGA
+Specification*, section 5.1). The input FIFO refuses a beat when its
+write-side fill count (the input register and the written entries, less the
+read pointer as last synchronized) has reached 7, the most that its eight
+entries allow. While the read side is stopped the input side holds 8 beats (7
+in releases 1.0 and 1.1): those that the fill count allows and one in the FIFO
+read register. Releases 1.0 and 1.1 refuse at 6 and miss the input rate once
+the pointers' crossing delays of the layout are added (*Aizpute-eFPGA
+Integration Notes*, section 11).
 
 A stream beat reaches the first register of row 0 at most 7.0 ns + ``d_w``
 after its ``s_axis`` handshake, where ``d_w`` is the write pointer's
@@ -390,11 +398,15 @@ FIFO                                    of a configuration packet enters the
                                         fabric first. Data behind it waits,
                                         and is dropped on reaching the head
                                         if the running state is then clear
-Results and responses on ``m_axis``     Never interleaved. Every result of a
-                                        beat that entered before the drain
-                                        ended leaves ahead of the status
-                                        beat. An open data packet is closed
-                                        by an aborted beat first
+Results and responses on ``m_axis``     Never interleaved. When the drain
+                                        count covers the operator's depth,
+                                        every result of a beat ahead of the
+                                        packet leaves ahead of its status
+                                        beat. Results still in the fabric at
+                                        the freeze follow the status beat if
+                                        the fabric runs on, and are lost to a
+                                        write or a start. An open data packet
+                                        is closed by an aborted beat first
 Readback under backpressure             The rotation pauses while the output
                                         FIFO is full, and no row is lost or
                                         repeated
@@ -408,7 +420,10 @@ A start during traffic                  The drain runs, then every fabric
 Two configuration packets               Each completes, with its status
                                         beat, before the next is read
 Both reset ports together               As ``fabric_rst_n`` alone, except
-                                        that input framing restarts at once
+                                        that input framing restarts at once,
+                                        the offered output beat is withdrawn
+                                        and an open output packet is not
+                                        closed
 ======================================  =====================================
 
 6. Reset
@@ -421,34 +436,51 @@ fabric register are reset, and the ports are released last, within 24
 ``fabric_clk`` cycles after the later reset port rises. No port accepts a
 transfer while the logic behind it is in reset.
 
+``s_axis_tready`` is low within 3 ``noc_clk`` cycles after ``noc_rst_n``
+falls, and within 3 ``fabric_clk`` plus 3 ``noc_clk`` cycles after
+``fabric_rst_n`` falls. Beats accepted before then and still in the FIFO are
+emptied with it. ``m_axis_tvalid`` is low at every ``noc_clk`` edge at which
+``noc_rst_n`` is low and at the first edge after it rises, so no beat from
+before a ``noc_rst_n`` reaches the receiver.
+
 The effect of each reset alone is given below.
 
-==============================  ==========================  ==========================
-Item                            ``fabric_rst_n`` alone      ``noc_rst_n`` alone
-==============================  ==========================  ==========================
-Both FIFOs                      Emptied                     Emptied
-Fabric registers and edge       Reset (``rst`` overrides    Reset
-registers                       ``run``)
-Configuration bits              Kept, as they are           Kept. A read rotation
-                                                            in progress is finished
-                                                            after the ports are
-                                                            released, its rows
-                                                            discarded, so every bit
-                                                            returns to its place.
-                                                            Beats wait in the input
-                                                            FIFO until it is done
-Tile-valid flags                Cleared                     Kept (a tile whose write
-                                                            was cut stays invalid)
-Running state                   Cleared                     Kept
-Counters of the status beat     Cleared                     Cleared
-Input framing                   Beats of a cut packet are   Cleared: the first beat
-                                discarded up to its         after the reset starts a
-                                ``s_axis_tlast``            packet
-Output beat already offered     Held until taken            Withdrawn (AXI reset)
-Output packet left open         Closed by an aborted beat   Not closed (the receiver
-                                once the held beat is       is reset too)
-                                taken
-==============================  ==========================  ==========================
+==========================  ==============================  ==============================
+Item                        ``fabric_rst_n`` alone          ``noc_rst_n`` alone
+==========================  ==============================  ==============================
+Both FIFOs                  Emptied                         Emptied
+Fabric registers and edge   Reset (``rst`` overrides        Reset
+registers                   ``run``)
+Configuration bits          Kept, as they are               Kept. A read rotation in
+                                                            progress is finished after
+                                                            the ports are released, its
+                                                            rows discarded, so every bit
+                                                            returns to its place. Beats
+                                                            wait in the input FIFO until
+                                                            it is done
+Tile-valid flags            Cleared                         Kept. A write cut after it
+                                                            has cleared its tile's flag
+                                                            leaves the tile invalid, and
+                                                            one cut before then changes
+                                                            nothing
+Running state               Cleared                         Kept
+Counters of the status      Cleared                         Cleared
+beat
+Input framing               The rest of a configuration     Cleared: the first beat after
+                            packet that the reset cut is    the reset starts a packet
+                            discarded up to its
+                            ``s_axis_tlast`` and not
+                            counted. Data beats enter the
+                            FIFO and are dropped at its
+                            head, since the running state
+                            is clear, and counted in the
+                            next status beat
+Output beat already         Held until taken. No other      Withdrawn (AXI reset)
+offered                     beat from before the reset
+                            leaves
+Output packet left open     Closed by an aborted beat       Not closed (the receiver is
+                            once the held beat is taken     reset too)
+==========================  ==============================  ==============================
 
 The configuration bits have no reset. After ``fabric_rst_n`` the fabric must
 be configured again. After ``noc_rst_n`` alone it runs on with its

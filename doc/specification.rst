@@ -54,17 +54,17 @@ Write packet (beats)          R + 2                      35
 Whole-fabric load (beats)     8(R + 2) + 2               282
 ============================  =========================  =========
 
-The first plan gave the top's own logic 11,000 cells, beside 22,000 a tile
-and about 187,000 placed cells in all. Its synthesis gives 15,894 cells, of
-which 4,456 are flip-flops, so the planned size of the top's own logic is
-corrected to 16,000 synthesized and about 25,000 placed cells. The cause is
-the storage that the plan counted as memory. Both stream FIFOs are built of
-flip-flops (1,203 in the 8-entry input FIFO and 2,157 in the 16-entry output
-FIFO, with their read multiplexers), the edge registers add 260, and the
-configuration controller's CRC datapath folds a 128-bit beat into 32 bits in
-one cycle through wide XOR trees (the top holds 820 XOR and XNOR cells). The tile's figures stay
-within its estimate. The sizes measured at each build are given in the
-README's table of targets.
+The first plan gave the top's own logic 11,000 cells, beside 22,000 a tile and
+about 187,000 placed cells in all. Its synthesis gives 15,894 cells, of which
+4,456 are flip-flops, so the planned size of the top's own logic is corrected
+to 16,000 synthesized and about 25,000 placed cells. The cause is the storage
+that the plan counted as memory. Both stream FIFOs are built of flip-flops
+(1,203 in the 8-entry input FIFO and 2,157 in the 16-entry output FIFO, with
+their read multiplexers), the edge registers add 260, and the configuration
+controller's CRC datapath folds a 128-bit beat into 32 bits in one cycle
+through wide XOR trees (the top holds 820 XOR and XNOR cells). The tile's
+figures stay within its estimate. The sizes measured at each build are given
+in the README's table of targets.
 
 2. Tile
 =======
@@ -228,8 +228,8 @@ A select of 24 or more gives 0. The input registers have the clock enable
 ---------------------
 
 Input ``j`` (0 to 5) of LUT ``n`` selects with an X-bit select ``v``: input
-register ``v`` for ``v`` < I, output register ``v - I`` for ``v`` < I + 2N, and 0
-otherwise.
+register ``v`` for ``v`` < I, output register ``v - I`` for ``v`` < I + 2N,
+and 0 otherwise.
 
 Each LUT has a truth table ``T[63:0]`` and a mode bit ``M``. With inputs
 ``a[5:0]``:
@@ -328,8 +328,9 @@ Run control         ``fabric_clk``      Computes ``run`` and ``rst`` and
                                         register in the same cycle
 Edge registers      ``fabric_clk``      130 bits into row 0's south edge and
                                         130 bits out of it
-Stream framing      ``noc_clk``         Input register at the port, input
-                                        discard to ``tlast``, two-entry
+Stream framing      ``noc_clk``         Input register at the port,
+                                        discard of a cut configuration
+                                        packet to ``tlast``, two-entry
                                         output buffer with hold and aborted
                                         close
 Reset control       both                Synchronizers, requests held until
@@ -361,11 +362,11 @@ other outgoing pin there is left open.
 ==============================
 
 The fabric is timed with every segment register enabled. The bypass arc of
-every switch-box output is disabled in every mode, the same way, so a
-bypassed route is not timed and a configuration that uses bypasses must meet
-timing by other means, for example by running the fabric slower. The routing
-has no combinational loop (section 2.2), so no other arc is cut. The budgets below apply at
-SS, 0.63 V, 100 C, with 5% OCV and 30 ps of setup uncertainty.
+every switch-box output is disabled in every mode, the same way, so a bypassed
+route is not timed and a configuration that uses bypasses must meet timing by
+other means, for example by running the fabric slower. The routing has no
+combinational loop (section 2.2), so no other arc is cut. The budgets below
+apply at SS, 0.63 V, 100 C, with 5% OCV and 30 ps of setup uncertainty.
 
 ==============================================  ===========
 Path                                            Budget (ps)
@@ -391,17 +392,18 @@ from spine registers through the 300 ps M7 run.
 4.1 Release 2.0 budgets
 -----------------------
 
-Release 2.0 runs ``fabric_clk`` at 0.908 ns. The length-four hop keeps its
-200 ps of skew, OCV and uncertainty, so its three data parts give up the 92
-ps between them. Timed with its own constraints on the netlist and
-parasitics of its sign-off run (``make g11-hop-parts``), the release 1.1
-tile at 1.0 ns had 14.5 ps in hand in the register-to-edge part, 56.5 ps in
-the middle tile and 71.0 ps in the far tile, so the first split took the 92
-ps from the middle and far tiles (200, 210 and 298 ps). Release 2.0 swaps no configuration flop to a faster
-threshold (section 4.2), and with RVT flops the register-to-edge part missed
-its 200 ps by 10.4 ps in the first tile layout at 0.908 ns, while the middle
-tile had 17.7 ps in hand and the far tile 38.3 ps (runs 8.2). The final split
-moves 20 ps to the register-to-edge part, 15 ps of them from the far tile.
+Release 2.0 runs ``fabric_clk`` at 0.908 ns. The length-four hop keeps its 200
+ps of skew, OCV and uncertainty, so its three data parts give up the 92 ps
+between them. Timed with its own constraints on the netlist and parasitics of
+its sign-off run (``make g11-hop-parts``), the release 1.1 tile at 1.0 ns had
+14.5 ps in hand in the register-to-edge part, 56.5 ps in the middle tile and
+71.0 ps in the far tile, so the first split took the 92 ps from the middle and
+far tiles (200, 210 and 298 ps). Release 2.0 swaps no configuration flop to a
+faster threshold (section 4.2), and with RVT flops the register-to-edge part
+missed its 200 ps by 10.4 ps in the first tile layout at 0.908 ns, while the
+middle tile had 17.7 ps in hand and the far tile 38.3 ps (runs 8.2). The final
+split moves 20 ps to the register-to-edge part, 15 ps of them from the far
+tile.
 
 ==============================================  ===========  ===========
 Path                                            1.x (ps)     2.0 (ps)
@@ -466,7 +468,12 @@ and 40 ps of margin. The spine's fabric-side registers are balanced to the
 arrival at the tiles' registers, not to the tile pins.
 
 Every register is reset synchronously, since the kit's scan flip-flops have
-no asynchronous reset. Each reset port feeds only a reset synchronizer. The
+no asynchronous reset. Each reset port feeds a reset synchronizer, and
+``noc_rst_n`` also gates ``m_axis_tvalid`` through one AND cell, so the
+offered beat is withdrawn while the port is low. The synchronized reset keeps
+it low through the first edge after the port rises. The constraints disable
+that cell's arc from the port: the receiver is reset by the same signal, so
+the fall has no capturing edge, and the rise cannot pass the cell. The
 tile's ``rst`` and ``run`` are registered in the spine and once more in the
 tile, and the spine's edge registers use a copy delayed alike.
 
@@ -489,7 +496,7 @@ register and read pointer, two noc_clk synchronizer stages and the
 needed every fabric cycle, so the fill limit must cover the round trip in
 fabric cycles. In the zero-delay RTL the stages fill the limit of 6 exactly
 at the worst alignment of the two clocks: any crossing delay, or a
-``noc_clk`` edge that coincides with a falling ``fabric_clk`` edge, cost
+``noc_clk`` edge that coincides with a rising ``fabric_clk`` edge, cost
 one beat in eight. Each step of the limit adds one fabric period to the
 round trip that it covers, so with the limit of 7 the read side stays fed
 while
@@ -615,14 +622,15 @@ Total                                           540
 
 The release 2.0 constraints bound every crossing at B = 180 ps
 (``set_max_delay -ignore_clock_latency``, which takes the endpoint's setup
-from it), and the flat clock check requires each crossing's delay to the D
-pin within 140 ps (B less the setup at SS) and each FIFO's two skews within
-120 ps together, at SS and FF. The release 1.2 layout had crossings of 113
-ps and 126 ps and skews of 65 ps together. The stream check sweeps each crossing from 0 to 240 ps with the
-other at 240 ps, so it holds at 480 ps of the two delays together, and adds
-walking phases, bursts and backpressure at 0, 180 and 240 ps. The output
-FIFO's pointers take the same bound. Its write side counts free entries
-against 16, and 16 fabric cycles (14.5 ns) stay far above its round trip.
+from it), and the flat clock check requires each crossing's delay to the D pin
+within 140 ps (B less the setup at SS) and each FIFO's two skews within 120 ps
+together, at SS and FF. The release 1.2 layout had crossings of 113 ps and 126
+ps and skews of 65 ps together. The stream check sweeps each crossing from 0
+to 240 ps with the other at 240 ps, so it holds at 480 ps of the two delays
+together, and adds walking phases, bursts and backpressure at 0, 180 and 240
+ps. The output FIFO's pointers take the same bound. Its write side counts free
+entries against 16, and 16 fabric cycles (14.5 ns) stay far above its round
+trip.
 
 The worst latency from a handshake to row 0's first register follows
 section 5.1 with each stage at its own period. Beats arrive every 0.8 ns and
@@ -667,12 +675,12 @@ on M6.
 The fabric's M7 straps can reach the tile's M6 straps only where the centre
 row leaves room, so the row is split into nine segments with eight gaps of
 2.72 um, about 10 um apart, and the fabric drops a strap pair into every gap
-and beyond both ends of the row. The tile's current then flows at most about
-5 um along the M6 straps, which are wide because the sign-off command's drop
-analysis feeds a tile at its centre: at 0.16 um they alone took 12.7 mV.
-The M5 straps are 6.48 um apart, half the first pitch, because with the tile fed only at the gaps the M1 and M2 rails near
-the tile's edges took most of the drop (1.18% at 12.96 um, 0.54% at 6.48 um,
-against the tile's share of 1.0%).
+and beyond both ends of the row. The tile's current then flows at most about 5
+um along the M6 straps, which are wide because the sign-off command's drop
+analysis feeds a tile at its centre: at 0.16 um they alone took 12.7 mV. The
+M5 straps are 6.48 um apart, half the first pitch, because with the tile fed
+only at the gaps the M1 and M2 rails near the tile's edges took most of the
+drop (1.18% at 12.96 um, 0.54% at 6.48 um, against the tile's share of 1.0%).
 
 6.2 Fabric
 ----------

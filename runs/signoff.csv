@@ -100,6 +100,27 @@ fabric_g21,setup_slack_ns,0.034809
 fabric_g21,synth_cells,15652
 fabric_g21,timed_endpoints,22954
 fabric_g21,wire_length_um,583691
+fabric_g22,bench_config_beats,282
+fabric_g22,bench_cycles,4590
+fabric_g22,bench_stream_in_least_permille,1000
+fabric_g22,bench_stream_in_permille,1000
+fabric_g22,bench_stream_latency_from_output_cycles,7
+fabric_g22,bench_stream_out_least_permille,1000
+fabric_g22,bench_stream_out_permille,1000
+fabric_g22,bench_stream_total_latency_cycles,16
+fabric_g22,cell_area_um2,3899.06
+fabric_g22,core_area_um2,77766.7
+fabric_g22,die_area_um2,79033
+fabric_g22,excepted_endpoints,1260
+fabric_g22,exceptions,15
+fabric_g22,hold_slack_ns,0.005483
+fabric_g22,max_delays_ns,0.98
+fabric_g22,period_ns,0.908
+fabric_g22,power_mw,82.778
+fabric_g22,setup_slack_ns,0.031515
+fabric_g22,synth_cells,15983
+fabric_g22,timed_endpoints,22955
+fabric_g22,wire_length_um,580760
 tile,bench_config_beats,282
 tile,bench_cycles,4579
 tile,bench_stream_in_permille,1000
