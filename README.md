@@ -11,7 +11,7 @@ registered single-driver tracks and a cluster of six fracturable 6-input
 LUTs. The design is built in ASAP7 in two levels: `tile`, hardened once and
 placed eight times, and the top `fabric` with its spine along the south edge.
 
-![Routed fabric, release 2.1](doc/images/fabric_g21_routed.png)
+![Routed fabric, release 2.2](doc/images/fabric_g22_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and every rule
 seen at them in `doc/interface.rst`, the review findings in
@@ -19,6 +19,38 @@ seen at them in `doc/interface.rst`, the review findings in
 owner in `doc/integration.rst`.
 
 ## Status
+
+Release 2.2 is release 2.1 laid out again on mended sources, with the 2.0
+tile as released (same DEF checksum). It mends two faults that every
+earlier release carries: after `fabric_rst_n` a data packet left open by
+the host swallowed the next configuration packet, which was never
+answered, and after a `noc_rst_n` of the minimum two cycles `m_axis_tvalid`
+was still high at the first edge after the port rose, so a receiver reset
+by the same signal took a beat from before the reset. Only configuration
+packets are framed at the input now, and `m_axis_tvalid` passes an AND
+cell with the raw port, whose arc the constraints disable (Specification,
+5; Interface, 6). The testbench's `fabric_reset` and `noc_reset` runs
+test both; each new test fails on the sources before the mend. The
+interface and specification also state twelve rules that they had left
+open or stated wrongly.
+
+The 2.2 figures come from the work tree at commit `e9e6bd9` (the layout of
+commit `8daaef7`, which the later commits do not change): the 2.0 tile
+signed off again (SIGNOFF PASS, 28 checks) and the 2.2 fabric signed off
+with `--record` (SIGNOFF PASS, 30 checks): setup +31.5 ps at SS and +110.0
+ps at FF, hold +25.6 ps at SS and +5.5 ps at FF, 82.8 mW, drop 1.22%.
+Global routing's first routes end with 7 gcell edges one track over and
+none short of tracks; after the repairs 4 edges stay one track over, all
+in the spine. Detailed routing ended its rounds with 3 shorts on M7 over
+the row-0 pins, which a step on the routed database rerouted to none.
+Not run for release 2.2, for lack of time in the session: the sign-off
+under the release bars from a clean clone (`make signoff
+SIGNOFF_FLAGS=--release`), the project's own checks on the 2.2 layout
+(`make own-checks-g22`) and its hand-off (`make handoff22`). They are
+listed in `signoff/pending`. Releases 1.0 to 2.1 are not laid out again:
+their sources carry both faults, and they are reproduced as released, with
+their targets, at commit `ebbd8ee`. Every figure below that names release
+2.1 or earlier comes from those releases' runs.
 
 Release 2.1 is commit `ebbd8ee` (tag `v2.1`). One `make signoff
 SIGNOFF_FLAGS=--release` of it from a fresh clone with an empty build
@@ -111,6 +143,8 @@ fill limit.
 | Mutants | 2.1: fabric 28 of 30 and 19 of 20 (the same three survivors as 1.1 to 2.0), tile (2.0's) 30 of 30 and 20 of 20 |
 | Coverage | 2.1: 100% of lines, 218 of 219 branches; in CI |
 | Tile sign-off (`tile_g11`, the 2.0 tile) | **SIGNOFF PASS** under the release bars, `lock` and `record` among 28 checks |
+| Fabric sign-off, 2.2 (`fabric_g22`) | **SIGNOFF PASS** in the work tree with `--record` (30 checks); not yet run under the release bars (`signoff/pending`) |
+| Release 2.2 mend | Input framing of configuration packets only, `m_axis_tvalid` gated by `noc_rst_n`; tests in the bench's `fabric_reset` and `noc_reset` runs fail before the mend and pass after it |
 | Fabric sign-off, 2.1 (`fabric_g21`) | **SIGNOFF PASS** under the release bars, `equiv`, `rtl`, `rebuilt`, `levels`, `lock` and `record` among 31 checks |
 | Global routing, 2.1 | First routes: 11 gcell edges one track over the adjusted capacity, none short of tracks, none in the channel (2.0: 6,845 over, 895 short). After the repairs: 14 edges one track over in the spine (open, `signoff/pending`). Detailed routing: no marker; the probe of the 2.0 trial that broke: no marker |
 | Releases 1.0 to 2.0 | Layouts rebuilt with their seven recorded DEF checksums (`make check-released21`); release 2.0 signed off by `make signoff-20` (commit `35c9fcc`), release 1.2 by `make signoff-12`, releases 1.0 and 1.1 by `make signoff-11`; the own checks `stream-phase` and `timed-netlist` fail on 1.0 and 1.1 (`signoff/pending`); release 2.0's timed netlists pass against the crossing reference (`make timed-netlist-20`) |
@@ -270,6 +304,16 @@ settings alone move a count by about half.
 The test command, which CI runs from a clean checkout, is:
 
     make ci
+
+From release 2.2 it runs the model's tests and cases, the reach check of
+the switch pattern, the sign-off command's lock, design, bench, coverage
+and mutants checks of the 2.2 sources, the 2.0 tile through global
+placement with its early check, the 2.2 fabric's synthesis with its early
+check and the four-state reset check. The paragraph below describes it as
+it stood for release 2.1. `make signoff` is release 2.2, and `make
+g22-fabric`, `make own-checks-g22` and `make handoff22` its layout, own
+checks and views; the targets of earlier releases reproduce them only at
+commit `ebbd8ee`.
 
 It runs the reference model's tests, regenerates the test cases and
 compares them with the committed ones, runs the sign-off command's function
