@@ -328,7 +328,8 @@ doc-image-%:
 # checks' scripts, the generated cases, the reach check of the switch
 # pattern with the patched model's tests, the function checks of the
 # release 2.2 sources at 0.908 ns, the 2.0 tile through global placement
-# with its equivalence proof and each level's constraints before routing. The
+# with its equivalence proof, each level's constraints before routing and
+# the four-state reset check of the RTL and both synthesized netlists. The
 # 2.0 tile runs the fabric's bench on the same sources, so it runs once, in
 # fabric_g22's. Each sign-off run writes to a folder of its own.
 CI_OUT := build/ci
@@ -352,6 +353,10 @@ ci:
 	$(MAKE) LEVEL=fabric VARIANT=g22 synth
 	signoff run signoff/fabric_g22.toml --early build/fabric_g22/synth/fabric.v -j $(THREADS) \
 	  --out $(CI_OUT)/fabric_g22_early
+	$(MAKE) check-reset-x CHECK_DESIGN=designs/fabric_g22.json CHECKS_OUT=$(CI_OUT)/checks \
+	  CHECK_CASES=build/eco12/tests/cases CHECK_TILE_SYNTH_NETLIST=build/tile_g11/synth/tile.v \
+	  CHECK_FABRIC_SYNTH_NETLIST=build/fabric_g22/synth/fabric.v \
+	  RESET_X_PLUSARGS="+test=config_readback +period_ns=0.908"
 
 # ==========================================================================
 # Sign-off

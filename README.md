@@ -309,9 +309,8 @@ From release 2.2 it runs the model's tests and cases, the reach check of
 the switch pattern, the sign-off command's lock, design, bench, coverage
 and mutants checks of the 2.2 sources, the 2.0 tile through global
 placement with its early check, the 2.2 fabric's synthesis with its early
-check; the four-state reset check of the 2.2 sources failed its bench in
-CI (not looked into) and was taken out of it. The paragraph below describes it as
-it stood for release 2.1. `make signoff` is release 2.2, and `make
+check and the four-state reset check on the RTL and both synthesized
+netlists. The paragraph below describes it as it stood for release 2.1. `make signoff` is release 2.2, and `make
 g22-fabric`, `make own-checks-g22` and `make handoff22` its layout, own
 checks and views; the targets of earlier releases reproduce them only at
 commit `ebbd8ee`.
