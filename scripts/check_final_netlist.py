@@ -30,6 +30,12 @@ SUMMARY_LINE = re.compile(r"^\d+ packets, \d+ status beats, \d+ readback rows, \
                           r"\d+ data beats, \d+ results$")
 CONFIGS_LINE = re.compile(r"^\d+ (random|sweep) configurations, \d+ results$")
 PROBE_LINE   = re.compile(r"^release probe: input bit \d+ on result bit \d+, release \d+\.\d+$")
+# The fabric_reset run's write of frame 0 after fabric_rst_n cut an open
+# data packet: the noc_clk cycles to its status beat follow the crossings,
+# and the beat's fields are the function
+CUT_WRITE_LINE = re.compile(r"^write after the cut data packet answered in (\d+) noc_clk cycles: "
+                            r"(op \d+ code \d+ frame \d+ tag [0-9a-f]{4} valid [0-9a-f]{2} running [01] "
+                            r"dropped \d+ crc [0-9a-f]{8} discarded \d+)$")
 PASS_LINE    = re.compile(r"^BENCH PASS$")
 FAIL_LINE    = re.compile(r"^BENCH FAIL (.*)$")
 ARMED_LINE   = re.compile(r"^NETLIST armed [\d.]+$")
@@ -145,6 +151,12 @@ def read_log(run, folder, known=None):
         if SUMMARY_LINE.match(line) or CONFIGS_LINE.match(line) or PROBE_LINE.match(line):
             run.lines.append(line)
             continue
+        if match := CUT_WRITE_LINE.match(line):
+            if "cut_write_cycles" in run.figures:
+                run.problems.append("the write after the cut data packet logged twice")
+            run.figures["cut_write_cycles"] = int(match.group(1))
+            run.lines.append(f"write after the cut data packet answered: {match.group(2)}")
+            continue
         if PASS_LINE.match(line):
             passes += 1
             continue
@@ -169,6 +181,8 @@ def read_log(run, folder, known=None):
     for name in ["cycles", *BENCH_FIGURES.get(run.test, [])]:
         if bench_figure(run, name) is None:
             run.problems.append(f"no FIGURE {name.replace('|', ' or ')}")
+    if run.test == "fabric_reset" and "cut_write_cycles" not in run.figures:
+        run.problems.append("no line of the write after the cut data packet")
     if not any(RESULTS_LINE.match(line) for line in run.transcript):
         run.problems.append("the monitor gave no closing line")
     return True

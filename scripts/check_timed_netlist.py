@@ -27,8 +27,10 @@ CORNERS = {"slow": "max", "fast": "min"}
 # insertion and the launching register's delay. It is not compared. Nor is
 # the release 1.2 bench's latency estimate from the output's timing, which
 # gains a cycle once the output crossing is delayed; the stream check
-# measures the latency at row 0.
-TIMING_FIGURES = ("cycles", "stream_latency_from_output_cycles")
+# measures the latency at row 0. Nor are the noc_clk cycles that the
+# fabric_reset run's write after a cut data packet waits for its answer,
+# which follow the crossings too; its status fields are compared.
+TIMING_FIGURES = ("cycles", "stream_latency_from_output_cycles", "cut_write_cycles")
 
 ARMED_LINE = re.compile(r"^NETLIST armed ([\d.]+)$", re.M)
 
