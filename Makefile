@@ -328,7 +328,8 @@ doc-image-%:
 # checks' scripts, the generated cases, the reach check of the switch
 # pattern with the patched model's tests, the function checks of the
 # release 2.2 sources at 0.908 ns, the 2.0 tile through global placement
-# with its equivalence proof, each level's constraints before routing and
+# with its equivalence proof, the 2.0 tile laid out with its views, which
+# the fabric's synthesis reads, each level's constraints before routing and
 # the four-state reset check of the RTL and both synthesized netlists. The
 # 2.0 tile runs the fabric's bench on the same sources, so it runs once, in
 # fabric_g22's. Each sign-off run writes to a folder of its own.

@@ -62,6 +62,13 @@ S4    Whole sign-off run of the release 2.1 fabric in the same run (SIGNOFF
       PASS), ``build/signoff/fabric_g21/report.json``
 F4    The project's own checks of release 2.1 (``make own-checks-g21``) on
       runs T4 and S4, ``build/checks_g21/``
+T5    Whole sign-off run of the release 2.0 tile in the release run of
+      release 2.2, commit ``ff0c096`` (SIGNOFF PASS under the release
+      bars), ``build/signoff/tile_g11/report.json``
+S5    Whole sign-off run of the release 2.2 fabric in the same run (SIGNOFF
+      PASS), ``build/signoff/fabric_g22/report.json``
+F5    The project's own checks of release 2.2 (``make own-checks-g22``) on
+      runs T5 and S5, ``build/checks_g22/``
 ====  =====================================================================
 
 2. Placement and pins
@@ -716,7 +723,31 @@ packet after ``fabric_rst_n`` is answered behind an open data packet, and
 low and at the first edge after it rises (section 4). The tile is 2.0's
 layout as released (the same DEF checksum). The ports, pins, outline,
 clocks, budgets and configuration images do not change. The hand-off views
-have no timing arc from ``noc_rst_n`` to ``m_axis_tvalid``. ``make
-handoff22`` copies the views of the 2.0 tile and the 2.2 fabric into
+have no timing arc from ``noc_rst_n`` to ``m_axis_tvalid``. What else
+changes for the accelerator's top level is listed below.
+
+==========================  =========================  =========================  ===
+Item                        Release 2.1                Release 2.2                Run
+==========================  =========================  =========================  ===
+Fabric GDS, netlist, SPEF   ``make handoff21``         ``make handoff22``, new    \-
+                                                       layout
+Fabric LEF                  2.0's                      The same as 2.0's          \-
+Fabric Liberty              ``views/fabric_g21``       ``views/fabric_g22``, no   S5
+                                                       ``noc_rst_n`` to
+                                                       ``m_axis_tvalid`` arc
+``fabric_clk`` insertion,   386.2 ps, 29.1 ps          373.5 ps, 20.1 ps          F5
+latest register and skew,
+SS
+``noc_clk`` insertion, SS   136.4 ps                   137.5 ps                   F5
+Fabric power, workload      82.6 mW                    82.8 mW                    S5
+IR sum at 1.25 x the        2.204% VDD, 1.963% VSS     2.256% VDD, 1.967% VSS     F5
+workload, tile and fabric
+Bump currents               VDD 6.01 to 12.05 mA,      VDD 6.00 to 11.96 mA,      F5
+                            VSS 5.25 to 9.90 mA        VSS 5.21 to 9.95 mA
+Pointer crossings, SS       95.0 to 110.2 ps           99.6 to 115.2 ps           F5
+Pointer skew sums, SS       69.4 ps, 71.5 ps           69.1 ps, 70.3 ps           F5
+==========================  =========================  =========================  ===
+
+``make handoff22`` copies the views of the 2.0 tile and the 2.2 fabric into
 ``build/handoff_g22/`` with a manifest, and the fabric's Liberty views are
 in ``views/fabric_g22``. Releases 1.0 to 2.1 carry both faults.

@@ -39,6 +39,9 @@ A netlist run passes only if all of the following hold:
 * The testbench prints ``BENCH PASS`` once and no ``BENCH FAIL``.
 * Every line of the log is understood, and every figure of the test is
   present (``cycles``, and the five workload figures for ``workload``).
+  A ``fabric_reset`` run must also print the line of its write after a cut
+  data packet, whose status fields count as a summary line and whose
+  cycles to the answer as a figure.
 * Its figures, summary lines and whole beat log equal those of the RTL run.
 
 The first random run of ``config_readback`` is judged on its own as well.
