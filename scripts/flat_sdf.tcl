@@ -35,12 +35,12 @@ puts $figures "sdf_bytes [file size $::env(FLAT_SDF)]"
 
 # Clock arrivals and the arrivals at each synchronizer first stage, in the
 # same delays as the SDF, for the RTL reference of the timed netlist check.
-# The simulator rounds each delay of the SDF to the picosecond, half up, so
-# an arrival at a first stage is the sum of its path's arc delays, each
+# The simulator rounds each delay of the SDF to the picosecond, so an
+# arrival at a first stage is the sum of its path's arc delays, each
 # rounded. Each is rounded from the value that the SDF prints (-digits 3,
-# in ps), not from the timer's own: a wire of 4.4996 ps prints as 4.500 and
-# takes 5 ps in the simulator, where rounding the timer's value gave 4 and
-# set one clock arrival 1 ps early. The means of the clocks are the timer's
+# in ps), not from the timer's own: a wire that the SDF printed as 4.500 ps
+# took 5 ps in the simulator, where rounding the timer's value had given 4
+# and set one clock arrival 1 ps early. The means of the clocks are the timer's
 # own arrivals without derate, since the reference takes them out again.
 if {[info exists ::env(FLAT_CROSSINGS)] && $::env(FLAT_CROSSINGS) ne ""} {
   foreach name {FLAT_FIRST_STAGES FLAT_CROSSING_CLOCKS FLAT_DELAYS} {

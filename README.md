@@ -184,10 +184,10 @@ Known weaknesses that no check fails:
 - The crossing reference of the timed-netlist check models only the
   synchronizers. In 21 of its 22 runs a synchronizer's input changes at
   the same picosecond as its sample, and both the netlist and the model
-  take the new value, by the simulator's event order; the model matches
+  take the new value, by the simulator's event order. The model matches
   the netlist only while each of its delays is rounded as the simulator
-  rounds the SDF's (half up from the printed value), which a 1 ps
-  difference on one clock path showed in 2.2 (`runs/runs.rst`, 10.3). The
+  rounds the SDF's printed value (4.500 ps was seen to take 5 ps); one
+  clock path 1 ps off showed this in 2.2 (`runs/runs.rst`, 10.3). The
   parasitics of SS and FF are the same file, since the kit's extraction
   has one model.
 - Hold margins at FF are thin: +6.2 ps in the tile, +5.5 ps in the fabric
